@@ -1,0 +1,294 @@
+// Register ring stop, used by the ring node of each level.
+// A request with hop count 0 is collected, handed to the core domain, and
+// answered in its place; other requests pass with the hop count less one and
+// responses pass unchanged, two ring cycles after they came in. The access
+// crosses by a toggle request and a toggle acknowledge, each through a
+// synchronizer, and the link between the sides is held down while either
+// side is in reset, so that no access is replayed or reported done by a reset.
+module ring_stop (
+  input  logic        ring_clk,
+  input  logic        ring_reset_n,
+  input  logic        core_clk,
+  input  logic        core_reset_n,
+  input  logic        test_mode,
+  input  logic [7:0]  ring_in_data,
+  input  logic        ring_in_valid,
+  output logic [7:0]  ring_out_data,
+  output logic        ring_out_valid,
+  output logic        access_valid,
+  output logic        access_write,
+  output logic [15:0] access_address,
+  output logic [31:0] access_data,
+  input  logic        response_valid,
+  input  logic        response_error,
+  input  logic [31:0] response_data
+);
+
+  localparam logic [2:0] STATUS_DONE = 3'd0;
+  localparam logic [2:0] STATUS_CORE_RESET = 3'd1;
+  localparam logic [2:0] STATUS_NO_REGISTER = 3'd2;
+
+  typedef enum logic [2:0] {
+    RING_IDLE,
+    RING_COLLECT,
+    RING_ISSUE,
+    RING_WAIT,
+    RING_SEND
+  } ring_state_t;
+
+  // Ring domain
+  logic [7:0]  in_data;
+  logic        in_valid;
+  logic        aligned;
+  logic [2:0]  position;
+  logic        taking;
+  logic        take_now;
+  logic        header_request;
+  logic [2:0]  header_hop;
+  ring_state_t ring_state;
+  logic [55:0] frame;
+  logic [2:0]  send_count;
+  logic        core_alive_ring;
+  logic        link_ring;
+  logic        ring_toggle_reset_n;
+  logic        request_toggle;
+  logic        acknowledge_sync;
+
+  // Core domain
+  logic        link_core;
+  logic        core_alive;
+  logic        core_run;
+  logic        core_toggle_reset_n;
+  logic        request_sync;
+  logic        acknowledge_toggle;
+  logic        core_busy;
+  logic [31:0] result_data;
+  logic [2:0]  result_status;
+
+  // Ring pin registers
+  always_ff @(posedge ring_clk or negedge ring_reset_n) begin
+    if (!ring_reset_n) begin
+      in_data <= '0;
+      in_valid <= 1'b0;
+    end else begin
+      in_data <= ring_in_data;
+      in_valid <= ring_in_valid;
+    end
+  end
+
+  // Frame tracking
+  assign header_request = !in_data[7];
+  assign header_hop = in_data[5:3];
+  assign take_now = in_valid && aligned && (position == 3'd0) && header_request
+                    && (header_hop == 3'd0) && (ring_state == RING_IDLE);
+
+  // After a ring reset the first byte seen may sit inside a frame, so frames
+  // are only tracked from the first gap on.
+  always_ff @(posedge ring_clk or negedge ring_reset_n) begin
+    if (!ring_reset_n) begin
+      aligned <= 1'b0;
+      position <= 3'd0;
+      taking <= 1'b0;
+    end else begin
+      if (!in_valid) begin
+        aligned <= 1'b1;
+      end
+
+      if (in_valid && aligned) begin
+        if (position == 3'd6) begin
+          position <= 3'd0;
+        end else begin
+          position <= position + 3'd1;
+        end
+      end
+
+      if (take_now) begin
+        taking <= 1'b1;
+      end else if (in_valid && (position == 3'd6)) begin
+        taking <= 1'b0;
+      end
+    end
+  end
+
+  // Link to the core side
+  synchronizer u_core_alive_sync (
+    .clock    (ring_clk),
+    .reset_n  (ring_reset_n),
+    .data_in  (core_alive),
+    .data_out (core_alive_ring)
+  );
+
+  always_ff @(posedge ring_clk or negedge ring_reset_n) begin
+    if (!ring_reset_n) begin
+      link_ring <= 1'b0;
+    end else begin
+      link_ring <= core_alive_ring;
+    end
+  end
+
+  assign ring_toggle_reset_n = test_mode ? ring_reset_n : link_ring;
+
+  synchronizer u_acknowledge_sync (
+    .clock    (ring_clk),
+    .reset_n  (ring_toggle_reset_n),
+    .data_in  (acknowledge_toggle),
+    .data_out (acknowledge_sync)
+  );
+
+  always_ff @(posedge ring_clk or negedge ring_toggle_reset_n) begin
+    if (!ring_toggle_reset_n) begin
+      request_toggle <= 1'b0;
+    end else if ((ring_state == RING_ISSUE) && link_ring) begin
+      request_toggle <= !request_toggle;
+    end
+  end
+
+  // Access sequence
+  always_ff @(posedge ring_clk or negedge ring_reset_n) begin
+    if (!ring_reset_n) begin
+      ring_state <= RING_IDLE;
+      send_count <= 3'd0;
+    end else begin
+      case (ring_state)
+        RING_IDLE: begin
+          if (take_now) begin
+            ring_state <= RING_COLLECT;
+          end
+        end
+
+        RING_COLLECT: begin
+          if (in_valid && (position == 3'd6)) begin
+            ring_state <= RING_ISSUE;
+          end
+        end
+
+        RING_ISSUE: begin
+          if (link_ring) begin
+            ring_state <= RING_WAIT;
+          end else begin
+            ring_state <= RING_SEND;
+          end
+        end
+
+        RING_WAIT: begin
+          if (!link_ring || (acknowledge_sync == request_toggle)) begin
+            ring_state <= RING_SEND;
+          end
+        end
+
+        RING_SEND: begin
+          if (send_count == 3'd6) begin
+            ring_state <= RING_IDLE;
+            send_count <= 3'd0;
+          end else begin
+            send_count <= send_count + 3'd1;
+          end
+        end
+
+        default: begin
+          ring_state <= RING_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Frame register: collects the request, then holds and sends the response
+  always_ff @(posedge ring_clk) begin
+    if ((take_now || taking) && in_valid) begin
+      frame <= {frame[47:0], in_data};
+    end else if (((ring_state == RING_ISSUE) || (ring_state == RING_WAIT)) && !link_ring) begin
+      frame[55:48] <= {1'b1, frame[54:51], STATUS_CORE_RESET};
+      if (!frame[54]) begin
+        frame[31:0] <= '0;
+      end
+    end else if ((ring_state == RING_WAIT) && (acknowledge_sync == request_toggle)) begin
+      frame[55:48] <= {1'b1, frame[54:51], result_status};
+      if (!frame[54]) begin
+        frame[31:0] <= result_data;
+      end
+    end else if (ring_state == RING_SEND) begin
+      frame <= {frame[47:0], 8'h00};
+    end
+  end
+
+  // Ring output registers
+  always_ff @(posedge ring_clk or negedge ring_reset_n) begin
+    if (!ring_reset_n) begin
+      ring_out_data <= '0;
+      ring_out_valid <= 1'b0;
+    end else if (ring_state == RING_SEND) begin
+      ring_out_data <= frame[55:48];
+      ring_out_valid <= 1'b1;
+    end else if (in_valid && aligned && !take_now && !taking) begin
+      if ((position == 3'd0) && header_request) begin
+        ring_out_data <= {in_data[7:6], header_hop - 3'd1, in_data[2:0]};
+      end else begin
+        ring_out_data <= in_data;
+      end
+      ring_out_valid <= 1'b1;
+    end else begin
+      ring_out_data <= '0;
+      ring_out_valid <= 1'b0;
+    end
+  end
+
+  // Core link: the core side comes up only after the ring side has seen it
+  // down, so a core reset of any length clears the toggles on both sides.
+  synchronizer u_link_sync (
+    .clock    (core_clk),
+    .reset_n  (core_reset_n),
+    .data_in  (link_ring),
+    .data_out (link_core)
+  );
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      core_alive <= 1'b0;
+      core_run <= 1'b0;
+    end else begin
+      core_alive <= core_alive || !link_core;
+      core_run <= core_alive && link_core;
+    end
+  end
+
+  assign core_toggle_reset_n = test_mode ? core_reset_n : core_run;
+
+  synchronizer u_request_sync (
+    .clock    (core_clk),
+    .reset_n  (core_toggle_reset_n),
+    .data_in  (request_toggle),
+    .data_out (request_sync)
+  );
+
+  // Core access
+  always_ff @(posedge core_clk or negedge core_toggle_reset_n) begin
+    if (!core_toggle_reset_n) begin
+      access_valid <= 1'b0;
+      core_busy <= 1'b0;
+      acknowledge_toggle <= 1'b0;
+      result_data <= '0;
+      result_status <= STATUS_CORE_RESET;
+    end else begin
+      access_valid <= 1'b0;
+      if (!core_busy && (request_sync != acknowledge_toggle)) begin
+        access_valid <= 1'b1;
+        core_busy <= 1'b1;
+      end else if (core_busy && response_valid) begin
+        core_busy <= 1'b0;
+        acknowledge_toggle <= !acknowledge_toggle;
+        result_data <= response_data;
+        result_status <= response_error ? STATUS_NO_REGISTER : STATUS_DONE;
+      end
+    end
+  end
+
+  // Access held from the ring side, taken while the request is outstanding
+  always_ff @(posedge core_clk) begin
+    if (!core_busy && (request_sync != acknowledge_toggle)) begin
+      access_write <= frame[54];
+      access_address <= frame[47:32];
+      access_data <= frame[31:0];
+    end
+  end
+
+endmodule
