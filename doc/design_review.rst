@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed before any design work, against the requirements
+alone, by reviewers who had no part in it. Each fault below was shown with a
+concrete case, and the plan and Interface were fixed as the table says. R1 to
+R14 come from the first review. S1 to S5 come from a second review of the
+fixed plan. Bench runs are named by their ``+test`` argument. The message
+model is one of the two Murphi models that ``make model`` runs (Protocol
+models).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 30 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - Packet 723 of block 7 is lost and block 8's leader follows. A context
+       with one block lets block 8 replace block 7, so the resend reply lands
+       in block 8 or is dropped.
+     - Contexts and ``block_release`` keep the current and the previous
+       block until the older one is released. The bitmap window follows a
+       running packet number per stream.
+     - ``loss``, message model
+   * - R2
+     - serious
+     - Packet 100 arrives twice after a resend and packet 400 is lost. A
+       count taken before the duplicate check reaches E, and the block is
+       released with a hole.
+     - Completion counts only packets that the bitmap found new.
+     - ``duplicates``, message model
+   * - R3
+     - serious
+     - Two cameras on one port. Resend headers kept per port send camera B's
+       request to camera A.
+     - Destination MAC and IPv4 address per stream, source fields per port.
+     - ``sources``
+   * - R4
+     - moderate
+     - Eight holes and a 1 ms timeout. A scan from the base asks for the
+       first hole again at every timeout, and the window stalls.
+     - A scan pointer per stream moves past each requested run.
+     - ``loss`` (several holes, resend count checked)
+   * - R5
+     - moderate
+     - The short last packet of a block. With only its length in the
+       descriptor, it is placed at the wrong offset and overwrites another
+       packet.
+     - Every payload descriptor carries the block's payload size and host
+       buffer slot.
+     - ``boundaries``, scoreboard of every host byte
+   * - R6
+     - serious
+     - A core reset alone after an odd number of ring accesses. The toggle
+       handshake replays the last access or reports the next one done at
+       once, and a ring reset alone invents an access.
+     - Both toggles are cleared by either reset, and no access starts until
+       both sides are out of reset.
+     - ``core_reset``, ``ring_reset``, each with a ring access in the first
+       cycle after the reset
+   * - R7
+     - serious
+     - ``STREAMS_PER_PORT`` of 9 needs 288 bitmap rows and 1,152 page table
+       entries, so stream 32 aliases stream 0.
+     - P = 4 x S rounded up to a power of two, 256/P rows and 1024/P slots a
+       stream, elaboration check on 4 to 12.
+     - ``make elaborate`` at 4, 8, 9 and 12, bench at the chosen value
+   * - R8
+     - serious
+     - Eight cameras on one port hash onto eight contexts directly. They get
+       distinct contexts only once in 416 cases.
+     - A 20-bit seed per port, written over the ring and chosen by the
+       driver. A miss is dropped and counted.
+     - ``sources`` (colliding tags, before and after a seed change)
+   * - R9
+     - serious
+     - A core reset alone 100 beats into a 181-beat burst. The slave still
+       expects 81 beats, every later burst lands 648 bytes off, and an open
+       resend frame merges with the next.
+     - The AXI4 and resend sequencers finish what they started, with null W
+       beats, every B response and ``tlast``, and start nothing new.
+     - ``core_reset`` in mid-burst and mid-frame, with an AXI4 protocol
+       checker
+   * - R10
+     - serious
+     - Block N is released by timeout, and its late packet 100 arrives after
+       block N+1's packet 100 and marks its bit. Payload ID 0 would be placed
+       at base + (2^32 - 1) x size.
+     - Packets of a block that is not open, ID 0 and IDs above E are dropped
+       and their pages returned.
+     - ``errors``, message model
+   * - R11
+     - serious
+     - At the corridor's cut into the top region, about 315 nets need 111%
+       of the 284 tracks of a 60 um corridor.
+     - Descriptor bus narrowed to 32 bits, about 260 nets. The corridor is
+       about 100 um.
+     - The top's global route congestion at the corridor
+   * - R12
+     - moderate
+     - Clock, reset, test and ring pins in the middle of the partition's
+       north edge fall over the SRAM stack, which blocks Metal1 to Metal4.
+     - Every north-edge pin lies over the east column.
+     - ``make floorplan-check``, partition placement
+   * - R13
+     - moderate
+     - TopMetal1 straps placed merely symmetric put VSS where the top has
+       VDD in the MY copies, and continuing them shorts the rails.
+     - VDD and VSS alternate at half the pitch, the pattern maps onto itself
+       under MY, and partition origins lie on the pitch.
+     - The top's grid and LVS in sign-off, ``make floorplan-check``
+   * - R14
+     - moderate
+     - With unregistered ring pins, each partition meets its 18 ns ring
+       budget while the hop between two partitions fails by 3.2 ns flat.
+     - The ring is registered at the partition's pins like every other
+       interface.
+     - Flat timing across the hierarchy in ``func``
+   * - S1
+     - serious
+     - A second resend reply arrives after the window has moved 512 numbers
+       on. It marks the bit of a packet that was never received, and a block
+       with a hole is released complete.
+     - The running number is compared with the window base first. Behind
+       the base is a duplicate, and base + W or beyond is dropped unmarked.
+     - ``duplicates``, message model
+   * - S2
+     - serious
+     - The driver is slow to take a block. The engine wraps round its host
+       buffer slots and overwrites a slot that the driver still reads.
+     - A ``SLOT_CREDIT`` register per context, written by the driver. A
+       leader without credit is refused.
+     - ``exhaustion``
+   * - S3
+     - serious
+     - An asynchronous reset assertion reaches the AXI4 and resend
+       sequencers mid-transfer, and can catch a ring node's toggle and make
+       a false register write.
+     - The assertion is synchronized. The sequencers stop taking input two
+       cycles after the reset falls, and the datapath clears a cycle later.
+     - ``core_reset``, ``ring_reset``, sign-off's crossing check
+   * - S4
+     - serious
+     - The partition is never told that the top released a block, so its
+       two entries fill and every later leader is refused.
+     - ``release_valid`` and ``release_context[3:0]`` from the top. A third
+       block's leader while two are open is refused.
+     - ``workload`` (many blocks per context), ``exhaustion``
+   * - S5
+     - moderate
+     - Packets lost at the end of the last block are never requested,
+       because the scan stops at the highest received packet.
+     - After a timeout with no new packet, the scan runs on to the open
+       block's trailer within the window.
+     - ``loss`` (loss at the end of the last block), message model
