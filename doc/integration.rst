@@ -1,0 +1,193 @@
+Integration notes
+=================
+
+Hessonite-SRE is handed to the chip as one hard block, ``sre_top``, which
+holds four placed copies of the hardened partition ``sre_port`` and 18 SRAMs
+of the IHP SG13G2 kit. It sits between the MAC cluster to the south and the
+PCIe controller to the north, in an outline of about 6.4 mm by 1.6 mm. That
+outline is the plan's estimate (Plan, section Floorplan), and the outline
+frozen at RTL freeze replaces it. What the block does at its ports is in
+Interface.
+
+Views
+-----
+
+The Makefile builds every view of both levels from a clean checkout. Nothing
+under the build folder is kept in the repository.
+
+=========  ==========================================================
+View       Content
+=========  ==========================================================
+GDS        ``sre_top`` with the four partitions and all SRAMs merged
+           in, and ``sre_port`` alone
+LEF        Abstract of each level: outline, signal pins, TopMetal1
+           supply pins and obstructions on Metal1 to TopMetal1
+Liberty    Timing view of each level at slow (1.08 V, 125 C), typical
+           (1.20 V, 25 C) and fast (1.32 V, -40 C)
+Netlist    Routed Verilog of each level, with the scan chains stitched
+SPEF       Parasitics of each level at each corner
+SDC        Constraints of each level for ``func`` and ``shift``
+=========  ==========================================================
+
+Each Liberty view is written with its own corner alone loaded. With several
+corners loaded, the fast view would carry the slow clock-to-output delay and
+hide hold misses at the chip. The views are written from an SDC without a
+driving cell on the clock ports, so that no arc counts a driver that the chip
+supplies. In a flat timing run, the partition's netlist and SPEF apply to each
+of ``u_port0`` to ``u_port3`` through its instance path.
+
+Pins
+----
+
+The flow writes the order of the pins on each edge, for each level, as the
+Pin order. It is the reference for the chip's routing to the block. The sides
+are as follows.
+
+=====  ===========================================================  =====
+Edge   Ports                                                        Count
+=====  ===========================================================  =====
+north  ``axi_*`` over the middle of the block, and ``core_clk``,    152
+       ``ring_clk``, ``core_rst_n``, ``ring_rst_n``, ``test_mode``
+       and ``scan_en`` in the middle
+south  ``mac0_*`` to ``mac3_*``, each under its own port's           361
+       partition, ``resend_*`` under the middle, and ``scan_in``
+       and ``scan_out`` under each level
+west   ``ring_in_*``                                                9
+east   ``ring_out_*``                                               9
+=====  ===========================================================  =====
+
+The block is placed R0, with the south edge towards the MACs. The views and
+the Pin order are written for R0. An orientation that flips north and south
+would put the AXI4 master next to the MACs.
+
+Clocks and resets
+-----------------
+
+=================  ============================================================
+Port               What the chip must supply
+=================  ============================================================
+``core_clk``       103 MHz (9.708 ns) in ``func``, 25 MHz in ``shift``.
+                   It must run while ``core_rst_n`` is low.
+``ring_clk``       25 MHz, asynchronous to ``core_clk`` in ``func``. In
+                   ``shift`` it is the same tester clock as ``core_clk``.
+``core_rst_n``     Active low, asserted and released at any time, at least
+``ring_rst_n``     4 cycles of its own clock long
+``test_mode``      0 in ``func``, 1 in ``shift``, static in each mode
+``scan_en``        0 in ``func``, 1 during shift
+=================  ============================================================
+
+No port uses a divided clock, and the block needs no phase relation between
+its two clocks in ``func``. Each level synchronizes both edges of each reset
+in its own clock domain, so the chip needs no reset synchronizer of its own
+for this block. The behaviour of a reset of one domain alone is in Interface,
+section Clocks and resets. The clock insertion delay into the block is in its
+Liberty views, and the chip's tree balances against it.
+
+The port budgets are counted from the mean clock arrival at the block's port
+registers.
+
+=================================  =========================================
+Ports                              Input and output delay in ``func`` (ns)
+=================================  =========================================
+``mac*``                           3.9
+``axi_*``                          4.9
+``resend_*``                       4.4
+``ring_in_*``, ``ring_out_*``      18
+=================================  =========================================
+
+Scan
+----
+
+========================================  ============================
+Scan bits                                 Chains of
+========================================  ============================
+``scan_in[15:0]``, ``scan_out[15:0]``     ``sre_top``, its own flops
+``scan_in[31:16]``, ``scan_out[31:16]``   ``u_port0``
+``scan_in[47:32]``, ``scan_out[47:32]``   ``u_port1``
+``scan_in[63:48]``, ``scan_out[63:48]``   ``u_port2``
+``scan_in[79:64]``, ``scan_out[79:64]``   ``u_port3``
+========================================  ============================
+
+Each bit is one chain from ``scan_in`` to the ``scan_out`` of the same index.
+Each level has 16 chains balanced to within one flop. A partition's chain is
+about 219 flops long (estimate), and the stitched netlist gives the real
+lengths. The chains shift at 25 MHz with ``test_mode`` and ``scan_en`` at 1.
+The chip's decompressor drives all 80 inputs and its XOR compactor takes all
+80 outputs.
+
+In ``test_mode`` the reset synchronizers are bypassed, so the tester holds
+``core_rst_n`` and ``ring_rst_n`` high during shift. Every SRAM then returns
+the last data written to it from a register, so no unknown value reaches a
+scan flop or the compactor. Where a chain passes from ``ring_clk`` flops to
+``core_clk`` flops, a lockup latch holds the data for half a cycle.
+
+Supply
+------
+
+The block has one supply, VDD, and one ground, VSS. The SRAMs' ``VDD!`` and
+``VDDARRAY!`` are joined to VDD and their ``VSS!`` to VSS inside the block.
+The supply pins are vertical TopMetal1 straps over the whole outline, VDD and
+VSS alternating at half the block's strap pitch. The partitions' straps lie on
+the same pitch as the top's, so the pattern runs unbroken across the block.
+Both nets are whole without TopMetal2, so the block's own LVS needs no metal
+of the chip.
+
+The chip's grid runs horizontal TopMetal2 straps over the block and drops
+TopVia2 at every crossing with a TopMetal1 strap of the same net. The block
+routes nothing on TopMetal2.
+
+The requirements allow a static drop of 3% on each rail inside the block,
+2.0% in a partition and 1.0% at the top, counted from the TopMetal1 pins as
+if each were fed along its length. The drop in the chip's TopMetal2 grid, and
+along a TopMetal1 strap between two TopMetal2 crossings, is the chip's share.
+TopMetal1 has 0.021 ohm a square (the kit's technology LEF), so the chip's
+TopMetal2 pitch sets that part of the drop.
+
+Placement
+---------
+
+The block obstructs Metal1 to TopMetal1 over its whole outline, and the chip
+places no cells and routes no wires on those layers inside it. TopMetal2 over
+the block belongs to the chip's grid. We ask for a strip of 10 um free of
+chip cells along each edge, so that the chip's wires reach every pin
+straight. The width is an estimate, and the first route at the chip should
+confirm it.
+
+Rebanking cost
+--------------
+
+The kit's release withdrew ``RM_IHPSG13_1P_1024x64_c2_bm_bist``, of which
+each port's payload buffer used two. It now uses four
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` of the same 16 KB. Sizes are from the
+kit's LEF of each macro.
+
+==============================  ==================  ============  =====  =============
+Payload buffer of one port      Macro size (um)     Area (um2)    Count  Total (um2)
+==============================  ==================  ============  =====  =============
+Earlier plan, 1024x64           784.48 x 336.46     263,946.14    2      527,892.28
+Rebanked, 512x64                784.48 x 191.34     150,102.40    4      600,409.61
+Difference                                                               +72,517.33
+==============================  ==================  ============  =====  =============
+
+The macros of one port grow by 72,517 um2 (13.7%), and those of the four
+ports by 290,069 um2, 0.29 mm2. At the partitions' 52% utilization the core
+of each partition grows by 72,517 / 0.52 = 139,456 um2, and the four by
+0.56 mm2, about 5% of a 6.4 mm by 1.6 mm die (estimate). With the SRAMs in
+facing pairs around 60 um channels, the stack grows from
+2 x 336.46 + 60 = 733 um to 4 x 191.34 + 2 x 60 = 885 um tall. The
+kit's typical Liberty gives both buffers the same leakage, 4 x 396 nW against
+2 x 792 nW.
+
+The rebanking also adds logic, a 4:1 select in place of a 2:1 on the 64-bit
+read data and two more 64-bit bank data registers. The two registers are
+128 scan flops of 68.95 um2, 8,825 um2 a partition (estimate). The cell area
+that the rebanking added, and the partition and die areas it led to, come
+from the first synthesis and the routed partition.
+
+===========================================  =================================
+Figure                                       Value
+===========================================  =================================
+cell area of the bank registers and select   not yet run
+partition core area                          not yet run
+die area                                     not yet run
+===========================================  =================================
