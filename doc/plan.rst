@@ -94,18 +94,16 @@ Payload buffer
   SRAM, so a waiting write and a new write to another bank go in the same
   cycle.
 
-  A bank is read twice in a row only where one packet's reads end and the
-  next packet's begin, because every packet starts at word 0 of a page, in
-  bank 0. A write then waits two cycles, and the parser's next word, which
-  comes two cycles later at the earliest, goes to another bank. Two entries
-  cover this case. They do not cover a run of packets of one word (8 payload
-  bytes or fewer) read back to back from one port, because every such read
-  falls in bank 0. The parser writes a given bank at most every eighth cycle,
-  so 17 such reads in a row can hold three writes to bank 0, one more than
-  the buffer takes. The top therefore never starts two packets of one port in
-  consecutive cycles. A bank is then never read in more than two cycles
-  running. The bitmap's rate of one operation every second cycle gives this
-  where reads follow the bitmap's decisions in order.
+  A bank could be read twice in a row only where one packet's reads end and
+  the next packet's begin, because every packet starts at word 0 of a page,
+  in bank 0. A run of one-word packets (8 payload bytes or fewer) would then
+  read bank 0 every cycle and hold its writes back for as long as the run
+  lasts. The scatter engine prevents this. Between two packets it spends at
+  least two cycles on the next packet's first burst and reads nothing, so no
+  bank is ever read in two cycles running. A waiting
+  write therefore always goes in the cycle after it met the read, before the
+  parser's next word, which comes two cycles later at the earliest. The
+  second entry of the write buffer is margin.
 
   Throughput is the same as with the two 1024x64 banks of the earlier plan.
   There, the bank was address bit 0, reads alternated between the two banks,
