@@ -1,0 +1,28 @@
+# Hessonite-SRE build
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD ?= build
+
+-include tools/tools.mk
+-include flow/flow.mk
+-include model/model.mk
+-include tools/bench.mk
+
+.PHONY: help test elaborate signoff-function lock
+
+help:
+	@echo "make test        the checks that CI runs"
+	@echo "make model       the protocol models (not in CI)"
+	@echo "make elaborate   elaboration at STREAMS_PER_PORT 4, 8, 9 and 12"
+	@echo "make signoff     every level from a clean checkout to GDS, then sign-off"
+
+lock:
+	signoff lock
+
+elaborate:
+	checks/elaborate_sizes.sh $(BUILD)/elaborate
+
+signoff-function:
+	signoff run signoff/sre_top.toml --only lock,design,bench --out $(BUILD)/signoff/function_top
+	signoff run signoff/sre_port.toml --only lock,design,bench --out $(BUILD)/signoff/function_port

@@ -1,0 +1,37 @@
+# Top level with its four port partitions
+include = "signoff/sre_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/sre_top/synth/sre_top.v"
+def = "build/sre_top/final/sre_top.def"
+gds = "build/sre_top/final/sre_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sre_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sre_top_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "sre_port"
+lef = "build/sre_port/views/sre_port.lef"
+gds = "build/sre_port/final/sre_port.gds"
+lib = { slow = "build/sre_port/views/sre_port_slow.lib", typical = "build/sre_port/views/sre_port_typ.lib", fast = "build/sre_port/views/sre_port_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the layout flow after global placement"
