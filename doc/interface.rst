@@ -238,8 +238,8 @@ Bits     Field
 29:26    context
 25       block: 0 current, 1 previous (always 0 for a leader)
 24:23    pages: 0 for leader and trailer, 1 to 3 for payload
-22:18    host buffer slot of the block
-17:15    0
+22:17    host buffer slot of the block
+16:15    0
 14:10    third page
 9:5      second page
 4:0      first page
@@ -264,7 +264,10 @@ Conflicts in the partition
   A read from the top always takes its bank in the cycle it asks. A write of
   the parser that meets it waits in a two-entry write buffer and goes in the
   next cycle that its bank is free; a read that follows in that buffer's
-  bank sees the waiting word (the buffer is searched). A page returned in the
+  bank sees the waiting word (the buffer is searched). Between the last read of one packet and the
+  first read of the next, the top leaves at least two cycles without a read,
+  so that a waiting write gets its bank even when every packet starts in
+  bank 0. A page returned in the
   same cycle as an allocation can be allocated again from the next cycle on.
   A register write over the ring that changes a tag, the seed or a payload
   size during traffic takes effect between two frames: a frame in the parser
@@ -414,14 +417,14 @@ Release
 Register ring
 -------------
 
-=================  =====  ===========================================
-Port               Dir    Use
-=================  =====  ===========================================
-ring_in_data[7:0]  in     frame byte
-ring_in_valid      in     frame byte valid
-ring_out_data[7:0] out    frame byte
-ring_out_valid     out    frame byte valid
-=================  =====  ===========================================
+===================  =====  ===========================================
+Port                 Dir    Use
+===================  =====  ===========================================
+ring_in_data[7:0]    in     frame byte
+ring_in_valid        in     frame byte valid
+ring_out_data[7:0]   out    frame byte
+ring_out_valid       out    frame byte valid
+===================  =====  ===========================================
 
 The ring runs from ``ring_in`` at the top through ``u_port0``, ``u_port1``,
 the top's own node, ``u_port2`` and ``u_port3`` to ``ring_out``. A frame is
