@@ -1,11 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before any design work, against the requirements
-alone, by reviewers who had no part in it. Each fault below was shown with a
-concrete case, and the plan and Interface were fixed as the table says. R1 to
-R14 come from the first review. S1 to S5 come from a second review of the
-fixed plan. Bench runs are named by their ``+test`` argument. The message
+The plan was reviewed against the requirements before any design work.
+Each fault below comes with a concrete case, and the plan and the Interface
+were fixed as the table says. R1 to R14 come from the first review and S1 to
+S5 from a second review of the fixed plan. Bench runs are named by their ``+test`` argument. The message
 model is one of the two Murphi models that ``make model`` runs (Protocol
 models).
 
