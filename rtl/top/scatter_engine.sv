@@ -19,7 +19,7 @@ module scatter_engine
   input  logic [1:0]             job_kind,
   input  logic [1:0]             job_port,
   input  logic [STREAM_BITS-1:0] job_stream,
-  input  logic [4:0]             job_slot,
+  input  logic [5:0]             job_slot,
   input  logic [15:0]            job_packet_index,
   input  logic [15:2]            job_payload_size,
   input  logic [10:0]            job_length,
@@ -91,7 +91,7 @@ module scatter_engine
   logic                   payload_accept;
   logic [1:0]             job_port_q;
   logic [STREAM_BITS-1:0] job_stream_q;
-  logic [4:0]             job_slot_q;
+  logic [HOST_SLOT_BITS-1:0] job_slot_q;
   logic [15:0]            job_index_q;
   logic [15:2]            job_size_q;
   logic [10:0]            job_length_q;
@@ -202,7 +202,7 @@ module scatter_engine
   always_ff @(posedge job_clock) begin
     job_port_q <= job_port;
     job_stream_q <= job_stream;
-    job_slot_q <= job_slot;
+    job_slot_q <= job_slot[HOST_SLOT_BITS-1:0];
     job_index_q <= job_packet_index;
     job_size_q <= job_payload_size;
     job_length_q <= job_length;
@@ -263,7 +263,7 @@ module scatter_engine
   // Page table: lookups first, ring accesses in free cycles
   assign table_go = table_request && !stage0_valid && !table_pending && !table_done;
   assign table_enable = stage0_valid || table_go;
-  assign table_address = stage0_valid ? {job_stream_q, job_slot_q[HOST_SLOT_BITS-1:0]} : table_index;
+  assign table_address = stage0_valid ? {job_stream_q, job_slot_q} : table_index;
 
   sram_1024x32 u_page_table (
     .clock     (clock),
@@ -491,7 +491,7 @@ module scatter_engine
 
   always_comb begin
     case (record_beat)
-      3'd0: record_data = {record_count, job_record_status, 3'(0), job_slot, 8'(job_stream), 6'd0, job_kind};
+      3'd0: record_data = {record_count, job_record_status, 2'd0, job_slot, 8'(job_stream), 6'd0, job_kind};
       3'd1: record_data = job_block_id;
       3'd7: record_data = '0;
       3'd2: record_data = job_record_body[63:0];
@@ -616,6 +616,11 @@ module scatter_engine
 
   assert property (@(posedge clock) disable iff (!reset_n) !(response_valid && !(token_pop && head_read)))
     else $error("scatter_engine: read response with no read waiting for it");
+
+  // The partition relies on two cycles without a read between packets, which the idle and address states give
+  assert property (@(posedge clock) disable iff (!reset_n)
+                   (token_issue && token_read && (beat_index == 8'd0)) |-> !($past(|rd_req_valid) || |rd_req_valid))
+    else $error("scatter_engine: no read gap before a packet");
 
   assert property (@(posedge clock) disable iff (!reset_n) $onehot0(rd_rsp_valid))
     else $error("scatter_engine: two ports answered in one cycle");
