@@ -1,0 +1,370 @@
+# Holds a placed DEF and the flow's settings to the floorplan and scan targets of its level
+set level $::env(FLOW_LEVEL)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+source flow/macro_list.tcl
+source flow/cells.tcl
+source flow/$level/settings.tcl
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+if {$level eq "sre_top"} {
+  read_lef build/sre_port/views/sre_port.lef
+}
+read_def $::env(FLOW_DEF)
+
+set block [ord::get_db_block]
+set failures 0
+proc pass {topic text} {
+  puts "floorplan check: pass $topic: $text"
+}
+proc fail {topic text} {
+  puts "floorplan check: FAIL $topic: $text"
+  incr ::failures
+}
+proc um {dbu} {
+  expr {$dbu / 1e3}
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+
+# Utilization: cells and macros over the core, with room left for the tree and repair
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set used [expr {100 * ($cell_area + $macro_area) / $core_area}]
+set target [expr {100 * $utilization}]
+if {$used > $target + 1.0 || $used < $target - 10.0} {
+  fail utilization [format "%.1f%% of the core, where the plan has %.0f%% after the tree and repair" $used $target]
+} else {
+  pass utilization [format "%.1f%% of the core (plan %.0f%% after the tree and repair)" $used $target]
+}
+
+# Keep-outs: no cell within a macro's halo
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    set halo_x [expr {round($macro_halo_x * 1e3)}]
+    set halo_y [expr {round($macro_halo_y * 1e3)}]
+    if {[$box xMax] > [$keep xMin] - $halo_x && [$box xMin] < [$keep xMax] + $halo_x &&
+        [$box yMax] > [$keep yMin] - $halo_y && [$box yMin] < [$keep yMax] + $halo_y} {
+      lappend intruders "[$inst getName] in the halo of [$macro getName]"
+    }
+  }
+}
+if {[llength $intruders] > 0} {
+  fail keep-outs "[llength $intruders] cells, first [lindex $intruders 0]"
+} else {
+  pass keep-outs "no cell within $macro_halo_x x $macro_halo_y um of a macro"
+}
+
+# Routing layers: nothing on TopMetal2, which the chip grid owns
+set on_top_metal2 {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+        lappend on_top_metal2 "pin [$bterm getName]"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal2"} {
+        lappend on_top_metal2 "supply wire of [$net getName]"
+      }
+    }
+  }
+}
+foreach grid [$block getTrackGrids] {
+  if {[[$grid getTechLayer] getName] eq "TopMetal2"} {
+    lappend on_top_metal2 "tracks"
+  }
+}
+if {[llength $on_top_metal2] > 0 || [lindex [split $signal_layers -] end] ne "TopMetal1"} {
+  fail layers "TopMetal2 holds [lindex $on_top_metal2 0], signal layers $signal_layers"
+} else {
+  pass layers "signals on $signal_layers, nothing on TopMetal2"
+}
+
+# Grid: TopMetal1 straps on the pitch, VSS half a pitch after VDD, the pattern its own mirror image
+set straps {}
+foreach net {VDD VSS} {
+  set supply [$block findNet $net]
+  if {$supply eq "NULL"} {
+    continue
+  }
+  foreach swire [$supply getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal1" && [$wire getDY] > [$wire getDX]} {
+        lappend straps [list $net [format %.3f [um [expr {([$wire xMin] + [$wire xMax]) / 2.0}]]]]
+      }
+    }
+  }
+}
+set die_left [um [$die xMin]]
+set die_width [um [$die dx]]
+set grid_faults {}
+foreach strap $straps {
+  lassign $strap net x
+  set offset [expr {$x - $die_left - $strap_first - ($net eq "VDD" ? 0.0 : $strap_pitch / 2)}]
+  if {abs($offset - round($offset / $strap_pitch) * $strap_pitch) > 0.001} {
+    lappend grid_faults "$net strap at $x off the pitch"
+  }
+  if {$level eq "sre_port" && [list $net [format %.3f [expr {2 * $die_left + $die_width - $x}]]] ni $straps} {
+    lappend grid_faults "$net strap at $x without a mirror image under MY"
+  }
+}
+if {[llength $straps] == 0 || [llength $grid_faults] > 0} {
+  fail grid "[llength $straps] TopMetal1 straps; [lindex $grid_faults 0]"
+} else {
+  pass grid "[llength $straps] TopMetal1 straps on the $strap_pitch um pitch, VSS at half a pitch"
+}
+
+# Port names that match patterns such as desc_data[*]
+proc ports_of {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set glob [string map {[ \\[ ] \\]} $pattern]
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[string match $glob [$bterm getName]]} {
+        lappend names [$bterm getName]
+      }
+    }
+  }
+  return $names
+}
+
+# The edge of the die that a port's pin lies on
+proc pin_side {bterm} {
+  set die [[ord::get_db_block] getDieArea]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$box yMax] >= [$die yMax]} {
+    return north
+  } elseif {[$box yMin] <= [$die yMin]} {
+    return south
+  } elseif {[$box xMin] <= [$die xMin]} {
+    return west
+  } elseif {[$box xMax] >= [$die xMax]} {
+    return east
+  }
+  return inside
+}
+
+if {$level eq "sre_port"} {
+  # Banks: R0 over MX in two pairs, stacked flush into the north-west corner
+  set banks {}
+  foreach macro $macros {
+    if {[[$macro getMaster] getName] eq $bank_macro} {
+      lappend banks [list [$macro getName] [[$macro getBBox] yMax] $macro]
+    }
+  }
+  set banks [lsort -integer -decreasing -index 1 $banks]
+  set bank_faults {}
+  set top [$core yMax]
+  foreach bank $banks orientation {R0 MX R0 MX} space_below [list $pin_channel $pair_gap $pin_channel 0] {
+    lassign $bank name y macro
+    set box [$macro getBBox]
+    if {[$macro getOrient] ne $orientation} {
+      lappend bank_faults "$name is [$macro getOrient], not $orientation"
+    }
+    if {[$box xMin] != [$core xMin] || abs([$box yMax] - $top) > 5} {
+      lappend bank_faults "$name is off the stack at ([um [$box xMin]], [um [$box yMin]])"
+    }
+    set top [expr {[$box yMin] - round($space_below * 1e3)}]
+  }
+  if {[llength $banks] != 4 || [llength $bank_faults] > 0} {
+    fail macros "[llength $banks] banks; [lindex $bank_faults 0]"
+  } else {
+    pass macros "four banks R0, MX, R0, MX in the north-west corner, pin channels $pin_channel um"
+  }
+
+  # Pins: north ones over the east column, MAC and scan on the south edge, no other
+  set stack_right [$core xMin]
+  foreach bank $banks {
+    set stack_right [expr {max($stack_right, [[[lindex $bank 2] getBBox] xMax])}]
+  }
+  set east_column [expr {$stack_right + round($macro_halo_x * 1e3)}]
+  set north [ports_of [concat {*}$north_groups]]
+  set south [ports_of [concat $mac_pins {scan_in[*] scan_out[*]}]]
+  set pin_faults {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set side [pin_side $bterm]
+    if {$name in $north} {
+      if {$side ne "north"} {
+        lappend pin_faults "$name is on the $side edge, not the north"
+      } elseif {[[[lindex [$bterm getBPins] 0] getBBox] xMin] < $east_column} {
+        lappend pin_faults "$name lies over the SRAM stack at x [um [[[lindex [$bterm getBPins] 0] getBBox] xMin]], west of [um $east_column]"
+      }
+    } elseif {$name in $south} {
+      if {$side ne "south"} {
+        lappend pin_faults "$name is on the $side edge, not the south"
+      }
+    } else {
+      lappend pin_faults "$name has no side in the plan"
+    }
+  }
+  if {[llength $pin_faults] > 0} {
+    fail pins "[llength $pin_faults] misplaced, first: [lindex $pin_faults 0]"
+  } else {
+    pass pins "[llength $north] north pins east of x [um $east_column], [llength $south] south pins"
+  }
+}
+
+# Scan chains, traced from each scan_in port through SCD or a lockup latch to the scan_out port
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set next "NULL"
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+        foreach pin {CLK A} {
+          if {[$driver findITerm $pin] ne "NULL"} {
+            set next [[$driver findITerm $pin] getNet]
+            break
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+# Scan inputs behind a net, through buffers, and the ports that it reaches
+proc chain_loads {net} {
+  set loads {}
+  set ports {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach bterm [$net getBTerms] {
+      lappend ports [$bterm getName]
+    }
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      set cell [[$inst getMaster] getName]
+      set pin [[$term getMTerm] getName]
+      if {($cell eq $::scan_flop && $pin eq "SCD") || ($cell eq $::lockup_latch && $pin eq "D")} {
+        lappend loads $inst
+      } elseif {[string match sg13g2_buf_* $cell] || [string match sg13g2_dlygate* $cell]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  list $loads $ports
+}
+
+set scan_total 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $scan_flop} {
+    incr scan_total
+  }
+}
+set chain_faults {}
+set lengths {}
+set latches 0
+set latched ""
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set out [$block findBTerm "scan_out\[$chain\]"]
+  if {$port eq "NULL" || $out eq "NULL" || [$port getNet] eq "NULL"} {
+    lappend chain_faults "chain $chain has no ports"
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  set clock ""
+  set last ""
+  while {1} {
+    lassign [chain_loads $net] loads ports
+    if {[llength $loads] != 1} {
+      if {[llength $loads] > 1} {
+        lappend chain_faults "chain $chain forks after [expr {$last eq "" ? "its port" : [$last getName]}]"
+      } elseif {"scan_out\[$chain\]" ni $ports} {
+        lappend chain_faults "chain $chain does not reach scan_out\[$chain\]"
+      }
+      break
+    }
+    set next [lindex $loads 0]
+    if {[[$next getMaster] getName] eq $lockup_latch} {
+      incr latches
+      set latched [clock_port [$next findITerm GATE_N]]
+    } else {
+      set flop_clock [clock_port [$next findITerm CLK]]
+      if {$clock ne "" && $flop_clock ne $clock && $latched ne $clock} {
+        lappend chain_faults "chain $chain passes from $clock to $flop_clock at [$next getName] without a lockup latch"
+      }
+      set clock $flop_clock
+      set latched ""
+      set last $next
+      incr length
+    }
+    set net [[$next findITerm Q] getNet]
+    if {$net eq "NULL" || $length > $scan_total} {
+      lappend chain_faults "chain $chain breaks after [$next getName]"
+      break
+    }
+  }
+  if {$last ne ""} {
+    foreach pattern $first_stage_patterns {
+      if {[string match $pattern [string map {\\ {}} [$last getName]]]} {
+        lappend chain_faults "chain $chain ends on the synchronizer stage [$last getName]"
+      }
+    }
+  }
+  lappend lengths $length
+}
+set stitched [tcl::mathop::+ 0 {*}$lengths]
+if {[llength $lengths] > 0 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  lappend chain_faults "lengths from [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+}
+if {$stitched != $scan_total} {
+  lappend chain_faults "$stitched of $scan_total scan flops are on a chain"
+}
+if {[llength $chain_faults] > 0} {
+  fail scan "[llength $chain_faults] faults, first: [lindex $chain_faults 0]"
+} else {
+  pass scan "$chain_count chains of $lengths flops, $latches lockup latches"
+}
+
+if {$failures > 0} {
+  puts "floorplan check: $failures targets missed in $::env(FLOW_DEF)"
+  exit 1
+}
+puts "floorplan check: all targets met in $::env(FLOW_DEF)"
