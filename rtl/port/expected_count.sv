@@ -1,9 +1,9 @@
 // Expected payload packet count of a block from its leader,
 // E = ceil(size_x * size_y * bits_per_pixel / (8 * payload_size)).
-// A shift-and-add multiplier takes two multiplier bits a cycle and a
-// restoring divider two quotient bits a cycle, about 24 cycles in all, which
-// leaders, a few per block, easily allow. Because the payload size is a
-// multiple of 4 the division is by 32 and then by payload_size / 4.
+// A shift-and-add multiplier and a restoring divider each take one bit a
+// cycle, about 45 cycles in all, which leaders, a few per block, easily allow.
+// Because the payload size is a multiple of 4 the division is by 32 and then
+// by payload_size / 4.
 module expected_count (
   input  logic        clock,
   input  logic        reset_n,
@@ -22,15 +22,18 @@ module expected_count (
     MULTIPLY_SIZE,
     MULTIPLY_DEPTH,
     ROUND,
+    CHECK,
     DIVIDE,
     FINISH
   } state_t;
 
   state_t      state;
-  logic [3:0]  steps;
+  logic [4:0]  steps;
   logic [39:0] product;
   logic [39:0] multiplicand;
   logic [15:0] multiplier;
+  logic [13:0] divisor;
+  logic [34:0] dividend;
   logic [13:0] remainder;
   logic [17:0] quotient;
   logic        overflow;
@@ -38,29 +41,14 @@ module expected_count (
   // Multiplier step
   logic [39:0] product_next;
 
-  assign product_next = product
-                        + (multiplier[0] ? multiplicand : 40'd0)
-                        + (multiplier[1] ? {multiplicand[38:0], 1'b0} : 40'd0);
+  assign product_next = product + (multiplier[0] ? multiplicand : 40'd0);
 
-  // Divider step, two quotient bits
-  logic [34:0] dividend;
-  logic [14:0] partial_first;
-  logic [14:0] partial_second;
-  logic [13:0] remainder_first;
-  logic [13:0] remainder_next;
-  logic        bit_first;
-  logic        bit_second;
+  // Divider step
+  logic [14:0] partial;
+  logic        quotient_bit;
 
-  assign dividend = 35'((product + 40'd31) >> 5);
-
-  always_comb begin
-    partial_first = {remainder, multiplicand[39]};
-    bit_first = partial_first >= {1'b0, payload_size};
-    remainder_first = 14'(bit_first ? partial_first - {1'b0, payload_size} : partial_first);
-    partial_second = {remainder_first, multiplicand[38]};
-    bit_second = partial_second >= {1'b0, payload_size};
-    remainder_next = 14'(bit_second ? partial_second - {1'b0, payload_size} : partial_second);
-  end
+  assign partial = {remainder, dividend[17]};
+  assign quotient_bit = partial >= {1'b0, divisor};
 
   // Rounded quotient
   logic [18:0] rounded;
@@ -80,37 +68,41 @@ module expected_count (
         IDLE: begin
           if (start) begin
             state <= MULTIPLY_SIZE;
-            steps <= 4'd7;
+            steps <= 5'd15;
           end
         end
 
         MULTIPLY_SIZE: begin
-          if (steps == 4'd0) begin
+          if (steps == 5'd0) begin
             state <= MULTIPLY_DEPTH;
-            steps <= 4'd3;
+            steps <= 5'd7;
           end else begin
-            steps <= steps - 4'd1;
+            steps <= steps - 5'd1;
           end
         end
 
         MULTIPLY_DEPTH: begin
-          if (steps == 4'd0) begin
+          if (steps == 5'd0) begin
             state <= ROUND;
           end else begin
-            steps <= steps - 4'd1;
+            steps <= steps - 5'd1;
           end
         end
 
         ROUND: begin
+          state <= CHECK;
+        end
+
+        CHECK: begin
           state <= DIVIDE;
-          steps <= 4'd8;
+          steps <= 5'd17;
         end
 
         DIVIDE: begin
-          if (steps == 4'd0) begin
+          if (steps == 5'd0) begin
             state <= FINISH;
           end else begin
-            steps <= steps - 4'd1;
+            steps <= steps - 5'd1;
           end
         end
 
@@ -118,7 +110,7 @@ module expected_count (
           state <= IDLE;
           done <= 1'b1;
           count <= rounded[15:0];
-          count_ok <= !overflow && (payload_size != 14'd0) && (rounded != 19'd0)
+          count_ok <= !overflow && (divisor != 14'd0) && (rounded != 19'd0)
                       && (rounded <= 19'd65534);
         end
 
@@ -135,39 +127,43 @@ module expected_count (
         product <= '0;
         multiplicand <= {24'd0, size_x};
         multiplier <= size_y;
+        divisor <= payload_size;
       end
 
       MULTIPLY_SIZE: begin
-        if (steps == 4'd0) begin
+        if (steps == 5'd0) begin
           product <= '0;
           multiplicand <= product_next;
           multiplier <= {8'd0, bits_per_pixel};
         end else begin
           product <= product_next;
-          multiplicand <= {multiplicand[37:0], 2'd0};
-          multiplier <= {2'd0, multiplier[15:2]};
+          multiplicand <= {multiplicand[38:0], 1'b0};
+          multiplier <= {1'b0, multiplier[15:1]};
         end
       end
 
       MULTIPLY_DEPTH: begin
         product <= product_next;
-        multiplicand <= {multiplicand[37:0], 2'd0};
-        multiplier <= {2'd0, multiplier[15:2]};
+        multiplicand <= {multiplicand[38:0], 1'b0};
+        multiplier <= {1'b0, multiplier[15:1]};
+      end
+
+      ROUND: begin
+        dividend <= 35'((product + 40'd31) >> 5);
       end
 
       // The quotient has 18 bits, so a dividend whose top 17 bits already
       // reach the divisor gives a count far above the limit.
-      ROUND: begin
-        overflow <= dividend[34:18] >= {3'd0, payload_size};
+      CHECK: begin
+        overflow <= dividend[34:18] >= {3'd0, divisor};
         remainder <= dividend[31:18];
-        multiplicand <= {dividend[17:0], 22'd0};
         quotient <= '0;
       end
 
       DIVIDE: begin
-        remainder <= remainder_next;
-        quotient <= {quotient[15:0], bit_first, bit_second};
-        multiplicand <= {multiplicand[37:0], 2'd0};
+        remainder <= 14'(quotient_bit ? partial - {1'b0, divisor} : partial);
+        quotient <= {quotient[16:0], quotient_bit};
+        dividend <= {dividend[33:0], 1'b0};
       end
 
       default: begin

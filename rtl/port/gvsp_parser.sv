@@ -1,7 +1,7 @@
 // Frame parser of the port. It checks each frame beat by beat as it arrives,
 // with both checksums summed on the fly, hashes the source onto a context,
 // allocates pages once the UDP length is known and writes the payload into
-// them, packed into 64-bit words. Four cycles after the last beat it either
+// them, packed into 64-bit words. Five cycles after the last beat it either
 // drops the frame with its cause and returns its pages, or hands a record to
 // the stream lookup. The MAC is never stalled outside reset.
 module gvsp_parser
@@ -272,18 +272,16 @@ module gvsp_parser
     end
   end
 
-  // Checksum words of the beat
+  // Checksum lanes of the beat
   logic [16:0] data_end;
   logic [3:0]  udp_lanes;
-  logic [15:0] udp_word_high;
-  logic [15:0] udp_word_low;
-  logic [16:0] ip_beat_sum;
-  logic [16:0] udp_beat_sum;
+  logic [1:0]  ip_words;
   logic        sum_valid;
   logic        sum_first;
   logic        sum_last;
-  logic [16:0] ip_sum_beat;
-  logic [16:0] udp_sum_beat;
+  logic [31:0] sum_data;
+  logic [3:0]  sum_udp_lanes;
+  logic [1:0]  sum_ip_words;
 
   always_ff @(posedge clock) begin
     data_end <= {1'b0, total_length} + 17'd14;
@@ -304,18 +302,8 @@ module gvsp_parser
       end
     end
 
-    udp_word_high = {udp_lanes[0] ? big[31:24] : 8'd0, udp_lanes[1] ? big[23:16] : 8'd0};
-    udp_word_low = {udp_lanes[2] ? big[15:8] : 8'd0, udp_lanes[3] ? big[7:0] : 8'd0};
-    udp_beat_sum = {1'b0, udp_word_high} + {1'b0, udp_word_low};
-
-    ip_beat_sum = '0;
-    if (at_beat(beat_index, 3)) begin
-      ip_beat_sum = {1'b0, big[15:0]};
-    end else if ((beat_index >= 12'd4) && (beat_index <= 12'd7)) begin
-      ip_beat_sum = {1'b0, big[31:16]} + {1'b0, big[15:0]};
-    end else if (at_beat(beat_index, 8)) begin
-      ip_beat_sum = {1'b0, big[31:16]};
-    end
+    ip_words[1] = (beat_index >= 12'd4) && (beat_index <= 12'd8);
+    ip_words[0] = (beat_index >= 12'd3) && (beat_index <= 12'd7);
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -332,32 +320,70 @@ module gvsp_parser
 
   always_ff @(posedge clock) begin
     if (beat_take) begin
-      ip_sum_beat <= ip_beat_sum;
-      udp_sum_beat <= udp_beat_sum;
+      sum_data <= big;
+      sum_udp_lanes <= udp_lanes;
+      sum_ip_words <= ip_words;
     end
   end
 
-  // Checksum accumulators
-  logic [31:0] ip_accumulator;
-  logic [31:0] udp_accumulator;
+  // Word sums of the beat
+  logic [15:0] udp_word_high;
+  logic [15:0] udp_word_low;
+  logic        add_valid;
+  logic        add_first;
+  logic        add_last;
+  logic [16:0] ip_beat_sum;
+  logic [16:0] udp_beat_sum;
+
+  assign udp_word_high = {sum_udp_lanes[0] ? sum_data[31:24] : 8'd0,
+                          sum_udp_lanes[1] ? sum_data[23:16] : 8'd0};
+  assign udp_word_low = {sum_udp_lanes[2] ? sum_data[15:8] : 8'd0,
+                         sum_udp_lanes[3] ? sum_data[7:0] : 8'd0};
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      add_valid <= 1'b0;
+      add_first <= 1'b0;
+      add_last <= 1'b0;
+    end else begin
+      add_valid <= sum_valid;
+      add_first <= sum_valid && sum_first;
+      add_last <= sum_valid && sum_last;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (sum_valid) begin
+      udp_beat_sum <= {1'b0, udp_word_high} + {1'b0, udp_word_low};
+      ip_beat_sum <= {1'b0, sum_ip_words[1] ? sum_data[31:16] : 16'd0}
+                     + {1'b0, sum_ip_words[0] ? sum_data[15:0] : 16'd0};
+    end
+  end
+
+  // Ones' complement accumulators: the carries above bit 15 are added back
+  // in the next beat, so 18 bits always hold the sum.
+  logic [17:0] ip_accumulator;
+  logic [17:0] udp_accumulator;
   logic        accumulated;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       accumulated <= 1'b0;
     end else begin
-      accumulated <= sum_valid && sum_last;
+      accumulated <= add_valid && add_last;
     end
   end
 
   always_ff @(posedge clock) begin
-    if (sum_valid) begin
-      if (sum_first) begin
-        ip_accumulator <= {15'd0, ip_sum_beat};
-        udp_accumulator <= {15'd0, udp_sum_beat};
+    if (add_valid) begin
+      if (add_first) begin
+        ip_accumulator <= {1'b0, ip_beat_sum};
+        udp_accumulator <= {1'b0, udp_beat_sum};
       end else begin
-        ip_accumulator <= ip_accumulator + {15'd0, ip_sum_beat};
-        udp_accumulator <= udp_accumulator + {15'd0, udp_sum_beat};
+        ip_accumulator <= {2'd0, ip_accumulator[15:0]} + {16'd0, ip_accumulator[17:16]}
+                          + {1'b0, ip_beat_sum};
+        udp_accumulator <= {2'd0, udp_accumulator[15:0]} + {16'd0, udp_accumulator[17:16]}
+                           + {1'b0, udp_beat_sum};
       end
     end
   end
@@ -367,6 +393,7 @@ module gvsp_parser
   logic        end_enabled;
   logic        end_user;
   logic        end_ethernet_ok;
+  logic        end_version_ok;
   logic [13:0] frame_bytes;
   logic [2:0]  last_bytes;
 
@@ -378,6 +405,7 @@ module gvsp_parser
       end_enabled <= at_beat(beat_index, 0) ? port_enable : frame_enabled;
       end_user <= beat_user;
       end_ethernet_ok <= (beat_index >= 12'd4) && mac_ok && type_ok;
+      end_version_ok <= version_ok;
       frame_bytes <= {beat_index, 2'd0} + {11'd0, last_bytes};
     end
   end
@@ -407,9 +435,8 @@ module gvsp_parser
   end
 
   // Frame end, checksum folds
-  logic [17:0] ip_fold;
+  logic [16:0] ip_fold;
   logic [17:0] udp_fold;
-  logic [16:0] ip_fold_once;
   logic [16:0] udp_fold_once;
   logic [15:0] ip_fold_twice;
   logic [15:0] udp_fold_twice;
@@ -419,15 +446,14 @@ module gvsp_parser
 
   always_ff @(posedge clock) begin
     if (accumulated) begin
-      ip_fold <= {2'd0, ip_accumulator[31:16]} + {2'd0, ip_accumulator[15:0]};
-      udp_fold <= {2'd0, udp_accumulator[31:16]} + {2'd0, udp_accumulator[15:0]}
+      ip_fold <= {1'b0, ip_accumulator[15:0]} + {15'd0, ip_accumulator[17:16]};
+      udp_fold <= {2'd0, udp_accumulator[15:0]} + {16'd0, udp_accumulator[17:16]}
                   + 18'h00011 + {2'd0, udp_length};
     end
   end
 
   always_comb begin
-    ip_fold_once = {1'b0, ip_fold[15:0]} + {15'd0, ip_fold[17:16]};
-    ip_fold_twice = ip_fold_once[15:0] + {15'd0, ip_fold_once[16]};
+    ip_fold_twice = ip_fold[15:0] + {15'd0, ip_fold[16]};
     udp_fold_once = {1'b0, udp_fold[15:0]} + {15'd0, udp_fold[17:16]};
     udp_fold_twice = udp_fold_once[15:0] + {15'd0, udp_fold_once[16]};
   end
@@ -721,7 +747,7 @@ module gvsp_parser
   assign leader_offset_y = wire_order(leader_word3[63:32]);
   assign leader_padding = wire_order(leader_word4);
 
-  // Verdict, four cycles after the last beat
+  // Verdict, five cycles after the last beat
   logic [3:0]  verdict_cause;
   logic        gvsp_ok;
   logic        leader_frame;
@@ -747,7 +773,7 @@ module gvsp_parser
       verdict_cause = CAUSE_MAC_ERROR;
     end else if (!end_ethernet_ok) begin
       verdict_cause = CAUSE_ETHERNET;
-    end else if (!(version_ok && ip_sum_ok && fragment_ok && protocol_ok && destination_ok
+    end else if (!(end_version_ok && ip_sum_ok && fragment_ok && protocol_ok && destination_ok
                    && total_length_ok)) begin
       verdict_cause = CAUSE_IP;
     end else if (!(udp_port_ok && udp_length_ok && (!udp_checksum_used || udp_sum_ok))) begin

@@ -267,13 +267,20 @@ module port_ring_node
   logic [CAUSE_COUNT-1:0][31:0]      cause_counter;
   logic [STREAMS_PER_PORT-1:0][31:0] receive_counter;
 
+  // Events are decoded into a step per counter a cycle before the addition
   for (genvar cause = 0; cause < CAUSE_COUNT; cause++) begin : g_cause_counter
     logic        counter_clock;
     logic [1:0]  step;
     logic [31:0] counter_register;
 
-    assign step = {1'b0, parser_event_valid && (parser_event_cause == 4'(cause))}
-                  + {1'b0, lookup_event_valid && (lookup_event_cause == 4'(cause))};
+    always_ff @(posedge core_clk or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        step <= '0;
+      end else begin
+        step <= {1'b0, parser_event_valid && (parser_event_cause == 4'(cause))}
+                + {1'b0, lookup_event_valid && (lookup_event_cause == 4'(cause))};
+      end
+    end
 
     clock_gate u_gate (
       .clock       (core_clk),
@@ -298,8 +305,14 @@ module port_ring_node
     logic        step;
     logic [31:0] counter_register;
 
-    assign step = lookup_event_valid && (lookup_event_cause == 4'd0)
-                  && (lookup_event_context == CONTEXT_BITS'(stream));
+    always_ff @(posedge core_clk or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        step <= 1'b0;
+      end else begin
+        step <= lookup_event_valid && (lookup_event_cause == 4'd0)
+                && (lookup_event_context == CONTEXT_BITS'(stream));
+      end
+    end
 
     clock_gate u_gate (
       .clock       (core_clk),
@@ -337,8 +350,10 @@ module port_ring_node
       endcase
     end else if (global_space) begin
       if (global_index >= 5'h10) begin
-        if (global_index <= 5'h1a) begin
-          read_value = cause_counter[global_index[3:0]];
+        for (int cause = 0; cause < CAUSE_COUNT; cause++) begin
+          if (global_index[3:0] == 4'(cause)) begin
+            read_value = cause_counter[cause];
+          end
         end
       end else begin
         case (global_index)

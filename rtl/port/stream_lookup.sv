@@ -1,8 +1,8 @@
 // Stream contexts of the port and the decision on each parsed frame.
 // Records from the parser wait in a two-entry queue and are decided in order:
-// a leader first gets its expected count, then every record reads its
-// context's current and previous block, compares the block ID over a cycle
-// of its own, and is dropped or passed to the descriptor builder. A leader
+// a leader first gets its expected count, then every record compares its
+// block ID with its context's current and previous block, and in the next
+// cycle is dropped or passed to the descriptor builder. A leader
 // that passes opens a block on the next host buffer slot; a release from the
 // top frees the context's oldest open block.
 module stream_lookup
@@ -71,7 +71,6 @@ module stream_lookup
     IDLE,
     WAIT_COUNT,
     SELECT,
-    COMPARE,
     DECIDE
   } state_t;
 
@@ -182,10 +181,7 @@ module stream_lookup
   logic                    count_ok;
   logic [15:0]             expected;
   logic                    expected_ok;
-  logic                    selected_current_valid;
   logic                    selected_previous_valid;
-  logic [63:0]             selected_current_id;
-  logic [63:0]             selected_previous_id;
   logic [HOST_SLOT_BITS-1:0] selected_current_slot;
   logic [HOST_SLOT_BITS-1:0] selected_previous_slot;
   logic                    current_match;
@@ -274,13 +270,8 @@ module stream_lookup
         end
 
         SELECT: begin
-          state <= COMPARE;
-          stale <= release_here;
-        end
-
-        COMPARE: begin
           state <= DECIDE;
-          stale <= stale || release_here;
+          stale <= release_here;
         end
 
         DECIDE: begin
@@ -299,20 +290,15 @@ module stream_lookup
     end
   end
 
-  // Context read and block ID compare, a cycle each
+  // Context read and block ID compare
   always_ff @(posedge clock) begin
     if (state == SELECT) begin
-      selected_current_valid <= current_valid[head_context];
+      current_match <= current_valid[head_context] && (current_id[head_context] == head_block_id);
+      previous_match <= previous_valid[head_context]
+                        && (previous_id[head_context] == head_block_id);
       selected_previous_valid <= previous_valid[head_context];
-      selected_current_id <= current_id[head_context];
-      selected_previous_id <= previous_id[head_context];
       selected_current_slot <= current_slot[head_context];
       selected_previous_slot <= previous_slot[head_context];
-    end
-
-    if (state == COMPARE) begin
-      current_match <= selected_current_valid && (selected_current_id == head_block_id);
-      previous_match <= selected_previous_valid && (selected_previous_id == head_block_id);
     end
   end
 
