@@ -1,7 +1,8 @@
 // Collects descriptors from the four partitions and hands them on whole, in round-robin order.
-// Each port has an input register and a 16-word FIFO, and desc_ready stays 1 while both together have room for
-// four more words, which covers the words already on their way. Only a port whose FIFO holds a complete
-// descriptor takes part in the round robin; its words are then copied into the descriptor registers.
+// Each port has an input register and an 8-word FIFO, and desc_ready stays 1 while both together have room for
+// four more words, which covers the words already on their way. A port whose FIFO holds the first word of a
+// descriptor takes part in the round robin, and its words are then copied into the descriptor registers as they
+// arrive, up to the last one.
 module descriptor_arbiter (
   input  logic             clock,
   input  logic             reset_n,
@@ -20,7 +21,7 @@ module descriptor_arbiter (
   input  logic             descriptor_done
 );
 
-  localparam int DEPTH = 16;
+  localparam int DEPTH = 8;
   localparam int READY_ROOM = 4;
 
   typedef enum logic [1:0] {
@@ -34,9 +35,8 @@ module descriptor_arbiter (
   logic [3:0][31:0] input_data;
   logic [3:0]       fifo_pop;
   logic [3:0][32:0] fifo_head;
-  logic [3:0][4:0]  fifo_count;
-  logic [3:0][3:0]  complete_count;
-  logic [3:0]       complete;
+  logic [3:0][3:0]  fifo_count;
+  logic [3:0]       fifo_empty;
   arbiter_state_t   state;
   logic [1:0]       port;
   logic [1:0]       last_port;
@@ -48,9 +48,6 @@ module descriptor_arbiter (
 
   // Per-port input register and FIFO
   for (genvar index = 0; index < 4; index++) begin : g_port
-    logic push_last;
-    logic pop_last;
-
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         input_valid[index] <= 1'b0;
@@ -58,10 +55,8 @@ module descriptor_arbiter (
         input_data[index] <= '0;
       end else begin
         input_valid[index] <= desc_valid[index];
-        if (desc_valid[index]) begin
-          input_last[index] <= desc_last[index];
-          input_data[index] <= desc_data[index];
-        end
+        input_last[index] <= desc_last[index];
+        input_data[index] <= desc_data[index];
       end
     end
 
@@ -76,24 +71,10 @@ module descriptor_arbiter (
       .push_data({input_last[index], input_data[index]}),
       .pop      (fifo_pop[index]),
       .head_data(fifo_head[index]),
-      .empty    (),
+      .empty    (fifo_empty[index]),
       .full     (),
       .count    (fifo_count[index])
     );
-
-    // Complete descriptors waiting
-    assign push_last = input_valid[index] && input_last[index];
-    assign pop_last = fifo_pop[index] && fifo_head[index][32];
-
-    always_ff @(posedge clock or negedge reset_n) begin
-      if (!reset_n) begin
-        complete_count[index] <= '0;
-      end else begin
-        complete_count[index] <= complete_count[index] + 4'(push_last) - 4'(pop_last);
-      end
-    end
-
-    assign complete[index] = (complete_count[index] != '0);
 
     // Ready while the input register and FIFO have room for four words
     always_ff @(posedge clock or negedge reset_n) begin
@@ -110,7 +91,7 @@ module descriptor_arbiter (
     chosen = last_port;
     choose = 1'b0;
     for (int step = 4; step >= 1; step--) begin
-      if (complete[2'(last_port + 2'(step))]) begin
+      if (!fifo_empty[2'(last_port + 2'(step))]) begin
         chosen = 2'(last_port + 2'(step));
         choose = 1'b1;
       end
@@ -118,7 +99,7 @@ module descriptor_arbiter (
   end
 
   assign word = fifo_head[port];
-  assign word_take = (state == ARBITER_COLLECT);
+  assign word_take = (state == ARBITER_COLLECT) && !fifo_empty[port];
 
   always_comb begin
     fifo_pop = '0;
@@ -144,9 +125,11 @@ module descriptor_arbiter (
           end
         end
         ARBITER_COLLECT: begin
-          word_index <= word_index + 1'b1;
-          if (word[32]) begin
-            state <= ARBITER_HOLD;
+          if (word_take) begin
+            word_index <= word_index + 1'b1;
+            if (word[32]) begin
+              state <= ARBITER_HOLD;
+            end
           end
         end
         default: begin

@@ -1,0 +1,551 @@
+// Per-stream resend timers and scan pointers, the source and destination registers, and the resend scan.
+// When the block walk reaches a stream whose timer has passed RESEND_TIMEOUT, a round looks for the first clear
+// bit at or after the pointer, one bitmap row per SCAN op, up to the highest number received plus one, or up to
+// the open blocks' trailer after a round with no new packet in between. The run of clear bits from there, at
+// most 64 numbers and within its block, is asked for with one PACKETRESEND and the pointer moves past it.
+module resend_generator
+  import sre_pkg::*;
+#(
+  localparam int ROW_BITS = $clog2(BITMAP_ROWS)
+) (
+  input  logic                   clock,
+  input  logic                   reset_n,
+  input  logic                   sequencer_reset_n,
+  input  logic                   stop,
+  input  logic                   scan_en,
+  input  logic                   resend_enable,
+  input  logic [15:0]            now,
+  input  logic [15:0]            resend_timeout,
+
+  // new packets and leaders
+  input  logic [STREAM_BITS-1:0] processor_stream,
+  input  logic                   packet_seen,
+
+  // walked stream
+  input  logic [STREAM_BITS-1:0] walk_stream,
+  input  logic [1:0]             walk_valid,
+  input  logic [1:0][15:0]       walk_first,
+  input  logic [1:0][15:0]       walk_expected,
+  input  logic [1:0][63:0]       walk_block_id,
+  input  logic                   walk_current,
+  output logic                   resend_due,
+  input  logic                   resend_go,
+  output logic                   resend_done,
+
+  // bitmap
+  input  logic [15:0]            query_base,
+  input  logic [15:0]            query_scan_end,
+  input  logic                   query_received,
+  output logic                   scan_valid,
+  output logic [ROW_BITS-1:0]    scan_row,
+  input  logic                   scan_accept,
+  input  logic                   scan_result_valid,
+  input  logic [63:0]            scan_result,
+
+  // register ring
+  input  logic                   config_request,
+  input  logic                   config_write,
+  input  logic [15:0]            config_address,
+  input  logic [31:0]            config_write_data,
+  output logic                   config_done,
+  output logic                   config_error,
+  output logic [31:0]            config_read_data,
+
+  // resend stream
+  output logic [31:0]            resend_tdata,
+  output logic [3:0]             resend_tkeep,
+  output logic                   resend_tlast,
+  output logic [1:0]             resend_tdest,
+  output logic                   resend_tvalid,
+  input  logic                   resend_tready,
+  output logic                   sequencer_idle,
+  output logic                   request_event
+);
+
+  localparam int CONTEXT_SLOTS = STREAM_SLOTS / 4;
+
+  typedef enum logic [3:0] {
+    ROUND_IDLE,
+    ROUND_START,
+    ROUND_SCAN,
+    ROUND_WAIT,
+    ROUND_FIND,
+    ROUND_OWNER,
+    ROUND_RUN_SCAN,
+    ROUND_RUN_WAIT,
+    ROUND_RUN_FIND,
+    ROUND_REQUEST,
+    ROUND_SEND,
+    ROUND_NONE,
+    ROUND_DONE
+  } round_state_t;
+
+  // Per-stream timers and pointers
+  logic [15:0]             stamp [STREAM_SLOTS];
+  logic [15:0]             pointer [STREAM_SLOTS];
+  logic [STREAM_SLOTS-1:0] expired;
+  logic [STREAM_SLOTS-1:0] fresh;
+  logic                    elapsed;
+
+  // Round
+  round_state_t            state;
+  logic [15:0]             round_base;
+  logic [15:0]             cursor;
+  logic signed [16:0]      limit;
+  logic [63:0]             row;
+  logic [15:0]             found;
+  logic                    owner;
+  logic [15:0]             last_most;
+  logic [15:0]             last_distance;
+  logic [15:0]             last_number;
+  logic [31:0]             first_id;
+  logic [31:0]             last_id;
+  logic                    round_active;
+  logic                    request_accept;
+
+  // Round arithmetic
+  logic                    pointer_behind;
+  logic [15:0]             start_number;
+  logic                    trailer_entry;
+  logic [15:0]             trailer_distance;
+  logic signed [16:0]      extended_limit;
+  logic [15:0]             end_distance;
+  logic signed [16:0]      fresh_limit;
+  logic signed [16:0]      start_limit;
+  logic [63:0]             zero_after;
+  logic                    zero_found;
+  logic [5:0]              zero_index;
+  logic [15:0]             zero_number;
+  logic [15:0]             next_row;
+  logic [1:0]              owns;
+  logic                    owner_select;
+  logic [15:0]             found_distance;
+  logic [15:0]             owner_trailer;
+  logic [63:0]             one_after;
+  logic                    one_found;
+  logic [5:0]              one_index;
+  logic [6:0]              run_end;
+  logic [15:0]             run_last;
+
+  // Registers
+  logic [STREAM_BITS-1:0]  register_stream;
+  logic [1:0]              register_port;
+  logic [15:0]             destination_mac_high [STREAM_SLOTS];
+  logic [31:0]             destination_mac_low [STREAM_SLOTS];
+  logic [31:0]             destination_ip [STREAM_SLOTS];
+  logic [31:0]             destination_udp [STREAM_SLOTS];
+  logic [15:0]             source_mac_high [4];
+  logic [31:0]             source_mac_low [4];
+  logic [31:0]             source_ip [4];
+  logic [15:0]             source_udp [4];
+  logic                    config_go;
+  logic                    destination_access;
+  logic                    source_access;
+  logic                    register_exists;
+  logic [31:0]             register_data;
+
+  function automatic logic stream_exists(int stream);
+    return (stream % CONTEXT_SLOTS) < STREAMS_PER_PORT;
+  endfunction
+
+  function automatic logic [5:0] lowest_one(logic [63:0] value);
+    logic [5:0] index;
+    index = '0;
+    for (int bit_index = 63; bit_index >= 0; bit_index--) begin
+      if (value[bit_index]) begin
+        index = 6'(bit_index);
+      end
+    end
+    return index;
+  endfunction
+
+  // Timer of the walked stream
+  assign elapsed = (16'(now - stamp[walk_stream]) >= resend_timeout);
+  assign resend_due = resend_enable && (walk_valid != 2'b00) && (expired[walk_stream] || elapsed);
+  assign round_active = (state != ROUND_IDLE);
+
+  // Scan start and end
+  assign pointer_behind = $signed(16'(pointer[walk_stream] - query_base)) < 16'sd0;
+  assign start_number = pointer_behind ? query_base : pointer[walk_stream];
+  assign trailer_entry = walk_valid[walk_current] ? walk_current : !walk_current;
+  assign trailer_distance = walk_first[trailer_entry] + walk_expected[trailer_entry] - query_base;
+  assign extended_limit = ($signed({trailer_distance[15], trailer_distance}) >= 17'sd0
+                           && {1'b0, trailer_distance} >= 17'(WINDOW_PACKETS))
+                          ? 17'(WINDOW_PACKETS) : $signed({trailer_distance[15], trailer_distance}) + 17'sd1;
+  assign end_distance = query_scan_end - query_base;
+  assign fresh_limit = query_received ? $signed({end_distance[15], end_distance}) : 17'sd0;
+  assign start_limit = fresh[walk_stream] ? fresh_limit : extended_limit;
+
+  // First clear bit at or after the cursor
+  assign zero_after = ~row & ({64{1'b1}} << cursor[5:0]);
+  assign zero_found = (zero_after != '0);
+  assign zero_index = lowest_one(zero_after);
+  assign zero_number = {cursor[15:6], zero_index};
+  assign next_row = {cursor[15:6] + 1'b1, 6'd0};
+
+  // Block that owns the number found, and the furthest the run may go
+  for (genvar entry = 0; entry < 2; entry++) begin : g_owner
+    assign owns[entry] = walk_valid[entry] && (16'(found - walk_first[entry]) <= walk_expected[entry]);
+  end
+
+  assign owner_select = owns[1];
+  assign found_distance = found - round_base;
+  assign owner_trailer = walk_first[owner_select] + walk_expected[owner_select] - round_base;
+
+  // First set bit after the run start in this row, or from bit 0 in the next row
+  assign one_after = (state == ROUND_OWNER) ? (row & ({64{1'b1}} << found[5:0]) & ~(64'd1 << found[5:0])) : row;
+  assign one_found = (one_after != '0);
+  assign one_index = lowest_one(one_after);
+  assign run_end = one_found ? {1'b0, one_index} : 7'd64;
+  assign run_last = {cursor[15:6], 6'd0} + 16'(run_end) - 1'b1 - round_base;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      state <= ROUND_IDLE;
+      round_base <= '0;
+      cursor <= '0;
+      limit <= '0;
+      row <= '0;
+      found <= '0;
+      owner <= 1'b0;
+      last_most <= '0;
+      last_distance <= '0;
+      first_id <= '0;
+      last_id <= '0;
+    end else begin
+      case (state)
+        ROUND_IDLE: begin
+          if (resend_go) begin
+            state <= ROUND_START;
+          end
+        end
+        ROUND_START: begin
+          round_base <= query_base;
+          cursor <= start_number;
+          limit <= start_limit;
+          state <= ($signed({1'b0, 16'(start_number - query_base)}) < start_limit) ? ROUND_SCAN : ROUND_NONE;
+        end
+        ROUND_SCAN: begin
+          if (scan_accept) begin
+            state <= ROUND_WAIT;
+          end
+        end
+        ROUND_WAIT: begin
+          if (scan_result_valid) begin
+            row <= scan_result;
+            state <= ROUND_FIND;
+          end
+        end
+        ROUND_FIND: begin
+          if (zero_found) begin
+            found <= zero_number;
+            state <= ($signed({1'b0, 16'(zero_number - round_base)}) < limit) ? ROUND_OWNER : ROUND_NONE;
+          end else begin
+            cursor <= next_row;
+            state <= ($signed({1'b0, 16'(next_row - round_base)}) < limit) ? ROUND_SCAN : ROUND_NONE;
+          end
+        end
+        ROUND_OWNER: begin
+          owner <= owner_select;
+          if (owns == 2'b00) begin
+            state <= ROUND_NONE;
+          end else begin
+            if ((found_distance + 16'd63 < 16'(limit - 17'sd1)) && (found_distance + 16'd63 < owner_trailer)) begin
+              last_most <= found_distance + 16'd63;
+            end else if (16'(limit - 17'sd1) < owner_trailer) begin
+              last_most <= 16'(limit - 17'sd1);
+            end else begin
+              last_most <= owner_trailer;
+            end
+            last_distance <= run_last;
+            if (one_found) begin
+              state <= ROUND_REQUEST;
+            end else begin
+              cursor <= next_row;
+              state <= ROUND_RUN_SCAN;
+            end
+          end
+        end
+        ROUND_RUN_SCAN: begin
+          if (last_distance >= last_most) begin
+            state <= ROUND_REQUEST;
+          end else if (scan_accept) begin
+            state <= ROUND_RUN_WAIT;
+          end
+        end
+        ROUND_RUN_WAIT: begin
+          if (scan_result_valid) begin
+            row <= scan_result;
+            state <= ROUND_RUN_FIND;
+          end
+        end
+        ROUND_RUN_FIND: begin
+          last_distance <= run_last;
+          state <= ROUND_REQUEST;
+        end
+        ROUND_REQUEST: begin
+          first_id <= 32'(16'(found - walk_first[owner]) + 16'd1);
+          last_id <= 32'(16'(last_number - walk_first[owner]) + 16'd1);
+          state <= ROUND_SEND;
+        end
+        ROUND_SEND: begin
+          if (request_accept) begin
+            state <= ROUND_DONE;
+          end
+        end
+        ROUND_NONE: begin
+          state <= ROUND_DONE;
+        end
+        default: begin
+          state <= ROUND_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign last_number = round_base + ((last_distance < last_most) ? last_distance : last_most);
+  assign scan_valid = (state == ROUND_SCAN) || ((state == ROUND_RUN_SCAN) && (last_distance < last_most));
+  assign scan_row = cursor[6 +: ROW_BITS];
+  assign resend_done = (state == ROUND_DONE);
+
+  // Per-stream timers and pointers
+  for (genvar stream = 0; stream < STREAM_SLOTS; stream++) begin : g_stream
+    logic        seen_here;
+    logic        walked_here;
+    logic        sent_here;
+    logic        pointer_here;
+    logic        stamp_clock;
+    logic        pointer_clock;
+    logic [15:0] stamp_value;
+    logic [15:0] pointer_value;
+
+    assign seen_here = packet_seen && (processor_stream == STREAM_BITS'(stream));
+    assign walked_here = (walk_stream == STREAM_BITS'(stream));
+    assign sent_here = request_accept && walked_here;
+    assign pointer_here = walked_here && ((state == ROUND_NONE) || ((state == ROUND_SEND) && request_accept));
+
+    clock_gate u_stamp_gate (
+      .clock      (clock),
+      .enable     (seen_here || sent_here),
+      .scan_en    (scan_en),
+      .gated_clock(stamp_clock)
+    );
+
+    always_ff @(posedge stamp_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        stamp_value <= '0;
+      end else begin
+        stamp_value <= now;
+      end
+    end
+
+    clock_gate u_pointer_gate (
+      .clock      (clock),
+      .enable     (pointer_here),
+      .scan_en    (scan_en),
+      .gated_clock(pointer_clock)
+    );
+
+    always_ff @(posedge pointer_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        pointer_value <= '0;
+      end else begin
+        pointer_value <= (state == ROUND_NONE) ? round_base : last_number + 1'b1;
+      end
+    end
+
+    always_ff @(posedge clock or negedge reset_n) begin
+      if (!reset_n) begin
+        expired[stream] <= 1'b0;
+        fresh[stream] <= 1'b0;
+      end else begin
+        if (seen_here || sent_here) begin
+          expired[stream] <= 1'b0;
+        end else if (walked_here && elapsed) begin
+          expired[stream] <= 1'b1;
+        end
+        if (seen_here) begin
+          fresh[stream] <= 1'b1;
+        end else if (walked_here && (state == ROUND_START)) begin
+          fresh[stream] <= 1'b0;
+        end
+      end
+    end
+
+    assign stamp[stream] = stamp_value;
+    assign pointer[stream] = pointer_value;
+  end
+
+  // Source and destination registers; ring accesses wait while a round uses them
+  assign destination_access = (config_address[15:8] == 8'h01);
+  assign source_access = (config_address[15:4] == 12'h002);
+  assign register_stream = round_active ? walk_stream : STREAM_BITS'(config_address[7:2]);
+  assign register_port = round_active ? walk_stream[STREAM_BITS-1 -: 2] : config_address[3:2];
+  assign config_go = config_request && !round_active && !config_done;
+  assign register_exists = source_access
+                           || (destination_access && (32'(config_address[7:2]) < STREAM_SLOTS)
+                               && stream_exists(32'(config_address[7:2])));
+
+  always_comb begin
+    case ({destination_access, config_address[1:0]})
+      3'b100: register_data = {16'd0, destination_mac_high[register_stream]};
+      3'b101: register_data = destination_mac_low[register_stream];
+      3'b110: register_data = destination_ip[register_stream];
+      3'b111: register_data = destination_udp[register_stream];
+      3'b000: register_data = {16'd0, source_mac_high[register_port]};
+      3'b001: register_data = source_mac_low[register_port];
+      3'b010: register_data = source_ip[register_port];
+      default: register_data = {16'd0, source_udp[register_port]};
+    endcase
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      config_done <= 1'b0;
+      config_error <= 1'b0;
+      config_read_data <= '0;
+    end else begin
+      config_done <= config_go;
+      if (config_go) begin
+        config_error <= !register_exists;
+        config_read_data <= register_exists ? register_data : 32'd0;
+      end
+    end
+  end
+
+  for (genvar stream = 0; stream < STREAM_SLOTS; stream++) begin : g_destination
+    if (stream_exists(stream)) begin : g_used
+      logic        write_here;
+      logic [15:0] mac_high_value;
+      logic [31:0] mac_low_value;
+      logic [31:0] ip_value;
+      logic [31:0] udp_value;
+
+      assign write_here = config_go && config_write && destination_access
+                          && (config_address[7:2] == 6'(stream));
+
+      for (genvar word = 0; word < 4; word++) begin : g_word
+        logic word_clock;
+
+        clock_gate u_gate (
+          .clock      (clock),
+          .enable     (write_here && (config_address[1:0] == 2'(word))),
+          .scan_en    (scan_en),
+          .gated_clock(word_clock)
+        );
+
+        if (word == 0) begin : g_mac_high
+          always_ff @(posedge word_clock or negedge reset_n) begin
+            if (!reset_n) begin
+              mac_high_value <= '0;
+            end else begin
+              mac_high_value <= config_write_data[15:0];
+            end
+          end
+        end else if (word == 1) begin : g_mac_low
+          always_ff @(posedge word_clock or negedge reset_n) begin
+            if (!reset_n) begin
+              mac_low_value <= '0;
+            end else begin
+              mac_low_value <= config_write_data;
+            end
+          end
+        end else if (word == 2) begin : g_ip
+          always_ff @(posedge word_clock or negedge reset_n) begin
+            if (!reset_n) begin
+              ip_value <= '0;
+            end else begin
+              ip_value <= config_write_data;
+            end
+          end
+        end else begin : g_udp
+          always_ff @(posedge word_clock or negedge reset_n) begin
+            if (!reset_n) begin
+              udp_value <= 32'd3956;
+            end else begin
+              udp_value <= config_write_data;
+            end
+          end
+        end
+      end
+
+      assign destination_mac_high[stream] = mac_high_value;
+      assign destination_mac_low[stream] = mac_low_value;
+      assign destination_ip[stream] = ip_value;
+      assign destination_udp[stream] = udp_value;
+    end else begin : g_unused
+      assign destination_mac_high[stream] = '0;
+      assign destination_mac_low[stream] = '0;
+      assign destination_ip[stream] = '0;
+      assign destination_udp[stream] = '0;
+    end
+  end
+
+  for (genvar port = 0; port < 4; port++) begin : g_source
+    logic        write_here;
+    logic [15:0] mac_high_value;
+    logic [31:0] mac_low_value;
+    logic [31:0] ip_value;
+    logic [15:0] udp_value;
+
+    assign write_here = config_go && config_write && source_access && (config_address[3:2] == 2'(port));
+
+    always_ff @(posedge clock or negedge reset_n) begin
+      if (!reset_n) begin
+        mac_high_value <= '0;
+        mac_low_value <= '0;
+        ip_value <= '0;
+        udp_value <= '0;
+      end else if (write_here) begin
+        case (config_address[1:0])
+          2'd0: mac_high_value <= config_write_data[15:0];
+          2'd1: mac_low_value <= config_write_data;
+          2'd2: ip_value <= config_write_data;
+          default: udp_value <= config_write_data[15:0];
+        endcase
+      end
+    end
+
+    assign source_mac_high[port] = mac_high_value;
+    assign source_mac_low[port] = mac_low_value;
+    assign source_ip[port] = ip_value;
+    assign source_udp[port] = udp_value;
+  end
+
+  // Frame
+  resend_frame u_frame (
+    .clock            (clock),
+    .reset_n          (reset_n),
+    .sequencer_reset_n(sequencer_reset_n),
+    .stop             (stop),
+    .request_valid    (state == ROUND_SEND),
+    .request_port     (register_port),
+    .destination_mac  ({destination_mac_high[register_stream], destination_mac_low[register_stream]}),
+    .destination_ip   (destination_ip[register_stream]),
+    .destination_udp  (destination_udp[register_stream]),
+    .source_mac       ({source_mac_high[register_port], source_mac_low[register_port]}),
+    .source_ip        (source_ip[register_port]),
+    .source_udp       (source_udp[register_port]),
+    .first_id         (first_id),
+    .last_id          (last_id),
+    .block_id         (walk_block_id[owner]),
+    .request_accept   (request_accept),
+    .building         (),
+    .idle             (sequencer_idle),
+    .resend_tdata     (resend_tdata),
+    .resend_tkeep     (resend_tkeep),
+    .resend_tlast     (resend_tlast),
+    .resend_tdest     (resend_tdest),
+    .resend_tvalid    (resend_tvalid),
+    .resend_tready    (resend_tready)
+  );
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      request_event <= 1'b0;
+    end else begin
+      request_event <= request_accept;
+    end
+  end
+
+endmodule
