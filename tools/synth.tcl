@@ -13,7 +13,7 @@ foreach lib [macro_libs slow] {
   read_liberty $lib
 }
 if {$level eq "sre_top"} {
-  read_liberty build/sre_port/views/sre_port_slow.lib
+  read_liberty [file dirname $build]/sre_port/views/sre_port_slow.lib
 }
 read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef

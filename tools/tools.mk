@@ -16,7 +16,7 @@ draw_layout = FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_DEF=$(3) FLOW_PNG=$(4) QT_QPA
 	openroad -exit -no_splash -no_init -threads $(FLOW_THREADS) -log $(2)/logs/picture.log flow/picture.tcl > /dev/null
 
 # the floorplan check of a DEF: $(call check_floorplan,LEVEL,BUILD,DEF)
-check_floorplan = FLOW_LEVEL=$(1) FLOW_DEF=$(3) \
+check_floorplan = FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_DEF=$(3) \
 	openroad -exit -no_splash -no_init -threads $(FLOW_THREADS) checks/floorplan_check.tcl > $(2)/floorplan_check.log 2>&1; \
 	status=$$?; grep "floorplan check" $(2)/floorplan_check.log; exit $$status
 
