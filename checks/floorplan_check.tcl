@@ -11,7 +11,7 @@ foreach lef $macro_lefs {
   read_lef $lef
 }
 if {$level eq "sre_top"} {
-  read_lef build/sre_port/views/sre_port.lef
+  read_lef [file dirname $::env(FLOW_BUILD)]/sre_port/views/sre_port.lef
 }
 read_def $::env(FLOW_DEF)
 
@@ -32,14 +32,21 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
-# Utilization: cells and macros over the core, with room left for the tree and repair
+# Utilization: cells and macros over the core, with room left for the tree and repair. At the top, the
+# partitions' area is taken off the core, and the corridor and bands, sized by their wires, leave no least
+# figure.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
+set partitions {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} {
+  if {[$master getName] eq "sre_port"} {
+    set core_area [expr {$core_area - $area}]
+    lappend macros $inst
+    lappend partitions $inst
+  } elseif {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
   } else {
@@ -48,7 +55,8 @@ foreach inst [$block getInsts] {
 }
 set used [expr {100 * ($cell_area + $macro_area) / $core_area}]
 set target [expr {100 * $utilization}]
-if {$used > $target + 1.0 || $used < $target - 10.0} {
+set least [expr {$level eq "sre_port" ? $target - 10.0 : 0.0}]
+if {$used > $target + 1.0 || $used < $least} {
   fail utilization [format "%.1f%% of the core, where the plan has %.0f%% after the tree and repair" $used $target]
 } else {
   pass utilization [format "%.1f%% of the core (plan %.0f%% after the tree and repair)" $used $target]
@@ -233,6 +241,96 @@ if {$level eq "sre_port"} {
     fail pins "[llength $pin_faults] misplaced, first: [lindex $pin_faults 0]"
   } else {
     pass pins "[llength $north] north pins east of x [um $east_column], [llength $south] south pins"
+  }
+}
+
+if {$level eq "sre_top"} {
+  # Partitions: R0, R0, MY, MY from west to east, origins on the grid pitch, plain channels between pairs
+  set placed [lsort -integer -index 0 [lmap inst $partitions {list [[$inst getBBox] xMin] $inst}]]
+  set partition_faults {}
+  foreach item $placed orientation {R0 R0 MY MY} {
+    set inst [lindex $item 1]
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne $orientation} {
+      lappend partition_faults "[$inst getName] is [$inst getOrient], not $orientation"
+    }
+    set pitches [expr {[um [$box xMin]] / $strap_pitch}]
+    if {abs($pitches - round($pitches)) > 1e-6} {
+      lappend partition_faults "[$inst getName] has its origin off the pitch at x [um [$box xMin]]"
+    }
+    if {[um [expr {[$die yMax] - [$box yMax]}]] < $corridor_height - 0.01} {
+      lappend partition_faults "[$inst getName] leaves a corridor under $corridor_height um"
+    }
+  }
+  foreach {west east} {0 1 2 3} {
+    set channel [um [expr {[[[lindex $placed $east 1] getBBox] xMin] - [[[lindex $placed $west 1] getBBox] xMax]}]]
+    if {$channel > 30.0 || $channel < 0} {
+      lappend partition_faults "the channel between partitions [expr {$west}] and [expr {$east}] is $channel um"
+    }
+  }
+  if {[llength $placed] != 4 || [llength $partition_faults] > 0} {
+    fail partitions "[llength $placed] partitions; [lindex $partition_faults 0]"
+  } else {
+    pass partitions "R0, R0, MY, MY on the $strap_pitch um pitch, channels of $channel_width um, corridor $corridor_height um"
+  }
+
+  # SRAMs in the top region: page table north, bitmap south
+  set region_left [[[lindex $placed 1 1] getBBox] xMax]
+  set region_right [[[lindex $placed 2 1] getBBox] xMin]
+  set sram_faults {}
+  set sram_y {}
+  foreach macro $macros {
+    set cell [[$macro getMaster] getName]
+    if {$cell ni [list $page_table_macro $bitmap_macro]} {
+      continue
+    }
+    set box [$macro getBBox]
+    if {[$box xMin] < $region_left || [$box xMax] > $region_right} {
+      lappend sram_faults "[$macro getName] outside the top region"
+    }
+    dict set sram_y $cell [$box yMin]
+  }
+  if {[dict size $sram_y] != 2 || [dict get $sram_y $page_table_macro] <= [dict get $sram_y $bitmap_macro]} {
+    lappend sram_faults "the page table is not north of the bitmap"
+  }
+  if {[llength $sram_faults] > 0} {
+    fail macros [lindex $sram_faults 0]
+  } else {
+    pass macros "page table north and bitmap south in the top region"
+  }
+
+  # Pins: MAC and partition scan pins south under their partitions, the top's own on their sides
+  set pin_faults {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set side [pin_side $bterm]
+    set x [[[lindex [$bterm getBPins] 0] getBBox] xMin]
+    set expected ""
+    if {$name in [ports_of $ring_in_pins]} {
+      set expected west
+    } elseif {$name in [ports_of $ring_out_pins]} {
+      set expected east
+    } elseif {$name in [ports_of [concat $axi_pins $control_pins]]} {
+      set expected north
+      if {$x < $region_left || $x > $region_right} {
+        lappend pin_faults "$name lies outside the top region's span"
+      }
+    } elseif {$name in [ports_of [concat $resend_pins {mac*} {scan_in[*] scan_out[*]}]]} {
+      set expected south
+    }
+    if {$expected eq ""} {
+      lappend pin_faults "$name has no side in the plan"
+    } elseif {$side ne $expected} {
+      lappend pin_faults "$name is on the $side edge, not the $expected"
+    }
+  }
+  if {[llength $pin_faults] > 0} {
+    fail pins "[llength $pin_faults] misplaced, first: [lindex $pin_faults 0]"
+  } else {
+    pass pins "ring in west and out east, AXI4 and controls north, MAC, resend and scan south"
   }
 }
 

@@ -78,6 +78,16 @@ $(1)-stitch: $(BUILD)/$(2)/7_stitch.def
 $(1)-dpl: $(BUILD)/$(2)/8_dpl.def
 endef
 
+# The partition's abstract and Liberty views, one session for each corner
+$(BUILD)/sre_port/views/views.hash: flow/sre_port/views.tcl $(flow_shared) flow/sre_port/settings.tcl constraints/sre_port.sdc $(BUILD)/sre_port/8_dpl.def FORCE
+	$(sum_inputs)
+$(BUILD)/sre_port/views/sre_port.lef $(BUILD)/sre_port/views/sre_port_slow.lib &: $(BUILD)/sre_port/views/views.hash
+	for corner in slow typical fast; do \
+		FLOW_CORNER=$$corner $(call run_stage,sre_port,$(BUILD)/sre_port,flow/sre_port/views.tcl,views_$$corner) || exit 1; \
+	done
+.PHONY: port-views
+port-views: $(BUILD)/sre_port/views/sre_port.lef
+
 $(eval $(call level_rules,port,sre_port))
 $(eval $(call level_rules,top,sre_top))
 $(eval $(call level_stages,port,sre_port))

@@ -9,7 +9,7 @@ foreach lef $macro_lefs {
   read_lef $lef
 }
 if {$level eq "sre_top"} {
-  read_lef build/sre_port/views/sre_port.lef
+  read_lef [file dirname $::env(FLOW_BUILD)]/sre_port/views/sre_port.lef
 }
 read_def $::env(FLOW_DEF)
 

@@ -15,7 +15,7 @@ set cell_libs [dict create \
   fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 
 # The partition's abstract, for the top
-set block_dir build/sre_port/views
+set block_dir [file join [file dirname $build] sre_port views]
 set block_lefs {}
 if {$level eq "sre_top"} {
   set block_lefs [list $block_dir/sre_port.lef]

@@ -15,10 +15,13 @@ set block [ord::get_db_block]
 set cells 0
 set cell_area 0.0
 set macro_area 0.0
+set partition_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
-  if {[$master isBlock]} {
+  if {[$master getName] eq "sre_port"} {
+    set partition_area [expr {$partition_area + $area}]
+  } elseif {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } else {
     incr cells
@@ -26,13 +29,14 @@ foreach inst [$block getInsts] {
   }
 }
 set core [$block getCoreArea]
-set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+set core_area [expr {[$core dx] * [$core dy] / 1e6 - $partition_area}]
 
 set summary [open $reports/timing_summary.txt w]
 puts $summary [format "level %s" $level]
 puts $summary [format "cells %d" $cells]
 puts $summary [format "cell_area_um2 %.0f" $cell_area]
 puts $summary [format "macro_area_um2 %.0f" $macro_area]
+puts $summary [format "partition_area_um2 %.0f" $partition_area]
 puts $summary [format "core_area_um2 %.0f" $core_area]
 puts $summary [format "utilization_pct %.1f" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 puts $summary [format "setup_wns_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]

@@ -63,4 +63,9 @@ foreach strap $straps {
 }
 puts "power grid: [llength $straps] TopMetal1 straps on the pitch of $strap_pitch um, symmetric under MY"
 
+# Every supply shape, pin and rail in one piece on each net
+foreach net {VDD VSS} {
+  require {[check_power_grid -net $net]} "the grid of $net is not in one piece"
+}
+
 save_stage 5_pdn

@@ -88,7 +88,8 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  if {[[lindex [$bterm getBPins] 0] getPlacementStatus] eq "NONE"} {
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] == 0 || [[lindex $bpins 0] getPlacementStatus] eq "NONE"} {
     lappend unplaced [$bterm getName]
   }
 }
