@@ -39,6 +39,8 @@ module ring_stop (
   // Ring domain
   logic [7:0]  in_data;
   logic        in_valid;
+  logic        in_valid_before;
+  logic        tracking;
   logic        aligned;
   logic [2:0]  position;
   logic        taking;
@@ -65,33 +67,30 @@ module ring_stop (
   logic [31:0] result_data;
   logic [2:0]  result_status;
 
-  // Ring pin registers
-  always_ff @(posedge ring_clk or negedge ring_reset_n) begin
-    if (!ring_reset_n) begin
-      in_data <= '0;
-      in_valid <= 1'b0;
-    end else begin
-      in_data <= ring_in_data;
-      in_valid <= ring_in_valid;
-    end
+  // Ring pin registers. They run through a ring reset, so that a frame whose
+  // first byte is registered in the cycle the reset is released is seen whole.
+  always_ff @(posedge ring_clk) begin
+    in_data <= ring_in_data;
+    in_valid <= ring_in_valid;
+    in_valid_before <= in_valid;
   end
 
-  // Frame tracking
+  // Frame tracking: after a ring reset the first byte seen may sit inside a
+  // frame, so frames are tracked from the first byte that follows a gap.
+  assign aligned = tracking || !in_valid_before;
   assign header_request = !in_data[7];
   assign header_hop = in_data[5:3];
   assign take_now = in_valid && aligned && (position == 3'd0) && header_request
                     && (header_hop == 3'd0) && (ring_state == RING_IDLE);
 
-  // After a ring reset the first byte seen may sit inside a frame, so frames
-  // are only tracked from the first gap on.
   always_ff @(posedge ring_clk or negedge ring_reset_n) begin
     if (!ring_reset_n) begin
-      aligned <= 1'b0;
+      tracking <= 1'b0;
       position <= 3'd0;
       taking <= 1'b0;
     end else begin
-      if (!in_valid) begin
-        aligned <= 1'b1;
+      if (aligned || !in_valid) begin
+        tracking <= 1'b1;
       end
 
       if (in_valid && aligned) begin
