@@ -1,9 +1,12 @@
 // Expected payload packet count of a block from its leader,
 // E = ceil(size_x * size_y * bits_per_pixel / (8 * payload_size)).
-// A shift-and-add multiplier and a restoring divider each take one bit a
-// cycle, about 45 cycles in all, which leaders, a few per block, easily allow.
-// Because the payload size is a multiple of 4 the division is by 32 and then
-// by payload_size / 4.
+// A shift-and-add multiplier first forms size_x * bits_per_pixel and then
+// multiplies it by size_y, shifting the product right, so that one 24-bit
+// adder serves both; a restoring divider follows. Each takes one bit a cycle,
+// about 45 cycles in all, which leaders, a few per block, easily allow.
+// Because the payload size is a multiple of 4 the product is divided by 32
+// and then by payload_size / 4; the count is rounded up when either division
+// leaves a remainder.
 module expected_count (
   input  logic        clock,
   input  logic        reset_n,
@@ -19,8 +22,8 @@ module expected_count (
 
   typedef enum logic [2:0] {
     IDLE,
-    MULTIPLY_SIZE,
     MULTIPLY_DEPTH,
+    MULTIPLY_SIZE,
     ROUND,
     CHECK,
     DIVIDE,
@@ -30,18 +33,21 @@ module expected_count (
   state_t      state;
   logic [4:0]  steps;
   logic [39:0] product;
-  logic [39:0] multiplicand;
-  logic [15:0] multiplier;
+  logic [23:0] multiplicand;
+  logic [7:0]  multiplier;
   logic [13:0] divisor;
   logic [34:0] dividend;
   logic [13:0] remainder;
   logic [17:0] quotient;
   logic        overflow;
+  logic        sticky;
 
   // Multiplier step
-  logic [39:0] product_next;
+  logic        add_now;
+  logic [24:0] sum;
 
-  assign product_next = product + (multiplier[0] ? multiplicand : 40'd0);
+  assign add_now = (state == MULTIPLY_DEPTH) ? multiplier[0] : product[0];
+  assign sum = {1'b0, product[39:16]} + (add_now ? {1'b0, multiplicand} : 25'd0);
 
   // Divider step
   logic [14:0] partial;
@@ -53,7 +59,7 @@ module expected_count (
   // Rounded quotient
   logic [18:0] rounded;
 
-  assign rounded = {1'b0, quotient} + {18'd0, remainder != 14'd0};
+  assign rounded = {1'b0, quotient} + {18'd0, (remainder != 14'd0) || sticky};
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -67,21 +73,21 @@ module expected_count (
       case (state)
         IDLE: begin
           if (start) begin
-            state <= MULTIPLY_SIZE;
-            steps <= 5'd15;
+            state <= MULTIPLY_DEPTH;
+            steps <= 5'd7;
           end
         end
 
-        MULTIPLY_SIZE: begin
+        MULTIPLY_DEPTH: begin
           if (steps == 5'd0) begin
-            state <= MULTIPLY_DEPTH;
-            steps <= 5'd7;
+            state <= MULTIPLY_SIZE;
+            steps <= 5'd15;
           end else begin
             steps <= steps - 5'd1;
           end
         end
 
-        MULTIPLY_DEPTH: begin
+        MULTIPLY_SIZE: begin
           if (steps == 5'd0) begin
             state <= ROUND;
           end else begin
@@ -125,31 +131,29 @@ module expected_count (
     case (state)
       IDLE: begin
         product <= '0;
-        multiplicand <= {24'd0, size_x};
-        multiplier <= size_y;
+        multiplicand <= {8'd0, size_x};
+        multiplier <= bits_per_pixel;
         divisor <= payload_size;
       end
 
-      MULTIPLY_SIZE: begin
+      MULTIPLY_DEPTH: begin
         if (steps == 5'd0) begin
-          product <= '0;
-          multiplicand <= product_next;
-          multiplier <= {8'd0, bits_per_pixel};
+          product <= {24'd0, size_y};
+          multiplicand <= sum[23:0];
         end else begin
-          product <= product_next;
-          multiplicand <= {multiplicand[38:0], 1'b0};
-          multiplier <= {1'b0, multiplier[15:1]};
+          product[39:16] <= sum[23:0];
+          multiplicand <= {multiplicand[22:0], 1'b0};
+          multiplier <= {1'b0, multiplier[7:1]};
         end
       end
 
-      MULTIPLY_DEPTH: begin
-        product <= product_next;
-        multiplicand <= {multiplicand[38:0], 1'b0};
-        multiplier <= {1'b0, multiplier[15:1]};
+      MULTIPLY_SIZE: begin
+        product <= {sum, product[15:1]};
       end
 
       ROUND: begin
-        dividend <= 35'((product + 40'd31) >> 5);
+        dividend <= product[39:5];
+        sticky <= product[4:0] != 5'd0;
       end
 
       // The quotient has 18 bits, so a dividend whose top 17 bits already
