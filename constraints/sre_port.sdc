@@ -60,7 +60,8 @@ set_load 0.012 [all_outputs]
 #    40 - 0.3 - 2 x 17.7 = 4.3 ns for its wire.
 #  - Scan: in shift the top gives the chip 12 ns at its scan ports, and the partition adds 0.4 ns for the
 #    wire across the south band. In func the chains are idle and take the MAC stream's budget.
-#  - Test controls, in the flow only: 2.0 ns, as they come straight from the top's north pins.
+#  - Test controls, in the flow only: none, as they hold still through a test pattern and are timed
+#    only so that repair sizes their trees and mends hold behind them.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
@@ -98,7 +99,7 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 
 # Test controls
 if {$mode eq "flow"} {
-  set_input_delay {*}$core_outside -max 2.0 [get_ports {test_mode scan_en}]
+  set_input_delay {*}$core_outside -max 0.0 [get_ports {test_mode scan_en}]
   set_input_delay {*}$core_outside -min 0.0 [get_ports {test_mode scan_en}]
 }
 

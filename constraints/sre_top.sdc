@@ -49,7 +49,8 @@ set_load 0.02 [all_outputs]
 # Port budgets
 # The specification's budgets, counted from the mean clock arrival at the port registers. Scan ports get
 # 12 ns of the 40 ns shift cycle for the chip's decompressor and compactor, and in func, where the chains
-# are idle, the MAC stream's budget. Test controls are timed only in the flow, at 2.0 ns.
+# are idle, the MAC stream's budget. Test controls are timed only in the flow, from the clock edge, as
+# they hold still through a test pattern and are timed only so that repair sizes their trees.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
@@ -96,18 +97,19 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 
 # Test controls
 if {$mode eq "flow"} {
-  set_input_delay {*}$core_outside -max 2.0 [get_ports {test_mode scan_en}]
+  set_input_delay {*}$core_outside -max 0.0 [get_ports {test_mode scan_en}]
   set_input_delay {*}$core_outside -min 0.0 [get_ports {test_mode scan_en}]
 }
 
 # Resets
 # Both resets are asynchronous to either clock. In function they reach only the reset synchronizers of
-# each level, in test mode every register through the bypass. They are bounded at half the core period in
-# function and the flow, and at half the shift period in shift, where the tester changes them only between
-# patterns.
-set reset_bound 4.854
+# each level, in test mode every register through the bypass. They are bounded at one core period in
+# function and the flow: the partition keeps half of it from its pin, and the other half covers the top's
+# route of up to 4 mm to the far partitions. In shift, where the tester changes them only between
+# patterns, the bound is one shift period, shared alike.
+set reset_bound 9.708
 if {$mode eq "shift"} {
-  set reset_bound 20.0
+  set reset_bound 40.0
 }
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 # Hold is not checked on them, as they are asynchronous and bounded above.
