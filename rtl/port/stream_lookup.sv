@@ -406,7 +406,15 @@ module stream_lookup
   assign descriptor_context = head_context;
   assign descriptor_previous = !head_leader && !current_match;
   assign descriptor_page_count = head_payload ? head_page_count : 2'd0;
-  assign descriptor_pages = head_payload ? head_pages : 15'd0;
+  // Page fields beyond the packet's page count read 0
+  always_comb begin
+    descriptor_pages = '0;
+    for (int slot = 0; slot < 3; slot++) begin
+      if (head_payload && (2'(slot) < head_page_count)) begin
+        descriptor_pages[5 * slot +: 5] = head_pages[5 * slot +: 5];
+      end
+    end
+  end
   assign descriptor_slot = head_leader ? next_slot[head_context]
                            : current_match ? selected_current_slot : selected_previous_slot;
   assign descriptor_packet_id = head_packet_id;
