@@ -38,10 +38,6 @@ module descriptor_builder
   output logic                      leader_done
 );
 
-  // Word 0 carries five slot bits; a sixth, which only four streams per port
-  // need, goes into bit 17.
-  localparam int SLOT_FIELD_BITS = (HOST_SLOT_BITS > 5) ? 6 : 5;
-
   logic                      ready;
   logic                      active;
   logic [3:0]                word;
@@ -59,7 +55,6 @@ module descriptor_builder
   logic [63:0]               held_block_id;
   logic [15:0]               held_expected;
   logic [31:0]               first_word;
-  logic [5:0]                slot_field;
   logic [31:0]               word_data;
 
   assign descriptor_ready = !active;
@@ -126,18 +121,13 @@ module descriptor_builder
   end
 
   // Word contents
-  assign slot_field = 6'(held_slot);
-
   always_comb begin
     first_word = '0;
     first_word[31:30] = held_type;
     first_word[29:26] = 4'(held_context);
     first_word[25] = held_previous;
     first_word[24:23] = held_page_count;
-    first_word[22:18] = slot_field[4:0];
-    if (SLOT_FIELD_BITS > 5) begin
-      first_word[17] = slot_field[5];
-    end
+    first_word[22:17] = 6'(held_slot);
     first_word[14:0] = held_pages;
   end
 
