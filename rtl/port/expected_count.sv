@@ -49,12 +49,14 @@ module expected_count (
   assign add_now = (state == MULTIPLY_DEPTH) ? multiplier[0] : product[0];
   assign sum = {1'b0, product[39:16]} + (add_now ? {1'b0, multiplicand} : 25'd0);
 
-  // Divider step
+  // Divider step: the borrow of one subtraction gives the quotient bit
   logic [14:0] partial;
+  logic [15:0] difference;
   logic        quotient_bit;
 
   assign partial = {remainder, dividend[17]};
-  assign quotient_bit = partial >= {1'b0, divisor};
+  assign difference = {1'b0, partial} - {2'b0, divisor};
+  assign quotient_bit = !difference[15];
 
   // Rounded quotient
   logic [18:0] rounded;
@@ -165,7 +167,7 @@ module expected_count (
       end
 
       DIVIDE: begin
-        remainder <= 14'(quotient_bit ? partial - {1'b0, divisor} : partial);
+        remainder <= 14'(quotient_bit ? difference[14:0] : partial);
         quotient <= {quotient[16:0], quotient_bit};
         dividend <= {dividend[33:0], 1'b0};
       end
