@@ -1,8 +1,9 @@
 // Stream contexts of the port and the decision on each parsed frame.
 // Records from the parser wait in a two-entry queue and are decided in order:
 // a leader first gets its expected count, then every record compares its
-// block ID with its context's current and previous block, and in the next
-// cycle is dropped or passed to the descriptor builder. A leader
+// block ID with its context's current and previous block, is judged in the
+// next cycle, and is dropped or passed to the descriptor builder in the one
+// after. A leader
 // that passes opens a block on the next host buffer slot; a release from the
 // top frees the context's oldest open block.
 module stream_lookup
@@ -71,7 +72,8 @@ module stream_lookup
     IDLE,
     WAIT_COUNT,
     SELECT,
-    DECIDE
+    DECIDE,
+    COMMIT
   } state_t;
 
   // Record queue
@@ -187,6 +189,7 @@ module stream_lookup
   logic                    current_match;
   logic                    previous_match;
   logic [3:0]              outcome;
+  logic [3:0]              verdict;
   logic                    decide;
   logic                    good;
   logic                    head_leader;
@@ -235,9 +238,12 @@ module stream_lookup
       end
     end
 
-    good = outcome == CAUSE_GOOD;
-    decide = (state == DECIDE) && !stale && !release_here && (!good || descriptor_ready);
   end
+
+  // A release of the record's context before the commit makes it read the
+  // context again
+  assign good = verdict == CAUSE_GOOD;
+  assign decide = (state == COMMIT) && !release_here && (!good || descriptor_ready);
 
   assign queue_pop = decide;
 
@@ -275,9 +281,17 @@ module stream_lookup
         end
 
         DECIDE: begin
+          stale <= 1'b0;
           if (stale || release_here) begin
             state <= SELECT;
-            stale <= 1'b0;
+          end else begin
+            state <= COMMIT;
+          end
+        end
+
+        COMMIT: begin
+          if (release_here) begin
+            state <= SELECT;
           end else if (decide) begin
             state <= IDLE;
           end
@@ -290,8 +304,12 @@ module stream_lookup
     end
   end
 
-  // Context read and block ID compare
+  // Context read and block ID compare, then the verdict
   always_ff @(posedge clock) begin
+    if (state == DECIDE) begin
+      verdict <= outcome;
+    end
+
     if (state == SELECT) begin
       current_match <= current_valid[head_context] && (current_id[head_context] == head_block_id);
       previous_match <= previous_valid[head_context]
@@ -386,7 +404,7 @@ module stream_lookup
       leader_drop <= 1'b0;
     end else begin
       event_valid <= decide;
-      event_cause <= outcome;
+      event_cause <= verdict;
       event_context <= head_context;
       leader_drop <= decide && !good && head_leader;
       free_mask <= '0;
