@@ -77,9 +77,12 @@ Core reset alone
   sequencer that has not finished 1,024 cycles after the reset was asserted
   (a slave that holds ``wready`` or ``tready`` low) is reset all the same.
   The block leaves reset three cycles after ``core_rst_n`` rises, or when the
-  sequencers are idle, whichever is later. After the reset each parser
-  discards beats up to and including the next ``tlast``. Ring accesses to core
-  registers during a core reset get status 1 with no wait.
+  sequencers are idle, whichever is later. While the top is in reset it holds
+  ``desc_ready`` at 0. After the reset each parser discards beats up to and
+  including the next ``tlast``, so a MAC that was idle loses its first frame;
+  discarded beats are not counted. Ring accesses to core registers during a
+  core reset get status 1 with no wait, and so does a configuration write
+  that was still waiting for a frame boundary when the reset came.
 
 Ring reset alone
   ``ring_out_valid`` is 0 for the whole reset and any frame in flight is lost.
@@ -88,11 +91,14 @@ Ring reset alone
 
 The core and ring sides of each ring node exchange one access at a time with
 a toggle request and a toggle acknowledge, each through a two-flop
-synchronizer. Both toggle flip-flops, and the synchronizer stages after them,
-are cleared by either reset, each side taking the other's reset through a
-reset synchronizer of its own. A node starts no core access until both sides
-are out of reset, so a reset of one side never replays an access or reports
-one as done.
+synchronizer. Either reset clears both toggle flip-flops and the
+synchronizer stages after them. A core reset can be shorter than one ring
+cycle, so the ring side does not sample the core's reset directly: it holds
+a link flag that drops when the synchronized core status shows the core in
+reset and rises again only after the ring side has seen it out of reset. A
+node starts no core access while the link is down, and an access that a
+reset interrupts is answered with status 1. A reset of one side therefore
+never replays an access or reports one as done.
 
 MAC streams
 -----------
@@ -148,6 +154,10 @@ Step   Rule                                                       Counter
 
   Bytes after the UDP length (Ethernet padding) are ignored. Every frame that
   passes is counted in ``GOOD_PACKETS`` and in its context's ``RX_PACKETS``.
+  A frame that finds the queue between parser and lookup full, or a leader
+  that arrives while the previous leader's E is still being computed (about
+  45 cycles, far below the leader spacing at line rate), is dropped and
+  counted as DROP_NO_PAGE.
 
 GVSP header (extended IDs)
   The UDP payload starts with 20 header bytes: status (2), flags (2), a byte
@@ -167,9 +177,10 @@ Leader (format 1)
   is dropped as DROP_GVSP.
 
 Payload (format 3)
-  Packet IDs 1 to E carry the block's bytes. A packet with an ID below E must
-  carry exactly ``PAYLOAD_SIZE`` bytes; others may be shorter. The check of
-  the ID range itself is made at the top.
+  Packet IDs 1 to E carry the block's bytes, at most ``PAYLOAD_SIZE`` each.
+  A payload of length 0 is dropped as DROP_GVSP. The length of a packet below
+  E is not otherwise checked, so a short one leaves host bytes unwritten. The
+  check of the ID range is made at the top.
 
 Trailer (format 2)
   Reserved (2), payload type (2), size y (4). Packet ID E + 1 is expected;
@@ -451,7 +462,10 @@ node takes leaves the ring as a request with hop count (H - 5).
 
 Partition registers
   Registers are 32 bits. Unused bits read 0. Counters wrap and are cleared by
-  the core reset.
+  the core reset. A write to a read-only register is ignored and answered with
+  status 0. Addresses and MACs are held in wire order from the most
+  significant bit, so byte 0 of the MAC is ``MAC_HIGH[15:8]`` and the first
+  byte of an IPv4 address is bit 31:24.
 
 =================  ======  ======  ==============================================
 Address            Access  Reset   Use
