@@ -45,7 +45,7 @@ for value in 3 13; do
   if elaborate $value; then
     echo "FAIL: STREAMS_PER_PORT=$value elaborates but is outside 4 to 12"
     failures=$((failures + 1))
-  elif grep -q "streams_per_port_out_of_range" "$out/spp$value/lint.log"; then
+  elif grep -q "streams_per_port_must_be_4_to_12" "$out/spp$value/lint.log"; then
     echo "STREAMS_PER_PORT=$value is refused"
   else
     echo "FAIL: STREAMS_PER_PORT=$value fails for another reason (see $out/spp$value/lint.log)"
