@@ -36,13 +36,18 @@ puts [format "floorplan: %d flip-flops, cells %.0f um2 with scan, SRAMs %.0f um2
   $flop_count $cell_area $macro_area $core_area]
 
 # Outline
-# The top's die is four partitions, two channels, the top region and its side margins wide, and a partition,
-# the corridor and the south band tall. For a core of area A and height H at 4:1:
-# 4 H^2 + (4 h0 - w0) H - 4 A = 0, where h0 and w0 collect what is not core.
+# The top's die is four partitions, two channels and the top region wide, and a partition, the corridor
+# and the south band tall. For a core of area A and height H at an aspect a of the die:
+# a H^2 + (a h0 - w0) H - 4 A = 0, where h0 and w0 collect what is not core. The top region spans the
+# partitions' height and the south band, so its width follows H; a few rounds settle both.
 set h0 [expr {2 * $core_margin_y + $corridor_height + $south_band_height}]
-set w0 [expr {8 * $core_margin_x + 2 * $channel_width + $top_region_width + 2 * $top_side_margin}]
-set b [expr {4 * $h0 - $w0}]
-set ideal_height [expr {(-$b + sqrt($b * $b + 64 * $core_area)) / 8}]
+set ideal_height [expr {sqrt($core_area)}]
+for {set round 0} {$round < 8} {incr round} {
+  set region_width [expr {$top_region_area / ($ideal_height + 2 * $core_margin_y + $south_band_height)}]
+  set w0 [expr {8 * $core_margin_x + 2 * $channel_width + $region_width + 2 * $top_side_margin}]
+  set b [expr {$die_aspect * $h0 - $w0}]
+  set ideal_height [expr {(-$b + sqrt($b * $b + 16 * $die_aspect * $core_area)) / (2 * $die_aspect)}]
+}
 set ideal_width [expr {$core_area / $ideal_height + 2 * $core_margin_x}]
 
 # The width follows the grid pitch, the height whole rows
@@ -53,7 +58,7 @@ set core_width [expr {$die_width - 2 * $core_margin_x}]
 set row_height 3.78
 set core_height [expr {ceil($core_area / $core_width / $row_height - 1e-6) * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
-set top_width [expr {4 * $die_width + 2 * $channel_width + $top_region_width + 2 * $top_side_margin}]
+set top_width [expr {4 * $die_width + 2 * $channel_width + $region_width + 2 * $top_side_margin}]
 set top_height [expr {$die_height + $corridor_height + $south_band_height}]
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, planned utilization %.1f%%" \
   $die_width $die_height $core_width $core_height \

@@ -4,15 +4,16 @@
 # The core holds cells and SRAMs at 52% once the tree and repair have added their 15%. The partition's
 # width is a whole number of grid pitches plus 47.04 um, so that two partitions side by side leave a
 # channel of 20.16 um with both origins on the pitch. Its height makes the whole die about 4:1, with the
-# top region, corridor and south band below taken from the plan until the top's own numbers replace them.
+# corridor and south band of the plan and the top region's area from the top's last floorplan (placement_2;
+# the plan had about 1.4 mm2).
 set utilization 0.52
 set growth 0.15
 set core_margin_x 10.08
 set core_margin_y 11.34
 set channel_width 20.16
 set die_aspect 4.0
-set top_region_width 850.08
-set top_side_margin 20.16
+set top_region_area 4354559
+set top_side_margin 0.0
 set corridor_height 102.06
 set south_band_height 30.24
 
@@ -71,6 +72,5 @@ set place_density 0.62
 # core_clk, through a lockup latch. No chain may end on a synchronizer's first stage.
 set chain_count 16
 set lockup_latch sg13g2_dllrq_1
-set tie_high sg13g2_tiehi
 set chain_clock_order {ring_clk core_clk}
 set first_stage_patterns {*.first_stage* *_reset.stage\[0\]*}

@@ -21,7 +21,6 @@ set corridor_height 102.06
 set top_region_least 850.08
 set core_margin 3.78
 set north_margin 15.12
-set die_aspect 4.0
 
 # Routing layers and tracks
 set signal_layers Metal2-TopMetal1
