@@ -65,7 +65,9 @@ set macro_strap_first 6.0
 set rail_width 0.44
 
 # Placement
+# Endpoints that only the reset bound times: the reset synchronizers' first stages
 set place_density 0.62
+set reset_endpoints {*.stage?0?*}
 
 # Scan chains
 # Registers on ring_clk lead each chain, so that a chain changes clock at most once, from ring_clk to
@@ -73,4 +75,4 @@ set place_density 0.62
 set chain_count 16
 set lockup_latch sg13g2_dllrq_1
 set chain_clock_order {ring_clk core_clk}
-set first_stage_patterns {*.first_stage* *_reset.stage\[0\]*}
+set first_stage_patterns {*.first_stage* *.stage?0?*}

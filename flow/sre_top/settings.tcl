@@ -69,10 +69,13 @@ set macro_strap_first 6.0
 set rail_width 0.44
 
 # Placement
+# Endpoints that only the reset bound times: the reset synchronizers' first stages, and the partitions'
+# reset pins, behind which their own synchronizers stand
 set place_density 0.62
+set reset_endpoints {*.stage?0?* */core_rst_n */ring_rst_n}
 
 # Scan chains
 set chain_count 16
 set lockup_latch sg13g2_dllrq_1
 set chain_clock_order {ring_clk core_clk}
-set first_stage_patterns {*.first_stage* *_reset.stage\[0\]*}
+set first_stage_patterns {*.first_stage* *.stage?0?*}
