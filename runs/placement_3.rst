@@ -29,9 +29,19 @@ core_clk is 1.601 ns, from ``release_context`` to its pin register.
 
 The top misses by 0.026 ns on one path, from the input ``axi_bresp[0]`` with its 4.9 ns budget to
 ``u_ring_node.counter[8][31]``, the BRESP_ERRORS count. The response is counted in the cycle it arrives,
-through the 32-bit increment, with no register at the port. That needs a register after the port in the
-RTL, and then has several nanoseconds to spare. Next come the paths from ``u_release.walk_stream`` into
-``u_resend`` of placement_1.
+through the 32-bit increment, with no register at the port, which needs a register after the port in
+the RTL. Between registers the top's least slacks are:
+
+=====================================================  ========
+Endpoint                                               Slack
+=====================================================  ========
+``u_resend.u_frame.header_sum[17]``                    +0.46
+``u_processor.mark_number[15]``                        +0.61
+``u_release.jump_target[15]``                          +0.66
+``u_scatter.table_read_data[31]`` (page table read)    +0.67
+=====================================================  ========
+
+These leave little for the clock tree's skew and the routed wires.
 
 The top's region is 2,507 um wide, and the rounding of the partitions and the top region to the grid
 pitch leaves the die at 4.20:1. Both floorplan checks passed, and the placement's check of untimed
