@@ -9,11 +9,11 @@ gds = "build/sre_port/final/sre_port.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/sre_port_func.sdc"]
+sdc = ["constraints/sre_port.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/sre_port_shift.sdc"]
+sdc = ["constraints/sre_port.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -23,3 +23,43 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the layout flow after global placement"
+# Partition budgets, derived from the top's (see constraints/sre_port.sdc)
+[[timing.port]]
+name = "*_clk"
+driver = "sg13g2_buf_8"
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 12
+[[timing.port]]
+name = "mac_*"
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+[[timing.port]]
+name = "rd_*"
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+[[timing.port]]
+name = "desc_*"
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+[[timing.port]]
+name = "free_*"
+input_ns = [0.0, 6.0]
+[[timing.port]]
+name = "release_*"
+input_ns = [0.0, 6.0]
+[[timing.port]]
+name = "ring_*"
+input_ns = [0.0, 22.0]
+output_ns = [0.0, 22.0]
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 12.4]
+output_ns = [0.0, 12.4]

@@ -9,11 +9,11 @@ gds = "build/sre_top/final/sre_top.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/sre_top_func.sdc"]
+sdc = ["constraints/sre_top.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/sre_top_shift.sdc"]
+sdc = ["constraints/sre_top.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -35,3 +35,27 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the layout flow after global placement"
+
+# Drivers and loads at the block edge; scan budgets in both modes
+[[timing.port]]
+name = "*_clk"
+driver = "sg13g2_buf_8"
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
