@@ -1,7 +1,7 @@
 // Sizing shared by both levels
 package sre_pkg;
 
-  localparam int STREAMS_PER_PORT = 8;
+  localparam int STREAMS_PER_PORT = 4;
 
   localparam int STREAM_COUNT = 4 * STREAMS_PER_PORT;
   localparam int STREAM_SLOTS = (STREAM_COUNT <= 16) ? 16 : (STREAM_COUNT <= 32) ? 32 : 64;
