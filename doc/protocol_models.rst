@@ -38,10 +38,10 @@ Size                   Model  Full design
 =====================  =====  ===================================================
 Blocks sent            3      unbounded
 Payload packets (E)    2      1 to 65,534
-Window (W)             4      512
+Window (W)             4      1,024 at 4 streams per port
 Running numbers        16     65,536 (see Findings)
 Longest resend run     2      64
-Host buffer slots      2      32
+Host buffer slots      2      64
 Packets in flight      2      unbounded
 Descriptor FIFO        1      per port
 Releases in flight     2      registered pins
