@@ -17,8 +17,8 @@ W = 64 x 256/P packets) and 1024/P host buffer slots.
 ======================  ==  =====  ======  ==================
 S                       P   W      slots   streams in use
 ======================  ==  =====  ======  ==================
-4                       16  1024   64      16
-8 (chosen, see runs)    32  512    32      32
+4 (chosen, see runs)    16  1024   64      16
+8                       32  512    32      32
 9 to 12                 64  256    16      36 to 48
 ======================  ==  =====  ======  ==================
 
@@ -204,8 +204,11 @@ Blocks in a context
   the new block becomes current on the next host buffer slot, and one credit
   is taken. A leader that finds no credit, or both entries held, is dropped
   as DROP_REFUSED, and so are, as DROP_NOT_OPEN, all packets of that block.
-  A leader whose block ID equals an open block's is a resent leader and is
-  dropped as DROP_NOT_OPEN too. A block stays open until the top releases it.
+  The context keeps the block ID of the newest block it opened, also after
+  that block is released. A leader whose block ID is not above it is dropped
+  as DROP_NOT_OPEN, and so are the packets of its block, so a resent or late
+  leader never opens a block twice. The ID is cleared by the core reset and
+  by a write of ``TAG_PORT``. A block stays open until the top releases it.
   Slots are taken in order 0, 1, ..., 1024/P - 1 and then 0 again.
 
 Port partition to top
@@ -376,11 +379,12 @@ Packet bitmap, resend and release
 ---------------------------------
 
 Numbering
-  Each stream keeps a running packet number. A leader that the bitmap
-  accepts gives its block the base ``b`` (the stream's next number) and
+  Each stream keeps a running packet number. Every leader that reaches the
+  top gives its block the base ``b`` (the stream's next number) and
   moves the next number on by E + 1, so packet ID ``p`` of the block is
   number ``b + p - 1`` and the trailer is ``b + E``. Numbers count modulo
-  2^16 and are compared within the window.
+  2^18. A number is compared with the base by its difference from the base
+  modulo 2^18, and a difference of 2^17 or more lies below the base.
 
 Window
   The stream's window starts at ``base``: every number below it has been
@@ -412,7 +416,7 @@ Resend
   the scan end or the end of its block. The pointer moves past the run. The
   scan end is the highest number received plus one, except after a timeout
   with no new packet since the previous timeout, when it is the number after
-  the open blocks' trailer, within the window. When nothing is found the
+  the trailer of the newest open block, and at most base + W. When nothing is found the
   pointer goes back to the base and no frame is sent that round. The request
   names the block that owns the run.
 
@@ -423,7 +427,8 @@ Release
   current one. Release writes the completion record, once the B responses of
   the block's bursts are in, and then sends ``release_valid`` to the
   partition. When a timed-out block is released, the base moves to the
-  number after its trailer, if it is not already beyond.
+  number after its trailer, if it is not already beyond, and then past every
+  number already received, as above.
 
 Register ring
 -------------
@@ -525,8 +530,11 @@ Conflicts at the top
   engine does not read it; a lookup in the same cycle as a ring write of the
   same entry reads the old entry. A bitmap update and a resend scan of the
   same row are ordered by the bitmap's single port: the update goes first and
-  the scan reads the row as updated. Two updates of one row on consecutive
-  cycles see each other through the bypass. A release and a new packet of
+  the scan reads the row as updated. The bitmap issues at most one operation
+  every second cycle, on a fixed phase, and none in the slot after a base
+  update, so every window check and scan sees the base as updated. An update
+  issued two cycles after another of the same row takes that row through the
+  bypass. A release and a new packet of
   the same block in one cycle: the packet is counted first. Configuration
   written during traffic takes effect for the next packet or request that
   reads it.
