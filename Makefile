@@ -11,6 +11,9 @@ BUILD ?= build
 
 .PHONY: help test elaborate signoff-function lock
 
+test:
+	checks/ci.sh
+
 help:
 	@echo "make test        the checks that CI runs"
 	@echo "make model       the protocol models (not in CI)"
