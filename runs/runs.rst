@@ -15,4 +15,6 @@ placement_2            sre_port  placed       +1.318    0.000                   
 placement_2            sre_top   placed       +0.467    0.000                    73,531    1,891,156
 placement_3            sre_port  placed       +0.699    0.000                    22,509    517,810
 placement_3            sre_top   placed       -0.026    -0.026                   72,965    1,886,903
+placement_4            sre_port  placed       +0.839    0.000                    19,061    426,282
+placement_4            sre_top   placed       -0.290    -0.290                   49,980    1,218,273
 =====================  ========  ===========  ========  ========  ========  ===  ========  ============
