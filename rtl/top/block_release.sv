@@ -6,7 +6,9 @@
 // past its trailer. The descriptor processor is held while a release runs.
 module block_release
   import sre_pkg::*;
-(
+#(
+  localparam int NUMBER_BITS = 18
+) (
   input  logic                        clock,
   input  logic                        reset_n,
   input  logic                        scan_en,
@@ -19,12 +21,12 @@ module block_release
   input  logic                        processor_idle,
   output logic                        entry_valid,
   output logic [15:0]                 entry_expected,
-  output logic [15:0]                 entry_first,
+  output logic [NUMBER_BITS-1:0]      entry_first,
   output logic                        previous_free,
   input  logic                        open_valid,
   input  logic [5:0]                  open_slot,
   input  logic [15:0]                 open_expected,
-  input  logic [15:0]                 open_first,
+  input  logic [NUMBER_BITS-1:0]      open_first,
   input  logic [63:0]                 open_block_id,
   input  logic                        count_valid,
   output logic                        release_active,
@@ -32,7 +34,7 @@ module block_release
   // walk and resend
   output logic [STREAM_BITS-1:0]      walk_stream,
   output logic [1:0]                  walk_valid,
-  output logic [1:0][15:0]            walk_first,
+  output logic [1:0][NUMBER_BITS-1:0] walk_first,
   output logic [1:0][15:0]            walk_expected,
   output logic [1:0][63:0]            walk_block_id,
   output logic                        walk_current,
@@ -53,7 +55,7 @@ module block_release
   output logic [1:0]                  release_port,
   output logic [3:0]                  release_context,
   output logic                        jump_valid,
-  output logic [15:0]                 jump_target,
+  output logic [NUMBER_BITS-1:0]      jump_target,
   input  logic                        jump_accept,
   input  logic                        sweep_busy,
 
@@ -78,7 +80,7 @@ module block_release
   logic [ENTRIES-1:0]      timed_out;
   logic [5:0]              slot [ENTRIES];
   logic [15:0]             expected [ENTRIES];
-  logic [15:0]             first [ENTRIES];
+  logic [NUMBER_BITS-1:0] first [ENTRIES];
   logic [15:0]             counted [ENTRIES];
   logic [15:0]             stamp [ENTRIES];
   logic [63:0]             block_id [ENTRIES];
@@ -159,7 +161,7 @@ module block_release
     end else begin
       release_pulse <= release_clear;
       if (release_clear) begin
-        jump_target <= walk_first[oldest] + walk_expected[oldest] + 1'b1;
+        jump_target <= walk_first[oldest] + NUMBER_BITS'(walk_expected[oldest]) + 1'b1;
       end
       complete_event <= release_clear && !release_timed_out;
       timed_out_event <= release_clear && release_timed_out;
@@ -226,7 +228,7 @@ module block_release
     logic        count_clock;
     logic [5:0]  slot_value;
     logic [15:0] expected_value;
-    logic [15:0] first_value;
+    logic [NUMBER_BITS-1:0] first_value;
     logic [63:0] block_id_value;
     logic [15:0] counted_value;
     logic [15:0] stamp_value;

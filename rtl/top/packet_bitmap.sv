@@ -1,13 +1,14 @@
-// Missing-packet bitmap of every stream in one 256 x 64 SRAM, with the stream's running numbers.
-// Every access goes through one op register, at most one op every second cycle and only on even cycles, so reads
-// land on odd edges and writes on even edges. An op reads its row, merges in the cycle after the data register,
-// and writes back two cycles later; the next op takes the row from the write-back register when it reads the
-// same row before that write. MARK sets a packet's bit, SWEEP clears the bits that the base passes and moves the
-// base, and SCAN returns a row to the resend generator.
+// Missing-packet bitmap of every stream in one 256 x 64 SRAM, with the streams' running numbers and bases.
+// Ops issue on even cycles only, at most one every second cycle and none in the slot after a SWEEP, so reads land
+// on odd edges, writes on even edges, and every op sees the base that the last SWEEP set. An op reads its row,
+// merges in the cycle after the data register and writes back two cycles later, and an op that reads the same row
+// before that write takes it from the write-back register. MARK sets a packet's bit, SWEEP clears the bits that
+// the base passes and moves the base, and SCAN returns a row to the resend generator.
 module packet_bitmap
   import sre_pkg::*;
 #(
-  localparam int ROW_BITS = $clog2(BITMAP_ROWS)
+  localparam int ROW_BITS = $clog2(BITMAP_ROWS),
+  localparam int NUMBER_BITS = 18
 ) (
   input  logic                   clock,
   input  logic                   reset_n,
@@ -16,13 +17,13 @@ module packet_bitmap
 
   // numbering of a new block
   input  logic [STREAM_BITS-1:0] processor_stream,
-  output logic [15:0]            processor_next_number,
+  output logic [NUMBER_BITS-1:0] processor_next_number,
   input  logic                   assign_valid,
   input  logic [15:0]            assign_count,
 
   // packets
   input  logic                   mark_valid,
-  input  logic [15:0]            mark_number,
+  input  logic [NUMBER_BITS-1:0] mark_number,
   output logic                   mark_accept,
   output logic                   result_valid,
   output logic [1:0]             result_kind,
@@ -31,13 +32,13 @@ module packet_bitmap
   // base jump after a timed-out block
   input  logic                   jump_valid,
   input  logic [STREAM_BITS-1:0] jump_stream,
-  input  logic [15:0]            jump_target,
+  input  logic [NUMBER_BITS-1:0] jump_target,
   output logic                   jump_accept,
 
   // resend scan
   input  logic [STREAM_BITS-1:0] query_stream,
-  output logic [15:0]            query_base,
-  output logic [15:0]            query_scan_end,
+  output logic [NUMBER_BITS-1:0] query_base,
+  output logic [NUMBER_BITS-1:0] query_scan_end,
   output logic                   query_received,
   input  logic                   scan_valid,
   input  logic [STREAM_BITS-1:0] scan_stream,
@@ -68,21 +69,23 @@ module packet_bitmap
   } sweep_state_t;
 
   // Per-stream numbers
-  logic [15:0]            base [STREAM_SLOTS];
-  logic [15:0]            next_number [STREAM_SLOTS];
-  logic [15:0]            scan_end [STREAM_SLOTS];
+  logic [NUMBER_BITS-1:0] base [STREAM_SLOTS];
+  logic [NUMBER_BITS-1:0] next_number [STREAM_SLOTS];
+  logic [NUMBER_BITS-1:0] scan_end [STREAM_SLOTS];
   logic [STREAM_SLOTS-1:0] received;
-  logic [15:0]            processor_base;
-  logic [15:0]            processor_scan_end;
+  logic [NUMBER_BITS-1:0] processor_base;
+  logic [NUMBER_BITS-1:0] processor_scan_end;
   logic                   processor_received;
 
   // Issue
   logic                   phase;
+  logic                   after_sweep;
+  logic                   slot_open;
   logic                   issue;
   logic                   issue_sweep;
   logic                   issue_mark;
   logic                   issue_scan;
-  logic [15:0]            mark_distance;
+  logic [NUMBER_BITS-1:0] mark_distance;
   logic                   mark_behind;
   logic                   mark_ahead;
   logic                   mark_in_window;
@@ -95,7 +98,7 @@ module packet_bitmap
   logic [STREAM_BITS-1:0] a_stream;
   logic [5:0]             a_offset;
   logic [6:0]             a_limit;
-  logic [15:0]            a_number;
+  logic [NUMBER_BITS-1:0] a_number;
   logic                   a_move;
   logic                   b_valid;
   op_kind_t               b_kind;
@@ -103,7 +106,7 @@ module packet_bitmap
   logic [STREAM_BITS-1:0] b_stream;
   logic [5:0]             b_offset;
   logic [6:0]             b_limit;
-  logic [15:0]            b_number;
+  logic [NUMBER_BITS-1:0] b_number;
   logic                   b_move;
   logic [63:0]            row_data;
   logic [63:0]            sram_data;
@@ -128,21 +131,21 @@ module packet_bitmap
   // Sweep engine
   sweep_state_t           sweep_state;
   logic [STREAM_BITS-1:0] sweep_stream;
-  logic [15:0]            sweep_target;
-  logic [15:0]            sweep_base;
-  logic [15:0]            sweep_distance;
+  logic [NUMBER_BITS-1:0] sweep_target;
+  logic [NUMBER_BITS-1:0] sweep_base;
+  logic [NUMBER_BITS-1:0] sweep_distance;
   logic                   sweep_far;
   logic [6:0]             sweep_limit;
   logic [ROW_BITS-1:0]    clear_row;
   logic                   clear_last;
   logic                   advance_start;
   logic                   move_base;
-  logic [15:0]            moved_base;
+  logic [NUMBER_BITS-1:0] moved_base;
   logic                   clear_done;
   logic                   new_packet;
-  logic [15:0]            end_candidate;
-  logic [15:0]            end_distance;
-  logic [15:0]            candidate_distance;
+  logic [NUMBER_BITS-1:0] end_candidate;
+  logic [NUMBER_BITS-1:0] end_distance;
+  logic [NUMBER_BITS-1:0] candidate_distance;
   logic                   extend_end;
 
   // Results
@@ -152,36 +155,44 @@ module packet_bitmap
   // Window checks of a MARK on the stream's base. No sweep of the stream is pending or in flight then, because
   // the processor waits for sweep_busy to fall before its next packet and jumps run while it is held.
   assign mark_distance = mark_number - processor_base;
-  assign mark_behind = mark_distance[15];
-  assign mark_ahead = !mark_distance[15] && (mark_distance >= 16'(WINDOW_PACKETS));
+  assign mark_behind = mark_distance[NUMBER_BITS-1];
+  assign mark_ahead = !mark_distance[NUMBER_BITS-1] && (mark_distance >= NUMBER_BITS'(WINDOW_PACKETS));
   assign mark_in_window = !mark_behind && !mark_ahead;
 
   // Op arbitration: sweeps first, then packets, then scans
   assign issue_sweep = (sweep_state == SWEEP_ISSUE) || (sweep_state == SWEEP_CLEAR);
   assign issue_mark = mark_valid && !issue_sweep;
   assign issue_scan = scan_valid && !issue_sweep && !mark_valid;
-  assign issue = !phase && (issue_sweep || (issue_mark && mark_in_window) || issue_scan);
-  assign window_drop = !phase && issue_mark && !mark_in_window;
-  assign mark_accept = !phase && issue_mark;
-  assign scan_accept = !phase && issue_scan;
+  assign slot_open = !phase && !after_sweep;
+  assign issue = slot_open && (issue_sweep || (issue_mark && mark_in_window) || issue_scan);
+  assign window_drop = slot_open && issue_mark && !mark_in_window;
+  assign mark_accept = slot_open && issue_mark;
+  assign scan_accept = slot_open && issue_scan;
 
+  // Nothing issues in the slot after a SWEEP, so that every op sees the base the SWEEP sets at its edge 3
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       phase <= 1'b0;
+      after_sweep <= 1'b0;
     end else begin
       phase <= !phase;
+      if (issue) begin
+        after_sweep <= issue_sweep;
+      end else if (!phase) begin
+        after_sweep <= 1'b0;
+      end
     end
   end
 
   // Sweep limits: clear up to the target, then on past received numbers
   assign sweep_base = base[sweep_stream];
   assign sweep_distance = sweep_target - sweep_base;
-  assign sweep_far = !sweep_distance[15] && (sweep_distance >= 16'(WINDOW_PACKETS));
+  assign sweep_far = !sweep_distance[NUMBER_BITS-1] && (sweep_distance >= NUMBER_BITS'(WINDOW_PACKETS));
 
   always_comb begin
-    if (sweep_distance[15]) begin
+    if (sweep_distance[NUMBER_BITS-1]) begin
       sweep_limit = {1'b0, sweep_base[5:0]};
-    end else if ({10'd0, sweep_base[5:0]} + sweep_distance >= 16'd64) begin
+    end else if (NUMBER_BITS'(sweep_base[5:0]) + sweep_distance >= NUMBER_BITS'(64)) begin
       sweep_limit = 7'd64;
     end else begin
       sweep_limit = 7'({1'b0, sweep_base[5:0]} + 7'(sweep_distance));
@@ -284,7 +295,7 @@ module packet_bitmap
   logic [STREAM_BITS-1:0] c_stream;
   logic [5:0]             c_offset;
   logic [6:0]             c_limit;
-  logic [15:0]            c_number;
+  logic [NUMBER_BITS-1:0] c_number;
   logic                   c_move;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -424,7 +435,7 @@ module packet_bitmap
   assign jump_accept = jump_valid && (sweep_state == SWEEP_IDLE) && !advance_start;
   assign sweep_busy = (sweep_state != SWEEP_IDLE);
   assign move_base = c_valid && (c_kind == OP_SWEEP) && c_move;
-  assign moved_base = {c_number[15:6], 6'd0} + 16'(first_zero);
+  assign moved_base = {c_number[NUMBER_BITS-1:6], 6'd0} + NUMBER_BITS'(first_zero);
   assign clear_last = (clear_row == ROW_BITS'(BITMAP_ROWS - 1));
   assign clear_done = (sweep_state == SWEEP_CLEAR_WAIT) && c_valid && (c_kind == OP_SWEEP);
 
@@ -500,9 +511,9 @@ module packet_bitmap
     logic base_clock;
     logic next_clock;
     logic end_clock;
-    logic [15:0] base_value;
-    logic [15:0] next_value;
-    logic [15:0] end_value;
+    logic [NUMBER_BITS-1:0] base_value;
+    logic [NUMBER_BITS-1:0] next_value;
+    logic [NUMBER_BITS-1:0] end_value;
     logic        received_value;
 
     assign base_write = (move_base && (c_stream == STREAM_BITS'(stream)))
@@ -543,7 +554,7 @@ module packet_bitmap
       if (!reset_n) begin
         next_value <= '0;
       end else begin
-        next_value <= processor_next_number + assign_count;
+        next_value <= processor_next_number + NUMBER_BITS'(assign_count);
       end
     end
 

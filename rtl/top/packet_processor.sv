@@ -1,11 +1,13 @@
 // Decides on each descriptor in the order of the interface's window table.
 // A leader opens the stream's free block entry, takes the stream's next running numbers and queues its leader
-// record. A payload or trailer must belong to an open block and carry an ID in range; its running number is then
-// checked against the window and marked in the bitmap, and a new payload is queued for the scatter engine. Pages
-// of a dropped packet go back unread. The next descriptor waits until the base has settled.
+// record. A payload or trailer must belong to an open block and carry an ID in range, and its running number is
+// then checked against the window and marked in the bitmap. A new payload is queued for the scatter engine, a
+// dropped packet's pages go back unread, and the next descriptor waits until the base has settled.
 module packet_processor
   import sre_pkg::*;
-(
+#(
+  localparam int NUMBER_BITS = 18
+) (
   input  logic                   clock,
   input  logic                   reset_n,
 
@@ -22,7 +24,7 @@ module packet_processor
   input  logic                   release_active,
   input  logic                   entry_valid,
   input  logic [15:0]            entry_expected,
-  input  logic [15:0]            entry_first,
+  input  logic [NUMBER_BITS-1:0] entry_first,
   input  logic                   previous_free,
   output logic                   open_valid,
   output logic [5:0]             open_slot,
@@ -35,7 +37,7 @@ module packet_processor
   output logic                   assign_valid,
   output logic [15:0]            assign_count,
   output logic                   mark_valid,
-  output logic [15:0]            mark_number,
+  output logic [NUMBER_BITS-1:0] mark_number,
   input  logic                   mark_accept,
   input  logic                   result_valid,
   input  logic [1:0]             result_kind,
@@ -144,7 +146,7 @@ module packet_processor
           end
         end
         PROCESS_LEADER: begin
-          state <= previous_free ? PROCESS_RECORD : PROCESS_IDLE;
+          state <= PROCESS_RECORD;
         end
         PROCESS_RECORD: begin
           if (job_accept) begin
@@ -153,7 +155,7 @@ module packet_processor
         end
         PROCESS_CHECK: begin
           page_index <= '0;
-          mark_number <= entry_first + packet_id[15:0] - 1'b1;
+          mark_number <= entry_first + NUMBER_BITS'(packet_id[15:0]) - 1'b1;
           if (!entry_valid || malformed) begin
             state <= PROCESS_DROP;
           end else begin
@@ -201,11 +203,10 @@ module packet_processor
 
   // Payload and trailer descriptors leave the arbiter at once, a leader after its record is queued
   assign descriptor_done = (start && (descriptor_words[0][31:30] != DESC_LEADER))
-                           || ((state == PROCESS_LEADER) && !previous_free)
                            || ((state == PROCESS_RECORD) && job_accept);
 
   // Block entry and numbers of a leader
-  assign open_valid = (state == PROCESS_LEADER) && previous_free;
+  assign open_valid = (state == PROCESS_LEADER);
   assign open_expected = descriptor_words[3][15:0];
   assign open_block_id = {descriptor_words[1], descriptor_words[2]};
   assign assign_valid = open_valid;
@@ -238,6 +239,10 @@ module packet_processor
     {descriptor_words[7], descriptor_words[6]},
     {descriptor_words[4], descriptor_words[5]}
   };
+
+  // The partition opens a block only with its previous entry free, and both sides free entries in one order
+  assert property (@(posedge clock) disable iff (!reset_n) open_valid |-> previous_free)
+    else $error("packet_processor: leader with both block entries open");
 
   // Dropped pages, one per cycle
   assign drop_free_valid = (state == PROCESS_DROP) && (page_index != page_count);

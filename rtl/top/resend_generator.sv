@@ -6,7 +6,8 @@
 module resend_generator
   import sre_pkg::*;
 #(
-  localparam int ROW_BITS = $clog2(BITMAP_ROWS)
+  localparam int ROW_BITS = $clog2(BITMAP_ROWS),
+  localparam int NUMBER_BITS = 18
 ) (
   input  logic                   clock,
   input  logic                   reset_n,
@@ -24,7 +25,7 @@ module resend_generator
   // walked stream
   input  logic [STREAM_BITS-1:0] walk_stream,
   input  logic [1:0]             walk_valid,
-  input  logic [1:0][15:0]       walk_first,
+  input  logic [1:0][NUMBER_BITS-1:0] walk_first,
   input  logic [1:0][15:0]       walk_expected,
   input  logic [1:0][63:0]       walk_block_id,
   input  logic                   walk_current,
@@ -33,8 +34,8 @@ module resend_generator
   output logic                   resend_done,
 
   // bitmap
-  input  logic [15:0]            query_base,
-  input  logic [15:0]            query_scan_end,
+  input  logic [NUMBER_BITS-1:0] query_base,
+  input  logic [NUMBER_BITS-1:0] query_scan_end,
   input  logic                   query_received,
   output logic                   scan_valid,
   output logic [ROW_BITS-1:0]    scan_row,
@@ -63,6 +64,7 @@ module resend_generator
 );
 
   localparam int CONTEXT_SLOTS = STREAM_SLOTS / 4;
+  localparam logic signed [NUMBER_BITS:0] LIMIT_ONE = 1;
 
   typedef enum logic [3:0] {
     ROUND_IDLE,
@@ -82,22 +84,22 @@ module resend_generator
 
   // Per-stream timers and pointers
   logic [15:0]             stamp [STREAM_SLOTS];
-  logic [15:0]             pointer [STREAM_SLOTS];
+  logic [NUMBER_BITS-1:0]  pointer [STREAM_SLOTS];
   logic [STREAM_SLOTS-1:0] expired;
   logic [STREAM_SLOTS-1:0] fresh;
   logic                    elapsed;
 
   // Round
   round_state_t            state;
-  logic [15:0]             round_base;
-  logic [15:0]             cursor;
-  logic signed [16:0]      limit;
+  logic [NUMBER_BITS-1:0]  round_base;
+  logic [NUMBER_BITS-1:0]  cursor;
+  logic signed [NUMBER_BITS:0] limit;
   logic [63:0]             row;
-  logic [15:0]             found;
+  logic [NUMBER_BITS-1:0]  found;
   logic                    owner;
-  logic [15:0]             last_most;
-  logic [15:0]             last_distance;
-  logic [15:0]             last_number;
+  logic [NUMBER_BITS-1:0]  last_most;
+  logic [NUMBER_BITS-1:0]  last_distance;
+  logic [NUMBER_BITS-1:0]  last_number;
   logic [31:0]             first_id;
   logic [31:0]             last_id;
   logic                    round_active;
@@ -105,27 +107,29 @@ module resend_generator
 
   // Round arithmetic
   logic                    pointer_behind;
-  logic [15:0]             start_number;
+  logic [NUMBER_BITS-1:0]  start_number;
   logic                    trailer_entry;
-  logic [15:0]             trailer_distance;
-  logic signed [16:0]      extended_limit;
-  logic [15:0]             end_distance;
-  logic signed [16:0]      fresh_limit;
-  logic signed [16:0]      start_limit;
+  logic [NUMBER_BITS-1:0]  trailer_distance;
+  logic signed [NUMBER_BITS:0] extended_limit;
+  logic [NUMBER_BITS-1:0]  end_distance;
+  logic signed [NUMBER_BITS:0] fresh_limit;
+  logic signed [NUMBER_BITS:0] start_limit;
   logic [63:0]             zero_after;
   logic                    zero_found;
   logic [5:0]              zero_index;
-  logic [15:0]             zero_number;
-  logic [15:0]             next_row;
+  logic [NUMBER_BITS-1:0]  zero_number;
+  logic [NUMBER_BITS-1:0]  next_row;
   logic [1:0]              owns;
   logic                    owner_select;
-  logic [15:0]             found_distance;
-  logic [15:0]             owner_trailer;
+  logic [NUMBER_BITS-1:0]  found_distance;
+  logic [NUMBER_BITS-1:0]  owner_trailer;
+  logic [NUMBER_BITS-1:0]  run_most;
+  logic [NUMBER_BITS-1:0]  limit_last;
   logic [63:0]             one_after;
   logic                    one_found;
   logic [5:0]              one_index;
   logic [6:0]              run_end;
-  logic [15:0]             run_last;
+  logic [NUMBER_BITS-1:0]  run_last;
 
   // Registers
   logic [STREAM_BITS-1:0]  register_stream;
@@ -165,39 +169,42 @@ module resend_generator
   assign round_active = (state != ROUND_IDLE);
 
   // Scan start and end
-  assign pointer_behind = $signed(16'(pointer[walk_stream] - query_base)) < 16'sd0;
+  assign pointer_behind = $signed(NUMBER_BITS'(pointer[walk_stream] - query_base)) < 0;
   assign start_number = pointer_behind ? query_base : pointer[walk_stream];
   assign trailer_entry = walk_valid[walk_current] ? walk_current : !walk_current;
-  assign trailer_distance = walk_first[trailer_entry] + walk_expected[trailer_entry] - query_base;
-  assign extended_limit = ($signed({trailer_distance[15], trailer_distance}) >= 17'sd0
-                           && {1'b0, trailer_distance} >= 17'(WINDOW_PACKETS))
-                          ? 17'(WINDOW_PACKETS) : $signed({trailer_distance[15], trailer_distance}) + 17'sd1;
+  assign trailer_distance = walk_first[trailer_entry] + NUMBER_BITS'(walk_expected[trailer_entry]) - query_base;
+  assign extended_limit = (!trailer_distance[NUMBER_BITS-1] && (trailer_distance >= NUMBER_BITS'(WINDOW_PACKETS)))
+                          ? (NUMBER_BITS + 1)'(WINDOW_PACKETS)
+                          : $signed({trailer_distance[NUMBER_BITS-1], trailer_distance}) + LIMIT_ONE;
   assign end_distance = query_scan_end - query_base;
-  assign fresh_limit = query_received ? $signed({end_distance[15], end_distance}) : 17'sd0;
+  assign fresh_limit = query_received ? $signed({end_distance[NUMBER_BITS-1], end_distance}) : '0;
   assign start_limit = fresh[walk_stream] ? fresh_limit : extended_limit;
 
   // First clear bit at or after the cursor
   assign zero_after = ~row & ({64{1'b1}} << cursor[5:0]);
   assign zero_found = (zero_after != '0);
   assign zero_index = lowest_one(zero_after);
-  assign zero_number = {cursor[15:6], zero_index};
-  assign next_row = {cursor[15:6] + 1'b1, 6'd0};
+  assign zero_number = {cursor[NUMBER_BITS-1:6], zero_index};
+  assign next_row = {cursor[NUMBER_BITS-1:6] + 1'b1, 6'd0};
 
   // Block that owns the number found, and the furthest the run may go
   for (genvar entry = 0; entry < 2; entry++) begin : g_owner
-    assign owns[entry] = walk_valid[entry] && (16'(found - walk_first[entry]) <= walk_expected[entry]);
+    assign owns[entry] = walk_valid[entry]
+                         && (NUMBER_BITS'(found - walk_first[entry]) <= NUMBER_BITS'(walk_expected[entry]));
   end
 
   assign owner_select = owns[1];
+  assign run_most = found_distance + NUMBER_BITS'(63);
+  assign limit_last = NUMBER_BITS'(limit - LIMIT_ONE);
   assign found_distance = found - round_base;
-  assign owner_trailer = walk_first[owner_select] + walk_expected[owner_select] - round_base;
+  assign owner_trailer = walk_first[owner_select] + NUMBER_BITS'(walk_expected[owner_select]) - round_base;
 
   // First set bit after the run start in this row, or from bit 0 in the next row
   assign one_after = (state == ROUND_OWNER) ? (row & ({64{1'b1}} << found[5:0]) & ~(64'd1 << found[5:0])) : row;
   assign one_found = (one_after != '0);
   assign one_index = lowest_one(one_after);
   assign run_end = one_found ? {1'b0, one_index} : 7'd64;
-  assign run_last = {cursor[15:6], 6'd0} + 16'(run_end) - 1'b1 - round_base;
+  assign run_last = {cursor[NUMBER_BITS-1:6], 6'd0} + NUMBER_BITS'(run_end) - 1'b1 - round_base;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -223,7 +230,7 @@ module resend_generator
           round_base <= query_base;
           cursor <= start_number;
           limit <= start_limit;
-          state <= ($signed({1'b0, 16'(start_number - query_base)}) < start_limit) ? ROUND_SCAN : ROUND_NONE;
+          state <= ($signed({1'b0, NUMBER_BITS'(start_number - query_base)}) < start_limit) ? ROUND_SCAN : ROUND_NONE;
         end
         ROUND_SCAN: begin
           if (scan_accept) begin
@@ -239,10 +246,10 @@ module resend_generator
         ROUND_FIND: begin
           if (zero_found) begin
             found <= zero_number;
-            state <= ($signed({1'b0, 16'(zero_number - round_base)}) < limit) ? ROUND_OWNER : ROUND_NONE;
+            state <= ($signed({1'b0, NUMBER_BITS'(zero_number - round_base)}) < limit) ? ROUND_OWNER : ROUND_NONE;
           end else begin
             cursor <= next_row;
-            state <= ($signed({1'b0, 16'(next_row - round_base)}) < limit) ? ROUND_SCAN : ROUND_NONE;
+            state <= ($signed({1'b0, NUMBER_BITS'(next_row - round_base)}) < limit) ? ROUND_SCAN : ROUND_NONE;
           end
         end
         ROUND_OWNER: begin
@@ -250,10 +257,10 @@ module resend_generator
           if (owns == 2'b00) begin
             state <= ROUND_NONE;
           end else begin
-            if ((found_distance + 16'd63 < 16'(limit - 17'sd1)) && (found_distance + 16'd63 < owner_trailer)) begin
-              last_most <= found_distance + 16'd63;
-            end else if (16'(limit - 17'sd1) < owner_trailer) begin
-              last_most <= 16'(limit - 17'sd1);
+            if ((run_most < limit_last) && (run_most < owner_trailer)) begin
+              last_most <= run_most;
+            end else if (limit_last < owner_trailer) begin
+              last_most <= limit_last;
             end else begin
               last_most <= owner_trailer;
             end
@@ -317,7 +324,7 @@ module resend_generator
     logic        stamp_clock;
     logic        pointer_clock;
     logic [15:0] stamp_value;
-    logic [15:0] pointer_value;
+    logic [NUMBER_BITS-1:0] pointer_value;
 
     assign seen_here = packet_seen && (processor_stream == STREAM_BITS'(stream));
     assign walked_here = (walk_stream == STREAM_BITS'(stream));

@@ -75,6 +75,7 @@ module sre_top
 );
 
   localparam int ROW_BITS = $clog2(BITMAP_ROWS);
+  localparam int NUMBER_BITS = 18;
 
   // The package allows 4 to 12 streams per port; any other value stops elaboration here.
   if ((STREAMS_PER_PORT < 4) || (STREAMS_PER_PORT > 12)) begin : g_streams_per_port_out_of_range
@@ -134,7 +135,7 @@ module sre_top
   logic                   processor_idle;
   logic                   entry_valid;
   logic [15:0]            entry_expected;
-  logic [15:0]            entry_first;
+  logic [NUMBER_BITS-1:0] entry_first;
   logic                   previous_free;
   logic                   open_valid;
   logic [5:0]             open_slot;
@@ -142,11 +143,11 @@ module sre_top
   logic [63:0]            open_block_id;
   logic                   count_valid;
   logic                   packet_seen;
-  logic [15:0]            next_number;
+  logic [NUMBER_BITS-1:0] next_number;
   logic                   assign_valid;
   logic [15:0]            assign_count;
   logic                   mark_valid;
-  logic [15:0]            mark_number;
+  logic [NUMBER_BITS-1:0] mark_number;
   logic                   mark_accept;
   logic                   result_valid;
   logic [1:0]             result_kind;
@@ -170,7 +171,7 @@ module sre_top
   logic                   release_active;
   logic [STREAM_BITS-1:0] walk_stream;
   logic [1:0]             walk_valid;
-  logic [1:0][15:0]       walk_first;
+  logic [1:0][NUMBER_BITS-1:0] walk_first;
   logic [1:0][15:0]       walk_expected;
   logic [1:0][63:0]       walk_block_id;
   logic                   walk_current;
@@ -186,12 +187,12 @@ module sre_top
   logic [1:0]             release_port;
   logic [3:0]             release_context_out;
   logic                   jump_valid;
-  logic [15:0]            jump_target;
+  logic [NUMBER_BITS-1:0] jump_target;
   logic                   jump_accept;
 
   // Bitmap queries of the walked stream
-  logic [15:0]            query_base;
-  logic [15:0]            query_scan_end;
+  logic [NUMBER_BITS-1:0] query_base;
+  logic [NUMBER_BITS-1:0] query_scan_end;
   logic                   query_received;
   logic                   scan_valid;
   logic [ROW_BITS-1:0]    scan_row;
