@@ -31,6 +31,7 @@ module gvsp_parser
   input  logic [15:0]             context_tag_port,
   input  logic                    context_tag_valid,
   input  logic [15:2]             context_payload_size,
+  input  logic [STREAMS_PER_PORT-1:0] tag_port_written,
 
   input  logic [5:0]              free_count,
   input  logic [4:0]              allocated_page,
@@ -43,6 +44,7 @@ module gvsp_parser
 
   input  logic                    record_ready,
   output logic                    record_valid,
+  output logic                    record_clear,
   output logic [1:0]              record_type,
   output logic [CONTEXT_BITS-1:0] record_context,
   output logic                    record_miss,
@@ -515,6 +517,38 @@ module gvsp_parser
     end
   end
 
+  // Clear of the newest block ID after a TAG_PORT write
+  // The clear waits for the next frame of its context and goes to the stream
+  // lookup with that frame's record, so it takes effect in frame order like
+  // the tag itself. A frame that is dropped here hands it back.
+  logic [STREAMS_PER_PORT-1:0] clear_pending;
+  logic                        frame_clear;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      clear_pending <= '0;
+      frame_clear <= 1'b0;
+    end else begin
+      for (int context_number = 0; context_number < STREAMS_PER_PORT; context_number++) begin
+        if (tag_port_written[context_number]) begin
+          clear_pending[context_number] <= 1'b1;
+        end else if (context_index == CONTEXT_BITS'(context_number)) begin
+          if (hash_third) begin
+            clear_pending[context_number] <= 1'b0;
+          end else if (folded && frame_clear && !record_valid) begin
+            clear_pending[context_number] <= 1'b1;
+          end
+        end
+      end
+
+      if (hash_third) begin
+        frame_clear <= clear_pending[context_index];
+      end else if (folded) begin
+        frame_clear <= 1'b0;
+      end
+    end
+  end
+
   // Page allocation once the format is known
   logic [15:0] payload_length;
   logic        payload_length_ok;
@@ -788,6 +822,7 @@ module gvsp_parser
   end
 
   assign record_valid = folded && (verdict_cause == 4'd0);
+  assign record_clear = frame_clear;
   assign record_type = leader_frame ? DESC_LEADER : payload_frame ? DESC_PAYLOAD : DESC_TRAILER;
   assign record_context = context_index;
   assign record_miss = !tag_match;

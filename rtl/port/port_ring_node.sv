@@ -31,6 +31,7 @@ module port_ring_node
   output logic [15:0]                           lookup_tag_port,
   output logic                                  lookup_tag_valid,
   output logic [15:2]                           lookup_payload_size,
+  output logic [STREAMS_PER_PORT-1:0]           tag_port_written,
 
   output logic                                  credit_add_valid,
   output logic [CONTEXT_BITS-1:0]               credit_add_context,
@@ -225,6 +226,9 @@ module port_ring_node
         .gated_clock (field_clock[field])
       );
     end
+
+    assign tag_port_written[stream] = commit_write && context_space && (context_number == 4'(stream))
+                                      && (context_field == 4'd1);
 
     always_ff @(posedge field_clock[0] or negedge core_reset_n) begin
       if (!core_reset_n) begin

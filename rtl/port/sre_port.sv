@@ -81,6 +81,7 @@ module sre_port
   logic [15:0]                       context_tag_port;
   logic                              context_tag_valid;
   logic [15:2]                       context_payload_size;
+  logic [STREAMS_PER_PORT-1:0]       tag_port_written;
   logic                              credit_add_valid;
   logic [CONTEXT_BITS-1:0]           credit_add_context;
   logic [6:0]                        credit_add_value;
@@ -101,6 +102,7 @@ module sre_port
   // Records
   logic                              record_ready;
   logic                              record_valid;
+  logic                              record_clear;
   logic [1:0]                        record_type;
   logic [CONTEXT_BITS-1:0]           record_context;
   logic                              record_miss;
@@ -171,6 +173,7 @@ module sre_port
     .context_tag_port     (context_tag_port),
     .context_tag_valid    (context_tag_valid),
     .context_payload_size (context_payload_size),
+    .tag_port_written     (tag_port_written),
     .free_count           (free_count),
     .allocated_page       (allocated_page),
     .allocate             (allocate),
@@ -180,6 +183,7 @@ module sre_port
     .write_data           (write_data),
     .record_ready         (record_ready),
     .record_valid         (record_valid),
+    .record_clear         (record_clear),
     .record_type          (record_type),
     .record_context       (record_context),
     .record_miss          (record_miss),
@@ -208,6 +212,7 @@ module sre_port
     .reset_n                 (core_reset_n),
     .scan_en                 (scan_en),
     .record_valid            (record_valid),
+    .record_clear            (record_clear),
     .record_type             (record_type),
     .record_context          (record_context),
     .record_miss             (record_miss),
@@ -329,6 +334,7 @@ module sre_port
     .lookup_tag_port      (context_tag_port),
     .lookup_tag_valid     (context_tag_valid),
     .lookup_payload_size  (context_payload_size),
+    .tag_port_written     (tag_port_written),
     .credit_add_valid     (credit_add_valid),
     .credit_add_context   (credit_add_context),
     .credit_add_value     (credit_add_value),

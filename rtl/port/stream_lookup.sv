@@ -3,9 +3,9 @@
 // a leader first gets its expected count, then every record compares its
 // block ID with its context's current and previous block, is judged in the
 // next cycle, and is dropped or passed to the descriptor builder in the one
-// after. A leader
-// that passes opens a block on the next host buffer slot; a release from the
-// top frees the context's oldest open block.
+// after. A leader opens a block on the next host buffer slot only when its
+// block ID is above the newest one the context has opened, and a release
+// from the top frees the context's oldest open block.
 module stream_lookup
   import sre_pkg::*;
 (
@@ -14,6 +14,7 @@ module stream_lookup
   input  logic                                  scan_en,
 
   input  logic                                  record_valid,
+  input  logic                                  record_clear,
   input  logic [1:0]                            record_type,
   input  logic [CONTEXT_BITS-1:0]               record_context,
   input  logic                                  record_miss,
@@ -59,7 +60,7 @@ module stream_lookup
   output logic [15:0]                           descriptor_expected
 );
 
-  localparam int RECORD_BITS = 2 + CONTEXT_BITS + 1 + 1 + 64 + 32 + 11 + 2 + 15 + 14;
+  localparam int RECORD_BITS = 1 + 2 + CONTEXT_BITS + 1 + 1 + 64 + 32 + 11 + 2 + 15 + 14;
 
   localparam logic [3:0] CAUSE_GOOD = 4'd0;
   localparam logic [3:0] CAUSE_GVSP = 4'd6;
@@ -98,7 +99,7 @@ module stream_lookup
     );
 
     always_ff @(posedge queue_clock[entry]) begin
-      entry_register <= {record_type, record_context, record_miss, record_no_page,
+      entry_register <= {record_clear, record_type, record_context, record_miss, record_no_page,
                          record_block_id, record_packet_id, record_length,
                          record_page_count, record_pages, record_payload_size};
     end
@@ -125,6 +126,7 @@ module stream_lookup
   end
 
   // Head record
+  logic                    head_clear;
   logic [1:0]              head_type;
   logic [CONTEXT_BITS-1:0] head_context;
   logic                    head_miss;
@@ -137,7 +139,7 @@ module stream_lookup
   logic [15:2]             head_payload_size;
 
   assign head = queue[read_pointer];
-  assign {head_type, head_context, head_miss, head_no_page, head_block_id, head_packet_id,
+  assign {head_clear, head_type, head_context, head_miss, head_no_page, head_block_id, head_packet_id,
           head_length, head_page_count, head_pages, head_payload_size} = head;
 
   // Release pin registers
@@ -173,6 +175,22 @@ module stream_lookup
   logic [STREAMS_PER_PORT-1:0][HOST_SLOT_BITS-1:0]  previous_slot;
   logic [STREAMS_PER_PORT-1:0][HOST_SLOT_BITS-1:0]  next_slot;
   logic [STREAMS_PER_PORT-1:0]                      open_block;
+  logic [STREAMS_PER_PORT-1:0]                      newest_valid;
+  logic [STREAMS_PER_PORT-1:0]                      clear_newest;
+
+  // Head against the newest block ID opened
+  // The current ID register still holds the newest block ID after its block
+  // is released, so a flag per context tells whether it counts. The compare
+  // is registered every cycle and used only in DECIDE, two cycles or more
+  // after the head and the context last changed.
+  logic [63:0] newest_id;
+  logic        head_newer;
+
+  assign newest_id = (newest_valid[head_context] && !head_clear) ? current_id[head_context] : 64'd0;
+
+  always_ff @(posedge clock) begin
+    head_newer <= head_block_id > newest_id;
+  end
 
   // Sequencer
   state_t                  state;
@@ -219,7 +237,7 @@ module stream_lookup
         outcome = CAUSE_GVSP;
       end else if (head_miss) begin
         outcome = CAUSE_MISS;
-      end else if (current_match || previous_match) begin
+      end else if (!head_newer) begin
         outcome = CAUSE_NOT_OPEN;
       end else if ((credit[head_context] == 7'd0) || selected_previous_valid) begin
         outcome = CAUSE_REFUSED;
@@ -325,6 +343,8 @@ module stream_lookup
     for (int context_number = 0; context_number < STREAMS_PER_PORT; context_number++) begin
       open_block[context_number] = decide && good && head_leader
                                    && (head_context == CONTEXT_BITS'(context_number));
+      clear_newest[context_number] = decide && head_clear
+                                     && (head_context == CONTEXT_BITS'(context_number));
     end
   end
 
@@ -368,6 +388,7 @@ module stream_lookup
       if (!reset_n) begin
         current_valid[context_number] <= 1'b0;
         previous_valid[context_number] <= 1'b0;
+        newest_valid[context_number] <= 1'b0;
         next_slot[context_number] <= '0;
         credit[context_number] <= '0;
       end else begin
@@ -381,6 +402,13 @@ module stream_lookup
           end else begin
             current_valid[context_number] <= 1'b0;
           end
+        end
+
+        // A clear that comes with a leader goes before the block it opens
+        if (open_block[context_number]) begin
+          newest_valid[context_number] <= 1'b1;
+        end else if (clear_newest[context_number]) begin
+          newest_valid[context_number] <= 1'b0;
         end
 
         if (credit_added || credit_taken) begin
