@@ -207,8 +207,14 @@ Blocks in a context
   The context keeps the block ID of the newest block it opened, also after
   that block is released. A leader whose block ID is not above it is dropped
   as DROP_NOT_OPEN, and so are the packets of its block, so a resent or late
-  leader never opens a block twice. The ID is cleared by the core reset and
-  by a write of ``TAG_PORT``. A block stays open until the top releases it.
+  leader never opens a block twice. A leader that is both stale and without
+  credit counts as DROP_NOT_OPEN. The ID is cleared by the core reset and by
+  a write of ``TAG_PORT``, so block ID 0, which GVSP never sends, opens
+  nothing. The clear acts in frame order like the tag itself: it reaches the
+  first frame of the context that reads the new tag. The driver writes
+  ``TAG_PORT`` only while the context has no open block, because after the
+  clear a leader equal to an open block would open it a second time. A block
+  stays open until the top releases it.
   Slots are taken in order 0, 1, ..., 1024/P - 1 and then 0 again.
 
 Port partition to top
