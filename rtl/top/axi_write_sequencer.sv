@@ -135,13 +135,14 @@ module axi_write_sequencer (
     if (!reset_n) begin
       axi_bready <= 1'b0;
       responses_outstanding <= '0;
+      response_error <= 1'b0;
     end else begin
       axi_bready <= 1'b1;
+      response_error <= response_accepted && (axi_bresp != 2'b00);
       responses_outstanding <= responses_outstanding + 9'(address_accepted) - 9'(response_accepted);
     end
   end
 
-  assign response_error = response_accepted && (axi_bresp != 2'b00);
 
   assign writes_complete = !axi_awvalid && (queue_count == 2'd0) && !burst_open && !axi_wvalid
                            && (responses_outstanding == '0);
