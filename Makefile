@@ -8,6 +8,8 @@ BUILD ?= build
 -include flow/flow.mk
 -include model/model.mk
 -include tools/bench.mk
+-include tools/equivalence.mk
+-include flow/ci.mk
 
 .PHONY: help test elaborate signoff-function lock
 
