@@ -147,7 +147,7 @@ module axi_write_sequencer (
   assign writes_complete = !axi_awvalid && (queue_count == 2'd0) && !burst_open && !axi_wvalid
                            && (responses_outstanding == '0);
 
-  assert property (@(posedge clock) disable iff (!reset_n)
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
                    !(response_accepted && (responses_outstanding == '0) && !address_accepted))
     else $error("axi_write_sequencer: B response with no burst outstanding");
 

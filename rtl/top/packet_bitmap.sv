@@ -81,6 +81,8 @@ module packet_bitmap
   logic                   phase;
   logic                   after_sweep;
   logic                   slot_open;
+  logic                   clearing;
+  logic [7:0]             clear_address;
   logic                   issue;
   logic                   issue_sweep;
   logic                   issue_mark;
@@ -163,7 +165,7 @@ module packet_bitmap
   assign issue_sweep = (sweep_state == SWEEP_ISSUE) || (sweep_state == SWEEP_CLEAR);
   assign issue_mark = mark_valid && !issue_sweep;
   assign issue_scan = scan_valid && !issue_sweep && !mark_valid;
-  assign slot_open = !phase && !after_sweep;
+  assign slot_open = !phase && !after_sweep && !clearing;
   assign issue = slot_open && (issue_sweep || (issue_mark && mark_in_window) || issue_scan);
   assign window_drop = slot_open && issue_mark && !mark_in_window;
   assign mark_accept = slot_open && issue_mark;
@@ -245,15 +247,29 @@ module packet_bitmap
     end
   end
 
+  // The macro keeps its content through a reset, so every row is written with zeros after one, one row per
+  // cycle, before the first op issues.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      clearing <= 1'b1;
+      clear_address <= '0;
+    end else if (clearing) begin
+      clear_address <= clear_address + 1'b1;
+      if (clear_address == 8'hff) begin
+        clearing <= 1'b0;
+      end
+    end
+  end
+
   // Macro read on odd edges, write on even edges
   sram_256x64 u_bitmap (
     .clock     (clock),
     .test_mode (test_mode),
     .scan_en   (scan_en),
-    .select    (a_valid || writeback_now),
-    .write     (writeback_now),
-    .address   (writeback_now ? writeback_row : a_row),
-    .write_data(writeback_data),
+    .select    (clearing || a_valid || writeback_now),
+    .write     (clearing || writeback_now),
+    .address   (clearing ? clear_address : writeback_now ? writeback_row : a_row),
+    .write_data(clearing ? 64'd0 : writeback_data),
     .read_data (sram_data)
   );
 
@@ -432,7 +448,7 @@ module packet_bitmap
   // Sweep engine: one stream at a time, one sweep per row until a clear bit stops the base
   assign new_packet = c_valid && (c_kind == OP_MARK) && !old_bit;
   assign advance_start = new_packet && (c_number == processor_base);
-  assign jump_accept = jump_valid && (sweep_state == SWEEP_IDLE) && !advance_start;
+  assign jump_accept = jump_valid && (sweep_state == SWEEP_IDLE) && !advance_start && !clearing;
   assign sweep_busy = (sweep_state != SWEEP_IDLE);
   assign move_base = c_valid && (c_kind == OP_SWEEP) && c_move;
   assign moved_base = {c_number[NUMBER_BITS-1:6], 6'd0} + NUMBER_BITS'(first_zero);
@@ -575,7 +591,7 @@ module packet_bitmap
   end
 
   // One row access per edge
-  assert property (@(posedge clock) disable iff (!reset_n) !(a_valid && writeback_now))
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !(a_valid && writeback_now))
     else $error("packet_bitmap: read and write in one cycle");
 
 endmodule

@@ -241,7 +241,7 @@ module packet_processor
   };
 
   // The partition opens a block only with its previous entry free, and both sides free entries in one order
-  assert property (@(posedge clock) disable iff (!reset_n) open_valid |-> previous_free)
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) open_valid |-> previous_free)
     else $error("packet_processor: leader with both block entries open");
 
   // Dropped pages, one per cycle

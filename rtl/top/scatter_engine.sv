@@ -610,19 +610,19 @@ module scatter_engine
     end
   end
 
-  assert property (@(posedge clock) disable iff (!reset_n)
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
                    !(issue_age[6] && (reads_ahead == '0) && !(token_pop && head_read)))
     else $error("scatter_engine: a payload read took more than seven cycles");
 
-  assert property (@(posedge clock) disable iff (!reset_n) !(response_valid && !(token_pop && head_read)))
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !(response_valid && !(token_pop && head_read)))
     else $error("scatter_engine: read response with no read waiting for it");
 
   // The partition relies on two cycles without a read between packets, which the idle and address states give
-  assert property (@(posedge clock) disable iff (!reset_n)
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
                    (token_issue && token_read && (beat_index == 8'd0)) |-> !($past(|rd_req_valid) || |rd_req_valid))
     else $error("scatter_engine: no read gap before a packet");
 
-  assert property (@(posedge clock) disable iff (!reset_n) $onehot0(rd_rsp_valid))
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) $onehot0(rd_rsp_valid))
     else $error("scatter_engine: two ports answered in one cycle");
 
 endmodule

@@ -62,9 +62,9 @@ module sync_fifo #(
   end
 
   // Misuse
-  assert property (@(posedge clock) disable iff (!reset_n) !(push && full && !pop))
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !(push && full && !pop))
     else $error("sync_fifo: push into a full FIFO");
-  assert property (@(posedge clock) disable iff (!reset_n) !(pop && empty))
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !(pop && empty))
     else $error("sync_fifo: pop from an empty FIFO");
 
 endmodule
