@@ -78,8 +78,8 @@ $(1)-stitch: $(BUILD)/$(2)/7_stitch.def
 $(1)-dpl: $(BUILD)/$(2)/8_dpl.def
 endef
 
-# The partition's abstract and Liberty views, one session for each corner
-$(BUILD)/sre_port/views/views.hash: flow/sre_port/views.tcl $(flow_shared) flow/sre_port/settings.tcl constraints/sre_port.sdc $(BUILD)/sre_port/8_dpl.def FORCE
+# The partition's abstract and Liberty views from its routed database, one session for each corner
+$(BUILD)/sre_port/views/views.hash: flow/sre_port/views.tcl flow/extract.tcl $(flow_shared) flow/sre_port/settings.tcl constraints/sre_port.sdc $(BUILD)/sre_port/12_finish.def FORCE
 	$(sum_inputs)
 $(BUILD)/sre_port/views/sre_port.lef $(BUILD)/sre_port/views/sre_port_slow.lib &: $(BUILD)/sre_port/views/views.hash
 	for corner in slow typical fast; do \
@@ -104,3 +104,33 @@ test-floorplan-check:
 
 .PHONY: FORCE
 FORCE:
+
+# Stages from the clock tree to the finished layout, timed at both corners: $(1) short name, $(2) module
+route_inputs := flow/corners.tcl flow/extract.tcl
+define route_stages
+$(call stage_rules,$(2),9_cts,$(call stage_script,$(2),clock_tree),$(BUILD)/$(2)/8_dpl.def $(route_inputs))
+$(call stage_rules,$(2),10_grt,$(call stage_script,$(2),global_route),$(BUILD)/$(2)/9_cts.def $(route_inputs))
+$(call stage_rules,$(2),11_drt,$(call stage_script,$(2),detail_route),$(BUILD)/$(2)/10_grt.def $(route_inputs))
+$(call stage_rules,$(2),12_finish,$(call stage_script,$(2),finish),$(BUILD)/$(2)/11_drt.def $(route_inputs))
+
+.PHONY: $(1)-cts $(1)-grt $(1)-route
+$(1)-cts: $(BUILD)/$(2)/9_cts.def
+$(1)-grt: $(BUILD)/$(2)/10_grt.def
+$(1)-route: $(BUILD)/$(2)/11_drt.def
+endef
+
+# The finished layout's GDS and picture: $(1) short name, $(2) module, $(3) layouts of its blocks
+define final_rules
+$(BUILD)/$(2)/final/$(2).gds: $(BUILD)/$(2)/12_finish.def tools/gds.tcl $(3)
+	$$(call write_layout_gds,$(2),$(BUILD)/$(2))
+$(BUILD)/$(2)/final/$(2).png: $(BUILD)/$(2)/12_finish.def flow/picture.tcl
+	FLOW_SIGNALS=1 $$(call draw_layout,$(2),$(BUILD)/$(2),$(BUILD)/$(2)/final/$(2).def,$$@)
+
+.PHONY: $(1)-final
+$(1)-final: $(BUILD)/$(2)/final/$(2).gds $(BUILD)/$(2)/final/$(2).png
+endef
+
+$(eval $(call route_stages,port,sre_port))
+$(eval $(call route_stages,top,sre_top))
+$(eval $(call final_rules,port,sre_port,))
+$(eval $(call final_rules,top,sre_top,$(BUILD)/sre_port/final/sre_port.gds))

@@ -1,4 +1,4 @@
-# Picture of a placement
+# Picture of a placement or a routed layout
 set level $::env(FLOW_LEVEL)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 source flow/macro_list.tcl
@@ -19,5 +19,8 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
 }
 gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Nets/Signal" visible false
-save_image -width 1600 $::env(FLOW_PNG)
+# A routed layout shows its signal wires, a placement only its cells and grid
+set routed [expr {[info exists ::env(FLOW_SIGNALS)] && $::env(FLOW_SIGNALS)}]
+gui::set_display_controls "Nets/Signal" visible $routed
+gui::set_display_controls "Nets/Clock" visible $routed
+save_image -width [expr {$routed ? 800 : 1600}] $::env(FLOW_PNG)

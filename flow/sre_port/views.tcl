@@ -1,10 +1,11 @@
 # The partition's views for the top: its abstract and the Liberty of one corner (FLOW_CORNER)
 source flow/setup.tcl
+source flow/extract.tcl
 
 set corner $::env(FLOW_CORNER)
 set views $build/views
 file mkdir $views
-read_db $build/8_dpl.odb
+read_db $build/final/$level.odb
 read_libraries $corner
 
 # The top's tree drives the clock pins itself, so a driving cell here would be counted into every arc
@@ -20,10 +21,12 @@ foreach line [split $text "\n"] {
 }
 close $undriven
 set ::env(SIGNOFF_MODE) flow
+set ::clock_tree_built 1
 read_sdc $views/$level.sdc
 source $platform/setRC.tcl
 
-estimate_parasitics -placement
+# Extracted wires of the routed partition, so that the arcs carry its real clock tree
+extract_layout $views/${level}_$corner.spef
 set file_corner [dict get {slow slow typical typ fast fast} $corner]
 write_timing_model -library_name ${level}_$file_corner -cell_name $level $views/${level}_$file_corner.lib
 
