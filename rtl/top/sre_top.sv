@@ -352,7 +352,6 @@ module sre_top
     .clock      (core_clk),
     .reset_n    (datapath_reset_n),
     .tick_cycles(tick_cycles),
-    .tick       (),
     .now        (now)
   );
 
