@@ -45,7 +45,7 @@ $(BUILD)/sre_port/equivalence/job.yaml: tools/equivalence.mk
 	mkdir -p $(@D)
 	printf '%s\n' "$$equivalence_job" > $@
 
-# Only exit 0 passes: a real difference can also end as 2, no answer within the budget
+# Only exit 0 passes, because a real difference can also end as 2, no answer within the budget
 .PHONY: port-eqcheck test-eqcheck-fails
 port-eqcheck: $(equivalence_inputs)/ref.v $(equivalence_inputs)/sre_port.v $(BUILD)/sre_port/equivalence/job.yaml
 	cd $(equivalence_dir) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
