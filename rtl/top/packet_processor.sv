@@ -173,8 +173,6 @@ module packet_processor
               state <= PROCESS_DROP;
             end else if (kind == DESC_TRAILER) begin
               state <= PROCESS_FINISH;
-            end else if (job_length == 11'd0) begin
-              state <= PROCESS_DROP;
             end else begin
               state <= PROCESS_JOB;
             end
@@ -239,6 +237,10 @@ module packet_processor
     {descriptor_words[7], descriptor_words[6]},
     {descriptor_words[4], descriptor_words[5]}
   };
+
+  // The partition drops empty payloads, and the scatter engine relies on at least one byte
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) job_valid && !leader |-> job_length != 11'd0)
+    else $error("packet_processor: payload of length 0");
 
   // The partition opens a block only with its previous entry free, and both sides free entries in one order
   assert property (@(posedge clock) disable iff (reset_n !== 1'b1) open_valid |-> previous_free)
