@@ -63,13 +63,16 @@ that assertion and release both reach the flip-flops on a clock edge of their
 own domain. ``core_clk`` must run while ``core_rst_n`` is low, and a reset
 pulse must last at least 4 cycles of its clock. In ``test_mode`` the
 synchronizers are bypassed and the port drives the flip-flops' reset pins.
+When both resets are low together, as at power-up, the sequencers take the
+reset at once, since they have nothing to finish.
 
 Core reset alone
   Two core cycles after ``core_rst_n`` falls, the AXI4 and resend sequencers
   stop accepting work from the datapath. One cycle later the datapath is
   cleared: stream contexts, page masks, bitmap state, timers, FIFOs and all
   core registers take their reset values, and every ``mac*_tready`` is 0
-  until the reset ends. The sequencers finish what they started and then take
+  until the reset ends. The bitmap SRAM is cleared one row a cycle after the
+  reset, and the top takes no descriptor until that is done (256 cycles). The sequencers finish what they started and then take
   the reset themselves: an AXI4 write burst whose AW was accepted gets its
   remaining W beats with ``wstrb`` 0 and ``wlast`` on the last one, every
   outstanding B response is accepted, and an open resend frame is ended by one
@@ -341,7 +344,9 @@ Bytes    Leader record (type 1)     Completion record (type 2)
 3        0                          status: 0 complete, 1 timed out
 4-7      record number r            record number r
 8-15     block ID                   block ID
-16-23    timestamp                  E (16 bits), then packets counted (16)
+16-23    timestamp                  E (16 bits), then packets counted
+                                   (16), the trailer included, so E + 1
+                                   for a complete block
 24-27    pixel format               0
 28-31    size x                     0
 32-35    size y                     0
@@ -371,7 +376,7 @@ Bytes    Field
 6-11     ``SRC_MAC`` of the port
 12-13    0x0800
 14-33    IPv4: 0x45, 0x00, total length 56, identification (the request
-         number), 0x4000, TTL 64, protocol 17, header checksum, ``SRC_IP`` of
+         ID below), 0x4000, TTL 64, protocol 17, header checksum, ``SRC_IP`` of
          the port, ``DST_IP`` of the stream
 34-41    UDP: ``SRC_UDP`` of the port, ``DST_UDP[15:0]`` of the stream,
          length 36, checksum 0
@@ -414,16 +419,19 @@ otherwise                                              mark, count,    none
   a bit is set only for a received number inside the window.
 
 Resend
-  Each stream has a resend timer, reset by every new packet and by every
-  request it sends, and a scan pointer. When the timer reaches
-  ``RESEND_TIMEOUT`` ticks, the top looks for the first number at or above
+  Each stream has a scan pointer and a resend timer, which runs while the
+  stream has an open block and starts again after every round. New packets
+  do not restart it, so a hole in an older block is asked for while a newer
+  block streams in. When the timer reaches ``RESEND_TIMEOUT`` ticks, a round
+  starts: the top looks for the first number at or above
   ``max(pointer, base)`` whose bit is clear, up to the scan end, and asks for
   the run of clear bits that starts there, at most 64 numbers and not beyond
   the scan end or the end of its block. The pointer moves past the run. The
-  scan end is the highest number received plus one, except after a timeout
-  with no new packet since the previous timeout, when it is the number after
-  the trailer of the newest open block, and at most base + W. When nothing is found the
-  pointer goes back to the base and no frame is sent that round. The request
+  scan end is the highest number received plus one, except in a round with
+  no new packet since the previous round, when it is the number after the
+  trailer of the newest open block, and at most base + W. When nothing is
+  found the pointer goes back to the base and no frame is sent that round. A
+  leader counts as a new packet here. The request
   names the block that owns the run.
 
 Release
