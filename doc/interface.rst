@@ -345,8 +345,8 @@ Bytes    Leader record (type 1)     Completion record (type 2)
 4-7      record number r            record number r
 8-15     block ID                   block ID
 16-23    timestamp                  E (16 bits), then packets counted
-                                   (16), the trailer included, so E + 1
-                                   for a complete block
+                                    (16), the trailer included, so E + 1
+                                    for a complete block
 24-27    pixel format               0
 28-31    size x                     0
 32-35    size y                     0
