@@ -14,6 +14,9 @@ package sre_pkg;
   localparam int HOST_SLOTS = 1024 / STREAM_SLOTS;
   localparam int HOST_SLOT_BITS = $clog2(HOST_SLOTS);
 
+  // Running packet numbers are compared with the window base by signed difference
+  localparam int NUMBER_BITS = 18;
+
   localparam int PAGE_COUNT = 32;
   localparam int PAGE_BITS = 5;
   localparam int WORD_ADDR_BITS = 11;
