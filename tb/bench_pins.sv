@@ -1,0 +1,6 @@
+// Clocks and the core reset, as the runs see them
+interface bench_pins;
+  logic core_clk;
+  logic ring_clk;
+  logic core_rst_n = 1'b0;
+endinterface

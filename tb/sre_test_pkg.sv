@@ -1,0 +1,1490 @@
+// Runs of the testbench
+package sre_test_pkg;
+  import sre_frame_pkg::*;
+  import sre_model_pkg::*;
+  import sre_env_pkg::*;
+
+  class test_runner;
+    virtual bench_pins pins;
+
+    function new(virtual bench_pins bench);
+      pins = bench;
+    endfunction
+
+    // Ring accesses
+
+    task ring_do(ring_request request);
+      env.ring_queue.push_back(request);
+      while (!request.done) begin
+        @(negedge pins.ring_clk);
+      end
+    endtask
+
+    // One register access, checked against the model; expect_status -1 lets the model decide
+    task reg_access(int node, bit write, bit [15:0] address, bit [31:0] data, output bit [31:0] value,
+                              input int expect_status = -1);
+      ring_request request;
+      int wanted;
+      bit [31:0] model_value;
+      bit known;
+      request = new(node, write, address, data);
+      ring_do(request);
+      value = request.read_data;
+      if (request.status < 0) begin
+        fail($sformatf("ring access to %h at node %0d got no response", address, node));
+        return;
+      end
+      wanted = (expect_status >= 0) ? expect_status : (env.model.register_exists(node, address) ? STATUS_DONE : STATUS_NO_REGISTER);
+      if (request.status != wanted) begin
+        fail($sformatf("ring %s of %h at node %0d: status %0d, expected %0d", write ? "write" : "read", address, node,
+                       request.status, wanted));
+      end
+      if (request.response_type != (write ? 3 : 2) || request.response_address != address || write && request.read_data != data) begin
+        fail($sformatf("ring response of type %0d for %h with data %h, to a %s of %h with %h", request.response_type,
+                       request.response_address, request.read_data, write ? "write" : "read", address, data));
+      end
+      if (request.status == STATUS_DONE) begin
+        void'(env.model.access(node, write, address, data, model_value, known));
+        if (!write && known && value != model_value) begin
+          fail($sformatf("register %h at node %0d reads %h, expected %h", address, node, value, model_value));
+        end
+      end
+    endtask
+
+    task reg_write(int node, bit [15:0] address, bit [31:0] data);
+      bit [31:0] value;
+      reg_access(node, 1, address, data, value);
+    endtask
+
+    task reg_read(int node, bit [15:0] address, output bit [31:0] value);
+      reg_access(node, 0, address, 0, value);
+    endtask
+
+    task reg_check(int node, bit [15:0] address, bit [31:0] wanted);
+      bit [31:0] value;
+      reg_access(node, 0, address, 0, value);
+      if (value != wanted) begin
+        fail($sformatf("register %h at node %0d reads %h, expected %h", address, node, value, wanted));
+      end
+    endtask
+
+    // Waiting
+
+    task wait_cycles(int count);
+      repeat (count) @(negedge pins.core_clk);
+    endtask
+
+    task wait_sent(longint limit);
+      longint deadline;
+      deadline = core_cycle + limit;
+      while (!env.ports_idle() && core_cycle < deadline) begin
+        @(negedge pins.core_clk);
+      end
+      if (!env.ports_idle()) begin
+        fail($sformatf("frames not sent in time: %0d %0d %0d %0d queued, %0d later", env.mac_queue[0].size(), env.mac_queue[1].size(),
+                       env.mac_queue[2].size(), env.mac_queue[3].size(), env.later.size()));
+      end
+    endtask
+
+    task wait_released(block_t blocks[$], longint limit);
+      longint deadline;
+      bit all;
+      deadline = core_cycle + limit;
+      do begin
+        repeat (16) @(negedge pins.core_clk);
+        all = 1;
+        foreach (blocks[i]) begin
+          if (!blocks[i].released) begin
+            all = 0;
+          end
+        end
+      end while (!all && core_cycle < deadline && error_count < error_limit);
+      foreach (blocks[i]) begin
+        if (!blocks[i].released) begin
+          fail($sformatf("%s not released in time (%0d of %0d packets counted)", blocks[i].name(), blocks[i].counted,
+                         blocks[i].expected + 1));
+          break;
+        end
+      end
+    endtask
+
+    task wait_quiet(longint limit = 200000);
+      longint deadline;
+      deadline = core_cycle + limit;
+      while (!(env.ports_idle() && env.axi_idle() && !env.resend_frame_open && core_cycle > env.last_activity + 400)
+             && core_cycle < deadline) begin
+        repeat (8) @(negedge pins.core_clk);
+      end
+      if (core_cycle >= deadline) begin
+        fail("the design did not go quiet");
+      end
+    endtask
+
+    // Frames
+
+    function frame flush_frame();
+      frame_spec header;
+      u8 body[$];
+      frame result;
+      header = new();
+      for (int i = 0; i < 18; i++) begin
+        body.push_back(8'(i));
+      end
+      result = header.assemble(body);
+      result.generation = env.generation;
+      result.label = "flush";
+      return result;
+    endfunction
+
+    // After every core reset each parser discards up to the first tlast
+    task send_flush();
+      for (int k = 0; k < 4; k++) begin
+        env.mac_queue[k].push_back(flush_frame());
+      end
+      wait_sent(20000);
+    endtask
+
+    function bit listed(int value, int list[$]);
+      foreach (list[i]) begin
+        if (list[i] == value) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    function void send_block(camera source, block_t block, int lose[$], int twice[$]);
+      for (int packet_id = 0; packet_id <= block.expected + 1; packet_id++) begin
+        if (!listed(packet_id, lose)) begin
+          env.send_packet(source, block, packet_id);
+          if (listed(packet_id, twice)) begin
+            env.send_packet(source, block, packet_id);
+          end
+        end
+      end
+    endfunction
+
+    function void send_whole(camera source, block_t block);
+      int none[$];
+      send_block(source, block, none, none);
+    endfunction
+
+    // Packets of several cameras on one port, in turn
+    function void interleave(camera sources[$], int block_index);
+      int most;
+      block_t block;
+      most = 0;
+      foreach (sources[i]) begin
+        if (sources[i].blocks[block_index].expected + 2 > most) begin
+          most = sources[i].blocks[block_index].expected + 2;
+        end
+      end
+      for (int packet_id = 0; packet_id < most; packet_id++) begin
+        foreach (sources[i]) begin
+          block = sources[i].blocks[block_index];
+          if (packet_id <= block.expected + 1) begin
+            env.send_packet(sources[i], block, packet_id);
+          end
+        end
+      end
+    endfunction
+
+    function bit [63:0] block_id(int camera_index, int number);
+      return {32'hB10C_0000 | 32'(camera_index), 32'h0000_1000 + 32'(number)};
+    endfunction
+
+    // Configuration
+
+    task configure_port(int port, bit enable = 1);
+      int node;
+      node = node_of_port(port);
+      reg_write(node, 16'h0001, {16'h0, env.port_mac[port][47:32]});
+      reg_write(node, 16'h0002, env.port_mac[port][31:0]);
+      reg_write(node, 16'h0003, env.port_ip[port]);
+      reg_write(node, 16'h0004, {16'h0, env.port_udp[port]});
+      if (enable) begin
+        reg_write(node, 16'h0000, 32'h1);
+      end
+    endtask
+
+    // A seed that puts the cameras of one port on distinct contexts; a camera may move to another source port.
+    // Only the low 12 bits of the seed and of the folded tag decide the context.
+    function bit [19:0] separating_seed(camera sources[$], bit [19:0] first);
+      bit [19:0] seed;
+      bit used[CONTEXTS];
+      bit clash;
+      for (int attempt = 0; attempt < 64; attempt++) begin
+        seed = first;
+        for (int trial = 0; trial < 4096; trial++) begin
+          clash = 0;
+          foreach (used[c]) begin
+            used[c] = 0;
+          end
+          foreach (sources[i]) begin
+            if (used[context_of(sources[i].ip, sources[i].udp_port, seed)]) begin
+              clash = 1;
+            end
+            used[context_of(sources[i].ip, sources[i].udp_port, seed)] = 1;
+          end
+          if (!clash) begin
+            return seed;
+          end
+          seed = seed + 20'h0_0001;
+        end
+        sources[attempt % sources.size()].udp_port += 16'h0101;
+      end
+      fail("no seed separates the cameras of a port");
+      return first;
+    endfunction
+
+    task choose_seed(int port, bit [19:0] first = 0);
+      camera sources[$];
+      bit [19:0] seed;
+      foreach (env.cameras[i]) begin
+        if (env.cameras[i].port == port && env.cameras[i].generation == env.generation && !env.cameras[i].unplaced) begin
+          sources.push_back(env.cameras[i]);
+        end
+      end
+      seed = separating_seed(sources, first);
+      if (seed != env.model.ports[port].seed) begin
+        reg_write(node_of_port(port), 16'h0005, {12'h0, seed});
+      end
+    endtask
+
+    task configure_top(bit resend, int tick_cycles, int resend_timeout, int block_timeout);
+      reg_write(NODE_TOP, 16'h0001, 32'(env.record_address() >> 12));
+      if (tick_cycles != env.model.top.tick_cycles) begin
+        reg_write(NODE_TOP, 16'h0003, 32'(tick_cycles));
+      end
+      if (resend_timeout != env.model.top.resend_timeout) begin
+        reg_write(NODE_TOP, 16'h0004, 32'(resend_timeout));
+      end
+      if (block_timeout != env.model.top.block_timeout) begin
+        reg_write(NODE_TOP, 16'h0005, 32'(block_timeout));
+      end
+      if (resend) begin
+        for (int k = 0; k < 4; k++) begin
+          reg_write(NODE_TOP, 16'(16'h0020 + 4 * k), 32'h0000_02AA);
+          reg_write(NODE_TOP, 16'(16'h0021 + 4 * k), 32'h5500_1000 + 32'(k));
+          reg_write(NODE_TOP, 16'(16'h0022 + 4 * k), env.port_ip[k]);
+          reg_write(NODE_TOP, 16'(16'h0023 + 4 * k), 32'(16'hC000 + k));
+        end
+        reg_write(NODE_TOP, 16'h0000, 32'h1);
+      end
+    endtask
+
+    // Tag, payload size, credit, resend destination and page table entries of a camera's context
+    task configure_camera(camera source, int credit, int slots, bit resend = 1, bit valid = 1);
+      int node;
+      bit [15:0] base;
+      int first_slot;
+      node = node_of_port(source.port);
+      source.context_index = context_of(source.ip, source.udp_port, env.model.ports[source.port].seed);
+      source.stream = env.model.stream_of(source.port, source.context_index);
+      base = 16'(16'h0100 + 16 * source.context_index);
+      reg_write(node, base, source.ip);
+      reg_write(node, base + 16'h1, {valid, 15'h0, source.udp_port});
+      reg_write(node, base + 16'h2, 32'(source.payload_size));
+      if (credit > 0) begin
+        reg_write(node, base + 16'h3, 32'(credit));
+      end
+      if (resend) begin
+        reg_write(NODE_TOP, 16'(16'h0100 + 4 * source.stream), {16'h0, source.mac[47:32]});
+        reg_write(NODE_TOP, 16'(16'h0101 + 4 * source.stream), source.mac[31:0]);
+        reg_write(NODE_TOP, 16'(16'h0102 + 4 * source.stream), source.ip);
+        reg_write(NODE_TOP, 16'(16'h0103 + 4 * source.stream), {source.channel, source.udp_port});
+      end
+      first_slot = env.model.ports[source.port].contexts[source.context_index].next_slot;
+      if (slots > 0) begin
+        reg_write(NODE_TOP, 16'h0006, 32'(source.stream * HOST_SLOTS + first_slot));
+        for (int n = 0; n < slots; n++) begin
+          if (first_slot + n == HOST_SLOTS) begin
+            reg_write(NODE_TOP, 16'h0006, 32'(source.stream * HOST_SLOTS));
+          end
+          reg_write(NODE_TOP, 16'h0007, env.page_entry(source.stream, (first_slot + n) % HOST_SLOTS));
+        end
+      end
+    endtask
+
+    // Counters, once the design is quiet
+
+    task check_port_counters(int port);
+      int node;
+      bit [31:0] value;
+      bit [31:0] good;
+      bit [31:0] no_page;
+      port_model model;
+      node = node_of_port(port);
+      model = env.model.ports[port];
+      reg_check(node, 16'h0006, PAGES);
+      for (int address = 16'h0010; address <= 16'h001A; address++) begin
+        reg_read(node, 16'(address), value);
+        if (address == 16'h0010) good = value;
+        if (address == 16'h001A) no_page = value;
+      end
+      if (model.uncertain > 0) begin
+        if (good + no_page != 32'(model.good_packets + model.uncertain) || no_page == 0) begin
+          fail($sformatf("port %0d: GOOD_PACKETS %0d and DROP_NO_PAGE %0d, expected %0d together with at least one drop", port, good,
+                         no_page, model.good_packets + model.uncertain));
+        end
+      end
+      foreach (env.cameras[i]) begin
+        if (env.cameras[i].port == port && env.cameras[i].generation == env.generation && env.cameras[i].context_index >= 0) begin
+          reg_read(node, 16'(16'h0104 + 16 * env.cameras[i].context_index), value);
+        end
+      end
+    endtask
+
+    task check_top_counters();
+      bit [31:0] value;
+      reg_read(NODE_TOP, 16'h0002, value);
+      for (int address = 16'h0010; address <= 16'h0018; address++) begin
+        reg_read(NODE_TOP, 16'(address), value);
+      end
+    endtask
+
+    task check_all_counters();
+      wait_quiet();
+      for (int k = 0; k < 4; k++) begin
+        check_port_counters(k);
+      end
+      check_top_counters();
+    endtask
+
+    function void expect_requests(camera source, int first[$], int last[$]);
+      string seen;
+      seen = "";
+      foreach (source.request_first[i]) begin
+        seen = {seen, $sformatf(" %0d-%0d", source.request_first[i], source.request_last[i])};
+      end
+      if (source.request_first.size() != first.size()) begin
+        fail($sformatf("camera %0d got %0d requests (%s), expected %0d", source.index, source.request_first.size(), seen, first.size()));
+        return;
+      end
+      foreach (first[i]) begin
+        if (source.request_first[i] != first[i] || source.request_last[i] != last[i]) begin
+          fail($sformatf("camera %0d requests%s; request %0d should be %0d-%0d", source.index, seen, i, first[i], last[i]));
+        end
+      end
+    endfunction
+
+    // Resets
+
+    task core_reset_assert();
+      @(negedge pins.core_clk);
+      pins.core_rst_n = 1'b0;
+      env.core_reset_falls(core_cycle + 1);
+    endtask
+
+    task core_reset_release();
+      @(negedge pins.core_clk);
+      pins.core_rst_n = 1'b1;
+      env.core_reset_rises(core_cycle + 1);
+    endtask
+
+    // Release between two ring edges, and a ring access that starts on the next one
+    task core_reset_release_with(ring_request request);
+      @(negedge pins.ring_clk);
+      pins.core_rst_n = 1'b1;
+      env.core_reset_rises(core_cycle + 1);
+      env.ring_queue.push_back(request);
+      while (!request.done) begin
+        @(negedge pins.ring_clk);
+      end
+    endtask
+
+    task wait_left_reset();
+      longint deadline;
+      deadline = core_cycle + 3000;
+      while (!env.core_left_reset && core_cycle < deadline) begin
+        @(negedge pins.core_clk);
+      end
+      if (!env.core_left_reset) begin
+        fail("the design did not leave the core reset");
+      end
+    endtask
+
+    task startup();
+      bit [31:0] value;
+      env.hold_aw = 1;
+      env.hold_w = 1;
+      env.hold_resend = 1;
+      pins.core_rst_n = 1'b0;
+      env.ring_reset_request = 1;
+      repeat (10) @(negedge pins.ring_clk);
+      env.ring_reset_request = 0;
+      repeat (2) @(negedge pins.ring_clk);
+      env.ring_judge = 1;
+
+      // The ring answers for the core domain while it is in reset
+      reg_access(NODE_TOP, 0, 16'h0002, 0, value, STATUS_IN_RESET);
+      reg_access(0, 0, 16'h0000, 0, value, STATUS_IN_RESET);
+
+      // Longer than the sequencers' drain bound, with nothing ready
+      while (core_cycle < 1150) begin
+        @(negedge pins.core_clk);
+      end
+      core_reset_release();
+      wait_left_reset();
+      env.hold_aw = 0;
+      env.hold_w = 0;
+      env.hold_resend = 0;
+      send_flush();
+    endtask
+
+    // Runs
+
+    task test_workload();
+      camera sources[$];
+      camera on_port[$];
+      block_t blocks[$];
+      longint offered[4];
+      real lowest;
+      real share;
+      bit [31:0] latency;
+      for (int k = 0; k < 4; k++) begin
+        for (int i = 0; i < 3; i++) begin
+          sources.push_back(env.add_camera(k, 1452));
+          sources[$].udp_checksum = (i != 1);
+        end
+        configure_port(k);
+        choose_seed(k);
+      end
+      configure_top(0, 103, 1000, 20000);
+      foreach (sources[i]) begin
+        configure_camera(sources[i], 2, 2, 0);
+        for (int n = 0; n < 2; n++) begin
+          blocks.push_back(sources[i].add_block(block_id(sources[i].index, n), 2800, 4, 8));
+        end
+      end
+
+      // Back-to-back frames at wire timing on every port
+      for (int k = 0; k < 4; k++) begin
+        env.wire_timing[k] = 1;
+        offered[k] = 0;
+        on_port.delete();
+        foreach (sources[i]) begin
+          if (sources[i].port == k) begin
+            on_port.push_back(sources[i]);
+            foreach (sources[i].blocks[n]) begin
+              offered[k] += sources[i].blocks[n].total_bytes();
+            end
+          end
+        end
+        interleave(on_port, 0);
+        interleave(on_port, 1);
+      end
+      wait_released(blocks, 120000);
+      wait_quiet();
+
+      // Payload delivered against payload offered, lowest port
+      lowest = 1000.0;
+      for (int k = 0; k < 4; k++) begin
+        share = 100.0 * real'(env.payload_bytes_by_port[k]) / real'(offered[k]);
+        if (share < lowest) begin
+          lowest = share;
+        end
+      end
+      $display("FIGURE line_rate_pct %0.2f", lowest);
+      if (lowest < 100.0) begin
+        fail($sformatf("line rate %0.2f%% of the payload offered", lowest));
+      end
+      reg_read(NODE_TOP, 16'h0008, latency);
+      $display("FIGURE read_latency_cycles %0d", latency);
+      if (latency == 0 || latency > 7) begin
+        fail($sformatf("READ_LATENCY is %0d; the bound is 7", latency));
+      end
+      check_all_counters();
+    endtask
+
+    task test_loss();
+      camera early_loss;
+      camera holes;
+      camera tail;
+      camera disabled;
+      block_t blocks[$];
+      int lose[$];
+      int none[$];
+      int first[$];
+      int last[$];
+      early_loss = env.add_camera(0, 512);
+      holes = env.add_camera(1, 256);
+      tail = env.add_camera(2, 512);
+      disabled = env.add_camera(3, 512);
+      for (int k = 0; k < 4; k++) begin
+        configure_port(k);
+      end
+      configure_top(1, 10, 150, 3000);
+      configure_camera(early_loss, 2, 2);
+      configure_camera(holes, 1, 1);
+      configure_camera(tail, 1, 1);
+      configure_camera(disabled, 2, 2);
+
+      // Loss at the end of a block with the next block already started
+      blocks.push_back(early_loss.add_block(block_id(early_loss.index, 1), 512, 10, 8));
+      blocks.push_back(early_loss.add_block(block_id(early_loss.index, 2), 512, 10, 8));
+      lose = '{9, 10};
+      send_block(early_loss, blocks[0], lose, none);
+      send_whole(early_loss, blocks[1]);
+
+      // Several holes in one block
+      blocks.push_back(holes.add_block(block_id(holes.index, 1), 256, 30, 8));
+      lose = '{3, 7, 8, 15, 22, 29};
+      send_block(holes, blocks[2], lose, none);
+
+      // Last packets and trailer lost, no next block
+      blocks.push_back(tail.add_block(block_id(tail.index, 1), 512, 6, 8));
+      lose = '{5, 6, 7};
+      send_block(tail, blocks[3], lose, none);
+
+      wait_released(blocks, 200000);
+      first = '{9};
+      last = '{10};
+      expect_requests(early_loss, first, last);
+      first = '{3, 7, 15, 22, 29};
+      last = '{3, 8, 15, 22, 29};
+      expect_requests(holes, first, last);
+      first = '{5};
+      last = '{7};
+      expect_requests(tail, first, last);
+
+      // Resend off: the block times out, and the next one starts after its trailer
+      reg_write(NODE_TOP, 16'h0000, 32'h0);
+      reg_write(NODE_TOP, 16'h0005, 32'd400);
+      blocks.delete();
+      blocks.push_back(disabled.add_block(block_id(disabled.index, 1), 512, 8, 8));
+      blocks[0].expect_status = 1;
+      lose = '{4};
+      send_block(disabled, blocks[0], lose, none);
+      wait_released(blocks, 60000);
+      blocks.push_back(disabled.add_block(block_id(disabled.index, 2), 512, 8, 8));
+      send_whole(disabled, blocks[1]);
+      wait_released(blocks, 60000);
+      if (disabled.requests_seen != 0) begin
+        fail("resend request sent while resend was disabled");
+      end
+      check_all_counters();
+    endtask
+
+    task test_duplicates();
+      camera doubled;
+      camera late;
+      block_t blocks[$];
+      int lose[$];
+      int twice[$];
+      int first[$];
+      int last[$];
+      doubled = env.add_camera(0, 256);
+      late = env.add_camera(1, 4);
+      for (int k = 0; k < 2; k++) begin
+        configure_port(k);
+      end
+      configure_top(1, 10, 150, 3000);
+      configure_camera(doubled, 1, 1);
+      configure_camera(late, 2, 2);
+
+      // Duplicates behind a hole and a loss later in the block
+      blocks.push_back(doubled.add_block(block_id(doubled.index, 1), 256, 12, 8));
+      lose = '{2, 9};
+      twice = '{3, 6, 13};
+      send_block(doubled, blocks[0], lose, twice);
+
+      // A second reply for packet 5 after the window base moved past it
+      blocks.push_back(late.add_block(block_id(late.index, 1), 4, 20, 8));
+      lose = '{5, 12};
+      twice.delete();
+      send_block(late, blocks[1], lose, twice);
+      wait_until_requested(late, 1, 60000);
+      env.queue_frame(late.port, late_copy(late, blocks[1], 5, 700));
+      wait_released(blocks, 120000);
+      first = '{2, 9};
+      last = '{2, 9};
+      expect_requests(doubled, first, last);
+      first = '{5, 12};
+      last = '{5, 12};
+      expect_requests(late, first, last);
+
+      // The numbers that the late copy would alias must all count as new
+      blocks.push_back(late.add_block(block_id(late.index, 2), 4, WINDOW - 8, 8));
+      send_whole(late, blocks[2]);
+      wait_released(blocks, 200000);
+      check_all_counters();
+    endtask
+
+    task wait_until_requested(camera source, int count, longint limit);
+      longint deadline;
+      deadline = core_cycle + limit;
+      while (source.requests_seen < count && core_cycle < deadline) begin
+        repeat (8) @(negedge pins.core_clk);
+      end
+      if (source.requests_seen < count) begin
+        fail($sformatf("camera %0d: %0d requests seen, expected %0d", source.index, source.requests_seen, count));
+      end
+    endtask
+
+    function frame late_copy(camera source, block_t block, int packet_id, int delay);
+      frame result;
+      result = source.packet(block, packet_id);
+      result.resent = 1;
+      result.not_before = core_cycle + delay;
+      return result;
+    endfunction
+
+    task test_sources();
+      camera first_camera;
+      camera lossy;
+      camera kept;
+      camera collided;
+      camera stranger;
+      camera unset;
+      camera pair[$];
+      block_t blocks[$];
+      int lose[$];
+      int none[$];
+      int first[$];
+      int last[$];
+      bit [19:0] seed;
+      int old_context;
+
+      // Two cameras on one port, loss on the second
+      first_camera = env.add_camera(0, 512);
+      lossy = env.add_camera(0, 512);
+      configure_port(0);
+      choose_seed(0);
+      configure_top(1, 10, 150, 3000);
+      configure_camera(first_camera, 1, 1);
+      configure_camera(lossy, 1, 1);
+      blocks.push_back(first_camera.add_block(block_id(first_camera.index, 1), 512, 6, 8));
+      blocks.push_back(lossy.add_block(block_id(lossy.index, 1), 512, 6, 8));
+      pair.push_back(first_camera);
+      pair.push_back(lossy);
+      for (int packet_id = 0; packet_id <= 7; packet_id++) begin
+        env.send_packet(first_camera, blocks[0], packet_id);
+        if (packet_id != 2 && packet_id != 5) begin
+          env.send_packet(lossy, blocks[1], packet_id);
+        end
+      end
+
+      // Two cameras whose tags collide under one seed
+      kept = env.add_camera(1, 256);
+      collided = env.add_camera(1, 256);
+      seed = 20'h2_4680;
+      while (context_of(kept.ip, kept.udp_port, seed) != context_of(collided.ip, collided.udp_port, seed)) begin
+        collided.udp_port = collided.udp_port + 16'd1;
+      end
+      configure_port(1);
+      reg_write(node_of_port(1), 16'h0005, {12'h0, seed});
+      configure_camera(kept, 2, 2);
+      blocks.push_back(kept.add_block(block_id(kept.index, 1), 256, 4, 8));
+      blocks.push_back(collided.add_block(block_id(collided.index, 1), 256, 4, 8));
+      collided.context_index = context_of(collided.ip, collided.udp_port, seed);
+      send_whole(kept, blocks[2]);
+      send_whole(collided, blocks[3]);
+
+      // An unknown source, and a tag whose valid bit is 0
+      stranger = env.add_camera(2, 256);
+      stranger.unplaced = 1;
+      unset = env.add_camera(2, 256);
+      configure_port(2);
+      choose_seed(2);
+      configure_camera(unset, 1, 1, 1, 0);
+      blocks.push_back(stranger.add_block(block_id(stranger.index, 1), 256, 2, 8));
+      blocks.push_back(unset.add_block(block_id(unset.index, 1), 256, 2, 8));
+      env.send_packet(stranger, blocks[4], 3);
+      env.send_packet(unset, blocks[5], 0);
+
+      wait_sent(60000);
+      blocks.delete();
+      blocks.push_back(first_camera.blocks[0]);
+      blocks.push_back(lossy.blocks[0]);
+      blocks.push_back(kept.blocks[0]);
+      wait_released(blocks, 100000);
+      if (collided.blocks[0].open_port || stranger.blocks[0].open_port || unset.blocks[0].open_port) begin
+        fail("a block of an unmatched source was opened");
+      end
+      first = '{2, 5};
+      last = '{2, 5};
+      expect_requests(lossy, first, last);
+      first.delete();
+      last.delete();
+      expect_requests(first_camera, first, last);
+      check_all_counters();
+
+      // A seed that separates them; both cameras move to their new contexts
+      old_context = kept.context_index;
+      do begin
+        seed = seed + 20'h0_0F0F;
+      end while (context_of(kept.ip, kept.udp_port, seed) == context_of(collided.ip, collided.udp_port, seed));
+      reg_write(node_of_port(1), 16'h0005, {12'h0, seed});
+      reg_write(node_of_port(1), 16'(16'h0101 + 16 * old_context), 32'h0);
+      configure_camera(kept, 1, 1);
+      configure_camera(collided, 1, 1);
+      blocks.delete();
+      blocks.push_back(kept.add_block(block_id(kept.index, 2), 256, 4, 8));
+      blocks.push_back(collided.add_block(block_id(collided.index, 2), 256, 4, 8));
+      pair.delete();
+      pair.push_back(kept);
+      pair.push_back(collided);
+      interleave(pair, 1);
+      wait_released(blocks, 60000);
+      check_all_counters();
+    endtask
+
+    task test_boundaries();
+      camera odd;
+      camera aligned;
+      camera twelve_bit;
+      camera ignored;
+      camera malformed;
+      camera crowded;
+      camera ahead;
+      block_t blocks[$];
+      block_t waiting[$];
+      int lose[$];
+      int none[$];
+      int first[$];
+      int last[$];
+      odd = env.add_camera(0, 1452);
+      aligned = env.add_camera(0, 1000);
+      twelve_bit = env.add_camera(0, 600);
+      ahead = env.add_camera(0, 4);
+      ignored = env.add_camera(1, 256);
+      malformed = env.add_camera(2, 256);
+      crowded = env.add_camera(3, 256);
+      for (int k = 0; k < 4; k++) begin
+        configure_port(k);
+        choose_seed(k);
+      end
+      configure_top(1, 10, 150, 1500);
+      configure_camera(odd, 1, 1);
+      configure_camera(aligned, 1, 1);
+      configure_camera(twelve_bit, 1, 1);
+      configure_camera(ahead, 1, 1);
+      configure_camera(ignored, 2, 2);
+      configure_camera(malformed, 1, 1);
+      configure_camera(crowded, 4, 3);
+
+      // Short last packets, every host byte checked
+      blocks.push_back(odd.add_block(block_id(odd.index, 1), 6141, 1, 8));
+      blocks.push_back(aligned.add_block(block_id(aligned.index, 1), 3001, 1, 8));
+      blocks.push_back(twelve_bit.add_block(block_id(twelve_bit.index, 1), 100, 30, 12));
+      send_whole(odd, blocks[0]);
+      send_whole(aligned, blocks[1]);
+      send_whole(twelve_bit, blocks[2]);
+
+      // Packets beyond the window base + W, then recovered
+      blocks.push_back(ahead.add_block(block_id(ahead.index, 1), 4, WINDOW + 18, 8));
+      lose = '{1};
+      send_block(ahead, blocks[3], lose, none);
+
+      // Late resend after the block timed out and its successor took the same packet ID
+      ignored.answer = 0;
+      blocks.push_back(ignored.add_block(block_id(ignored.index, 1), 256, 10, 8));
+      blocks.push_back(ignored.add_block(block_id(ignored.index, 2), 256, 10, 8));
+      blocks[4].expect_status = 1;
+      lose = '{3};
+      send_block(ignored, blocks[4], lose, none);
+
+      // Payload ID 0, an ID above E and a trailer with the wrong ID
+      blocks.push_back(malformed.add_block(block_id(malformed.index, 1), 256, 6, 8));
+      for (int packet_id = 0; packet_id <= 6; packet_id++) begin
+        env.send_packet(malformed, blocks[6], packet_id);
+      end
+      env.queue_frame(malformed.port, malformed_payload(malformed, blocks[6], 0));
+      env.queue_frame(malformed.port, malformed_payload(malformed, blocks[6], 9));
+      env.queue_frame(malformed.port, with_source(malformed.trailer(blocks[6], 5, malformed.spec()), malformed, blocks[6], 5));
+      env.send_packet(malformed, blocks[6], 7);
+
+      // A third leader while two blocks are open
+      crowded.answer = 0;
+      blocks.push_back(crowded.add_block(block_id(crowded.index, 1), 256, 6, 8));
+      blocks.push_back(crowded.add_block(block_id(crowded.index, 2), 256, 6, 8));
+      blocks.push_back(crowded.add_block(block_id(crowded.index, 3), 256, 6, 8));
+      lose = '{2};
+      send_block(crowded, blocks[7], lose, none);
+      send_block(crowded, blocks[8], lose, none);
+      send_whole(crowded, blocks[9]);
+
+      // Successor of the ignored block, well after it
+      wait_cycles(5000);
+      send_whole(ignored, blocks[5]);
+      wait_until_requested(crowded, 2, 40000);
+      crowded.answer = 1;
+      waiting.push_back(blocks[7]);
+      waiting.push_back(blocks[8]);
+      wait_released(waiting, 60000);
+      if (blocks[9].open_port || !blocks[9].refused) begin
+        fail("the third block was not refused");
+      end
+
+      // The third block again, with a resent leader while it is open
+      send_frames_of(crowded, blocks[9], 1);
+      waiting.delete();
+      waiting.push_back(blocks[4]);
+      waiting.push_back(blocks[5]);
+      waiting.push_back(blocks[9]);
+      wait_released(waiting, 80000);
+      if (blocks[9].slot != 2) begin
+        fail($sformatf("the third block opened on slot %0d, expected 2", blocks[9].slot));
+      end
+
+      // The late packet of the released block
+      env.send_packet(ignored, blocks[4], 3);
+      wait_released(blocks, 200000);
+      first = '{1, WINDOW + 1};
+      last = '{1, WINDOW + 19};
+      expect_requests(ahead, first, last);
+      check_all_counters();
+    endtask
+
+    function frame malformed_payload(camera source, block_t block, int packet_id);
+      frame result;
+      result = source.payload(block, packet_id, block.payload_size, source.spec());
+      result.source = source;
+      result.block = block;
+      result.generation = source.generation;
+      return result;
+    endfunction
+
+    // A whole block, its leader sent twice
+    function void send_frames_of(camera source, block_t block, int leader_copies);
+      for (int i = 0; i < leader_copies; i++) begin
+        env.send_packet(source, block, 0);
+      end
+      env.send_packet(source, block, 0);
+      for (int packet_id = 1; packet_id <= block.expected + 1; packet_id++) begin
+        env.send_packet(source, block, packet_id);
+      end
+    endfunction
+
+    task test_errors();
+      camera good;
+      camera wide;
+      camera empty;
+      camera stranger;
+      camera unset;
+      camera starved;
+      camera off_port;
+      block_t block;
+      block_t other;
+      frame_spec header;
+      frame item;
+      u8 body[$];
+      ring_request request;
+      bit [31:0] value;
+
+      // Reset values and field widths
+      reg_check(0, 16'h0006, PAGES);
+      reg_check(NODE_TOP, 16'h0003, 103);
+      reg_check(NODE_TOP, 16'h0004, 1000);
+      reg_check(NODE_TOP, 16'h0005, 20000);
+      reg_check(NODE_TOP, 16'h0103, 3956);
+      reg_check(NODE_TOP, 16'h0008, 0);
+      reg_write(3, 16'h0001, 32'hFFFF_FFFF);
+      reg_write(3, 16'h0005, 32'hFFFF_FFFF);
+      reg_write(3, 16'h0102, 32'hFFFF_FFFF);
+      reg_write(3, 16'h0103, 32'h7F);
+      reg_write(4, 16'h0000, 32'hFFFF_FFFE);
+      reg_write(NODE_TOP, 16'h0003, 32'hFFFF_FF0A);
+      reg_write(NODE_TOP, 16'h0004, 32'hFFFF_0096);
+      reg_write(NODE_TOP, 16'h0006, 32'hFFFF_FFFF);
+      reg_write(NODE_TOP, 16'h0020, 32'hFFFF_FFFF);
+      reg_write(NODE_TOP, 16'h0100, 32'hFFFF_FFFF);
+      reg_check(3, 16'h0001, 32'h0000_FFFF);
+      reg_check(3, 16'h0005, 32'h000F_FFFF);
+      reg_check(3, 16'h0102, 32'h0000_FFFC);
+      reg_check(3, 16'h0103, HOST_SLOTS);
+      reg_check(4, 16'h0000, 32'h0);
+      reg_check(NODE_TOP, 16'h0003, 32'h0A);
+      reg_check(NODE_TOP, 16'h0004, 32'h96);
+      reg_check(NODE_TOP, 16'h0006, 32'h3FF);
+      reg_check(NODE_TOP, 16'h0020, 32'hFFFF);
+      reg_check(NODE_TOP, 16'h0100, 32'hFFFF);
+
+      // Registers that do not exist, and a request that no node takes
+      reg_read(0, 16'h0007, value);
+      reg_read(1, 16'(16'h0100 + 16 * CONTEXTS), value);
+      reg_read(3, 16'h0105, value);
+      reg_read(NODE_TOP, 16'h0009, value);
+      reg_read(NODE_TOP, 16'h0030, value);
+      request = new(0, 0, 16'h0000, 0);
+      request.hop = 6;
+      ring_do(request);
+      if (request.response_type != 0 || request.response_hop != 1 || request.response_address != 16'h0000) begin
+        fail($sformatf("request with hop count 6 left the ring as type %0d hop %0d", request.response_type, request.response_hop));
+      end
+
+      // Port 0 takes frames, port 1 stays disabled
+      good = env.add_camera(0, 512);
+      wide = env.add_camera(0, 2000);
+      empty = env.add_camera(0, 512);
+      starved = env.add_camera(3, 512);
+      unset = env.add_camera(3, 512);
+      stranger = env.add_camera(3, 512);
+      stranger.unplaced = 1;
+      off_port = env.add_camera(1, 512);
+      configure_port(0);
+      configure_port(1, 0);
+      configure_port(3);
+      choose_seed(0);
+      choose_seed(3);
+      configure_top(0, 10, 150, 3000);
+      configure_camera(good, 1, 1, 0);
+      configure_camera(wide, 0, 0, 0);
+      empty.payload_size = 0;
+      configure_camera(empty, 1, 0, 0);
+      configure_camera(starved, 0, 0, 0);
+      configure_camera(unset, 1, 0, 0, 0);
+      empty.payload_size = 512;
+
+      block = good.add_block(block_id(good.index, 1), 1541, 1, 8);
+
+      // Leader to broadcast, accepted
+      header = good.spec();
+      header.destination_mac = 48'hFFFF_FFFF_FFFF;
+      item = good.leader(block, header);
+      tag_frame(item, good, block, 0);
+      env.queue_frame(0, item);
+
+      // Disabled port
+      other = off_port.add_block(block_id(off_port.index, 1), 512, 2, 8);
+      env.send_packet(off_port, other, 0);
+      env.send_packet(off_port, other, 1);
+
+      // MAC error
+      item = good.packet(block, 1);
+      item.tuser = 1;
+      env.queue_frame(0, item);
+
+      // Ethernet
+      header = good.spec();
+      header.destination_mac = 48'h02_1E_55_00_00_1F;
+      send_faulty(good, block, 1, header);
+      header = good.spec();
+      header.ethertype = 16'h86DD;
+      send_faulty(good, block, 1, header);
+
+      // IPv4
+      header = good.spec();
+      header.version_ihl = 8'h65;
+      send_faulty(good, block, 1, header);
+      header = good.spec();
+      header.version_ihl = 8'h46;
+      send_faulty(good, block, 1, header);
+      header = good.spec();
+      header.corrupt_ip_checksum = 1;
+      send_faulty(good, block, 1, header);
+      header = good.spec();
+      header.flags_fragment = 16'h2000;
+      send_faulty(good, block, 1, header);
+      header = good.spec();
+      header.flags_fragment = 16'h4001;
+      send_faulty(good, block, 1, header);
+      header = good.spec();
+      header.protocol = 8'd6;
+      send_faulty(good, block, 1, header);
+      header = good.spec();
+      header.destination_ip = env.port_ip[0] ^ 32'h0000_0100;
+      send_faulty(good, block, 1, header);
+      header = good.spec();
+      header.total_length_override = 20;
+      header.udp_length_override = 0;
+      send_faulty(good, block, 1, header);
+      header = good.spec();
+      header.total_length_extra = 8;
+      header.udp_length_override = 512 + 28 + 8;
+      send_faulty(good, block, 1, header);
+
+      // UDP
+      header = good.spec();
+      header.destination_port = env.port_udp[0] + 16'd1;
+      send_faulty(good, block, 1, header);
+      header = good.spec();
+      header.udp_length_override = 512 + 28 + 2;
+      send_faulty(good, block, 1, header);
+      header = good.spec();
+      header.udp_checksum = 1;
+      header.corrupt_udp_checksum = 1;
+      send_faulty(good, block, 1, header);
+
+      // GVSP header
+      send_gvsp(good, block, 16'h0001, 8'h83, 1, 512);
+      send_gvsp(good, block, 16'h0000, 8'h03, 1, 512);
+      send_gvsp(good, block, 16'h0000, 8'h84, 1, 512);
+      send_gvsp(good, block, 16'h0000, 8'h80, 1, 512);
+      body.delete();
+      for (int i = 0; i < 12; i++) begin
+        body.push_back(8'(i));
+      end
+      header = good.spec();
+      header.padding = 6;
+      item = header.assemble(body);
+      tag_frame(item, good, block, 1);
+      env.queue_frame(0, item);
+
+      // Leaders the partition must refuse as GVSP
+      send_leader(good, block, 1, 512, 4, 36);
+      send_leader(good, block, 0, 65536, 1, 36);
+      send_leader(good, block, 0, 0, 4, 36);
+      send_leader(good, block, 0, 65535, 600, 36);
+      send_leader(good, block, 0, 512, 4, 30);
+      other = empty.add_block(block_id(empty.index, 1), 512, 2, 8);
+      env.send_packet(empty, other, 0);
+
+      // Payload longer than its context's size, and longer than 1,536 bytes
+      env.queue_frame(0, with_source(good.payload(block, 2, 516, good.spec()), good, block, 2));
+      other = wide.add_block(block_id(wide.index, 1), 2000, 2, 8);
+      env.queue_frame(0, with_source(wide.payload(other, 1, 1600, wide.spec()), wide, other, 1));
+
+      // No matching tag
+      other = stranger.add_block(block_id(stranger.index, 1), 512, 2, 8);
+      env.send_packet(stranger, other, 3);
+      other = unset.add_block(block_id(unset.index, 1), 512, 2, 8);
+      env.send_packet(unset, other, 0);
+
+      // No credit, and blocks that are not open
+      other = starved.add_block(block_id(starved.index, 1), 512, 2, 8);
+      env.send_packet(starved, other, 0);
+      env.send_packet(starved, other, 1);
+      other = good.add_block(block_id(good.index, 99), 512, 2, 8);
+      env.send_packet(good, other, 1);
+
+      // The good block: a padded short packet, a checked UDP sum, all lanes of tkeep
+      header = good.spec();
+      header.udp_checksum = 1;
+      item = good.payload(block, 1, 512, header);
+      env.queue_frame(0, with_source(item, good, block, 1));
+      header = good.spec();
+      header.padding = 3;
+      item = good.payload(block, 2, 512, header);
+      env.queue_frame(0, with_source(item, good, block, 2));
+      env.send_packet(good, block, 3);
+      header = good.spec();
+      header.padding = 7;
+      item = good.payload(block, 4, 5, header);
+      env.queue_frame(0, with_source(item, good, block, 4));
+      env.send_packet(good, block, 5);
+      wait_sent(80000);
+      begin
+        block_t waiting[$];
+        waiting.push_back(block);
+        wait_released(waiting, 40000);
+      end
+      check_all_counters();
+    endtask
+
+    function frame with_source(frame item, camera source, block_t block, int packet_id);
+      tag_frame(item, source, block, packet_id);
+      return item;
+    endfunction
+
+    function void tag_frame(frame item, camera source, block_t block, int packet_id);
+      item.source = source;
+      item.block = block;
+      item.packet_id = packet_id;
+      item.generation = source.generation;
+    endfunction
+
+    function void send_faulty(camera source, block_t block, int packet_id, frame_spec header);
+      frame item;
+      item = source.payload(block, packet_id, block.length_of(packet_id), header);
+      env.queue_frame(source.port, with_source(item, source, block, packet_id));
+    endfunction
+
+    function void send_gvsp(camera source, block_t block, bit [15:0] status, bit [7:0] ei_format, int packet_id, int length);
+      u8 body[$];
+      frame_spec header;
+      frame item;
+      camera::gvsp_header(body, status, ei_format, block.id, 32'(packet_id));
+      for (int i = 0; i < length; i++) begin
+        body.push_back(payload_byte(source.index, block.id, packet_id, i));
+      end
+      header = source.spec();
+      item = header.assemble(body);
+      env.queue_frame(source.port, with_source(item, source, block, packet_id));
+    endfunction
+
+    function void send_leader(camera source, block_t block, int packet_id, bit [31:0] width, bit [31:0] height, int length);
+      u8 body[$];
+      frame_spec header;
+      frame item;
+      camera::gvsp_header(body, 16'h0000, 8'h81, block.id, 32'(packet_id));
+      put16(body, 16'h0000);
+      put16(body, block.payload_type);
+      put64(body, block.timestamp);
+      put32(body, block.pixel_format);
+      put32(body, width);
+      put32(body, height);
+      put32(body, block.offset_x);
+      put32(body, block.offset_y);
+      put16(body, block.padding_x);
+      put16(body, block.padding_y);
+      while (body.size() > 20 + length) begin
+        void'(body.pop_back());
+      end
+      header = source.spec();
+      item = header.assemble(body);
+      env.queue_frame(source.port, with_source(item, source, block, packet_id));
+    endfunction
+
+    task test_exhaustion();
+      camera credited;
+      camera heavy[$];
+      block_t blocks[$];
+      block_t refused;
+      bit [31:0] value;
+      int slot_register;
+
+      // Slot credit: a block opens only on a slot the driver returned
+      credited = env.add_camera(0, 512);
+      for (int k = 0; k < 4; k++) begin
+        configure_port(k);
+      end
+      configure_top(1, 10, 150, 3000);
+      configure_camera(credited, 2, 3);
+      slot_register = 16'h0103 + 16 * credited.context_index;
+      blocks.push_back(credited.add_block(block_id(credited.index, 1), 512, 4, 8));
+      blocks.push_back(credited.add_block(block_id(credited.index, 2), 512, 4, 8));
+      send_whole(credited, blocks[0]);
+      send_whole(credited, blocks[1]);
+      wait_released(blocks, 40000);
+      reg_check(0, 16'(slot_register), 0);
+      refused = credited.add_block(block_id(credited.index, 3), 512, 4, 8);
+      send_whole(credited, refused);
+      wait_sent(20000);
+      wait_quiet();
+      if (!refused.refused || refused.open_port) begin
+        fail("a block opened without slot credit");
+      end
+      reg_write(0, 16'(slot_register), 32'h1);
+      reg_check(0, 16'(slot_register), 1);
+      refused.refused = 0;
+      send_whole(credited, refused);
+      blocks.push_back(refused);
+      wait_released(blocks, 40000);
+      if (refused.slot != 2) begin
+        fail($sformatf("block opened on slot %0d after the credit for slot 2", refused.slot));
+      end
+      reg_check(0, 16'(slot_register), 0);
+
+      // Pages: the host stops taking writes while every port streams payload faster than line rate.
+      // The resend timeout covers the stall, so that no request asks for packets still in the buffers.
+      blocks.delete();
+      reg_write(NODE_TOP, 16'h0004, 32'd5000);
+      env.hold_aw = 1;
+      env.hold_w = 1;
+      for (int k = 0; k < 4; k++) begin
+        heavy.push_back(env.add_camera(k, 1452));
+        configure_camera(heavy[k], 1, 1);
+        blocks.push_back(heavy[k].add_block(block_id(heavy[k].index, 1), 1452, 24, 8));
+        env.wire_timing[k] = 0;
+        env.model.ports[k].pages_uncertain = 1;
+        for (int packet_id = 0; packet_id <= 24; packet_id++) begin
+          env.send_packet(heavy[k], blocks[k], packet_id);
+        end
+      end
+      wait_sent(100000);
+      wait_cycles(200);
+      env.hold_aw = 0;
+      env.hold_w = 0;
+      reg_write(NODE_TOP, 16'h0004, 32'd150);
+
+      // Trailers once the buffers have drained
+      wait_quiet();
+      for (int k = 0; k < 4; k++) begin
+        env.wire_timing[k] = 1;
+        env.send_packet(heavy[k], blocks[k], 25);
+      end
+      wait_released(blocks, 300000);
+      check_all_counters();
+    endtask
+
+    task test_backpressure();
+      camera sources[$];
+      block_t blocks[$];
+      int lose[$];
+      int none[$];
+      for (int k = 0; k < 4; k++) begin
+        configure_port(k);
+        for (int i = 0; i < 2; i++) begin
+          sources.push_back(env.add_camera(k, (i == 0) ? 1452 : 1024));
+        end
+        choose_seed(k);
+      end
+      configure_top(1, 10, 400, 5000);
+      foreach (sources[i]) begin
+        configure_camera(sources[i], 2, 2);
+      end
+      for (int k = 0; k < 4; k++) begin
+        env.frame_gap[k] = 1000;
+      end
+      env.aw_ready_percent = 60;
+      env.w_ready_percent = 70;
+      env.b_ready_percent = 70;
+      env.b_delay = 4;
+      env.b_delay_spread = 30;
+      env.error_percent = 5;
+      env.resend_ready_percent = 40;
+      for (int n = 0; n < 2; n++) begin
+        for (int k = 0; k < 4; k++) begin
+          for (int packet_id = 0; packet_id <= 5; packet_id++) begin
+            for (int i = 2 * k; i < 2 * k + 2; i++) begin
+              if (packet_id == 0) begin
+                blocks.push_back(sources[i].add_block(block_id(sources[i].index, n), sources[i].payload_size, 4, 8));
+              end
+              if (packet_id != 1 + (i + n) % 4 && !(packet_id == 5 && (i + n) % 3 == 0)) begin
+                env.send_packet(sources[i], sources[i].blocks[n], packet_id);
+              end
+            end
+          end
+        end
+      end
+      wait_released(blocks, 400000);
+      if (env.errors_injected == 0) begin
+        fail("no error response was given");
+      end
+      env.aw_ready_percent = 100;
+      env.w_ready_percent = 100;
+      env.b_ready_percent = 100;
+      env.error_percent = 0;
+      env.resend_ready_percent = 100;
+      check_all_counters();
+    endtask
+
+    // Traffic that keeps every port busy through a reset
+    // Blocks on every camera in turn; with lose_last, packet 2 of each camera's last block is lost
+    function void stream_blocks(camera sources[$], int count, int first_number, bit lose_last);
+      int lose[$];
+      int none[$];
+      block_t block;
+      for (int n = 0; n < count; n++) begin
+        foreach (sources[i]) begin
+          block = sources[i].add_block(block_id(sources[i].index, first_number + n), sources[i].payload_size, 5, 8);
+          lose.delete();
+          if (lose_last && n == count - 1) begin
+            lose.push_back(2);
+          end
+          send_block(sources[i], block, lose, none);
+        end
+      end
+    endfunction
+
+    function void current_blocks(camera sources[$], ref block_t blocks[$]);
+      blocks.delete();
+      foreach (sources[i]) begin
+        foreach (sources[i].blocks[n]) begin
+          if (sources[i].blocks[n].generation == env.generation) begin
+            blocks.push_back(sources[i].blocks[n]);
+          end
+        end
+      end
+    endfunction
+
+    task configure_all(camera sources[$], int resend_timeout, int block_timeout, int credit);
+      for (int k = 0; k < 4; k++) begin
+        configure_port(k);
+        choose_seed(k);
+      end
+      configure_top(1, 10, resend_timeout, block_timeout);
+      foreach (sources[i]) begin
+        configure_camera(sources[i], credit, credit);
+      end
+    endtask
+
+    task test_core_reset();
+      camera sources[$];
+      block_t blocks[$];
+      ring_request request;
+      int status;
+      bit [31:0] value;
+      int credit_register;
+      bit known;
+      for (int k = 0; k < 4; k++) begin
+        sources.push_back(env.add_camera(k, (k == 0) ? 512 : 1452));
+      end
+      configure_all(sources, 100, 5000, 6);
+
+      // A request frame and a long burst both held by the host side when the reset comes
+      env.stall_resend_after_beats = 5;
+      stream_blocks(sources, 4, 1, 1);
+      begin
+        longint deadline;
+        deadline = core_cycle + 200000;
+        while (!env.stall_resend_active && core_cycle < deadline) begin
+          @(negedge pins.core_clk);
+        end
+        env.stall_w_minimum_length = 16;
+        env.stall_w_after_beats = 3;
+        while (!env.stall_w_active && core_cycle < deadline) begin
+          @(negedge pins.core_clk);
+        end
+        if (!(env.stall_resend_active && env.stall_w_active)) begin
+          fail("the resend frame and the burst were not both held");
+        end
+      end
+      if (env.ring_accesses[0] % 2 == 0) begin
+        reg_read(0, 16'h0000, value);
+      end
+      core_reset_assert();
+      wait_cycles(20);
+      env.stall_resend_active = 0;
+      env.stall_w_active = 0;
+      reg_access(NODE_TOP, 0, 16'h0002, 0, value, STATUS_IN_RESET);
+      reg_access(3, 0, 16'h0010, 0, value, STATUS_IN_RESET);
+      for (int k = 0; k < 4; k++) begin
+        env.mac_queue[k].delete();
+      end
+      env.later.delete();
+      if (env.resend_truncated == 0) begin
+        fail("the held resend frame was not ended by the reset");
+      end
+
+      // A ring access in the first ring cycle after the reset ends
+      credit_register = 16'h0100 + 16 * (CONTEXTS - 1) + 3;
+      request = new(0, 1, 16'(credit_register), 32'd5);
+      core_reset_release_with(request);
+      status = request.status;
+      if (status != STATUS_DONE && status != STATUS_IN_RESET) begin
+        fail($sformatf("ring access after the core reset: status %0d", status));
+      end
+      wait_left_reset();
+      send_flush();
+      if (status == STATUS_DONE) begin
+        void'(env.model.access(0, 1, 16'(credit_register), 32'd5, value, known));
+      end
+      reg_check(0, 16'(credit_register), (request.status == STATUS_DONE) ? 5 : 0);
+
+      // Everything again after the reset
+      configure_all(sources, 100, 5000, 6);
+      stream_blocks(sources, 2, 10, 1);
+      current_blocks(sources, blocks);
+      wait_released(blocks, 200000);
+      check_all_counters();
+
+      // A short reset while idle, then an access to the top's node in the first cycle
+      if (env.ring_accesses[NODE_TOP] % 2 == 0) begin
+        reg_read(NODE_TOP, 16'h0000, value);
+      end
+      core_reset_assert();
+      wait_cycles(12);
+      request = new(NODE_TOP, 1, 16'h0007, 32'h0000_ABCD);
+      core_reset_release_with(request);
+      if (request.status != STATUS_DONE && request.status != STATUS_IN_RESET) begin
+        fail($sformatf("ring access after the core reset: status %0d", request.status));
+      end
+      wait_left_reset();
+      send_flush();
+      if (request.status == STATUS_DONE) begin
+        void'(env.model.access(NODE_TOP, 1, 16'h0007, 32'h0000_ABCD, value, known));
+      end
+      reg_check(NODE_TOP, 16'h0006, (request.status == STATUS_DONE) ? 1 : 0);
+      configure_all(sources, 100, 5000, 2);
+      stream_blocks(sources, 1, 20, 1);
+      current_blocks(sources, blocks);
+      wait_released(blocks, 100000);
+      check_all_counters();
+    endtask
+
+    task test_ring_reset();
+      camera sources[$];
+      block_t blocks[$];
+      ring_request request;
+      bit [31:0] value;
+      longint deadline;
+      for (int k = 0; k < 4; k++) begin
+        for (int i = 0; i < 2; i++) begin
+          sources.push_back(env.add_camera(k, 1024));
+        end
+      end
+      configure_all(sources, 150, 5000, 4);
+      stream_blocks(sources, 3, 1, 1);
+
+      // Reset in the middle of a request frame
+      wait_cycles(3000);
+      if (env.ring_accesses[4] % 2 == 0) begin
+        reg_read(4, 16'h0000, value);
+      end
+      request = new(4, 0, 16'h0003, 0);
+      request.cut_after = 3;
+      ring_do(request);
+      env.ring_reset_request = 1;
+      repeat (8) @(negedge pins.ring_clk);
+
+      // Released with an access in its first cycle, taken exactly once
+      request = new(4, 1, 16'(16'h0103 + 16 * (CONTEXTS - 1)), 32'd3);
+      env.ring_queue.push_back(request);
+      env.ring_reset_request = 0;
+      ring_do(request);
+      check_ring_done(request, 4);
+
+      // Reset while a response leaves the ring
+      wait_cycles(2000);
+      reg_write(NODE_TOP, 16'h0006, 32'd100);
+      request = new(NODE_TOP, 0, 16'h0003, 0);
+      env.ring_response_started = 0;
+      env.ring_queue.push_back(request);
+      deadline = env.ring_cycle + 400;
+      while (!env.ring_response_started && env.ring_cycle < deadline) begin
+        @(negedge pins.ring_clk);
+      end
+      env.ring_reset_request = 1;
+      repeat (6) @(negedge pins.ring_clk);
+      request = new(NODE_TOP, 1, 16'h0007, 32'h0000_5A5A);
+      env.ring_queue.push_back(request);
+      env.ring_reset_request = 0;
+      ring_do(request);
+      check_ring_done(request, NODE_TOP);
+
+      // Reset while the access is inside a node
+      wait_cycles(2000);
+      request = new(1, 0, 16'h0004, 0);
+      request.cut_after = 7;
+      ring_do(request);
+      repeat (2) @(negedge pins.ring_clk);
+      env.ring_reset_request = 1;
+      repeat (5) @(negedge pins.ring_clk);
+      env.ring_reset_request = 0;
+      repeat (2) @(negedge pins.ring_clk);
+
+      // The core kept running on its configuration
+      reg_check(NODE_TOP, 16'h0006, 101);
+      reg_read(4, 16'(16'h0103 + 16 * (CONTEXTS - 1)), value);
+      for (int k = 0; k < 4; k++) begin
+        reg_check(node_of_port(k), 16'h0003, env.port_ip[k]);
+      end
+      current_blocks(sources, blocks);
+      wait_released(blocks, 300000);
+      check_all_counters();
+    endtask
+
+    // The first access after a ring reset is done exactly once
+    task check_ring_done(ring_request request, int node);
+      bit [31:0] value;
+      bit known;
+      if (request.status != STATUS_DONE || request.response_address != request.address) begin
+        fail($sformatf("first access after the ring reset: status %0d", request.status));
+        return;
+      end
+      void'(env.model.access(node, 1, request.address, request.data, value, known));
+    endtask
+
+    task run(string test);
+      startup();
+      case (test)
+        "workload": test_workload();
+        "loss": test_loss();
+        "duplicates": test_duplicates();
+        "sources": test_sources();
+        "boundaries": test_boundaries();
+        "errors": test_errors();
+        "exhaustion": test_exhaustion();
+        "backpressure": test_backpressure();
+        "core_reset": test_core_reset();
+        "ring_reset": test_ring_reset();
+        default: fail($sformatf("no run named %s", test));
+      endcase
+      wait_quiet();
+    endtask
+  endclass
+
+endpackage
