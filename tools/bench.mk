@@ -1,0 +1,66 @@
+# Testbench runs: make bench (Verilator, as the sign-off runs it) and make bench-poppy (the simulator Poppy)
+
+BENCH_BUILD ?= $(BUILD)/bench
+BENCH_RUNS ?= workload loss duplicates sources boundaries errors exhaustion backpressure core_reset ring_reset
+BENCH_PERIOD := 9.708
+BENCH_JOBS ?= 4
+
+# Sources as design.json lists them, and the kit's models of the SRAMs it instantiates
+bench_json = $(shell python3 -c 'import json, glob; d = json.load(open("design.json")); found = [f for p in d$(1) for f in sorted(glob.glob(p))]; print(" ".join(dict.fromkeys(found)))')
+BENCH_RTL = $(call bench_json,["files"])
+BENCH_TB = $(call bench_json,["bench"]["files"])
+BENCH_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_MODELS = $(BENCH_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(addprefix $(BENCH_SRAM_DIR)/,$(addsuffix .v,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')))
+
+VERILATOR_BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+	--top-module sre_tb -o bench -j $(BENCH_JOBS)
+
+.PHONY: bench bench-build bench-poppy bench-lint
+
+# The one kit cell in the RTL, a latch-based clock gate; sign-off models it from the Liberty itself
+$(BENCH_BUILD)/cells.sv:
+	mkdir -p $(BENCH_BUILD)
+	printf '%s\n' 'module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);' \
+		'  logic enable;' 'always_latch if (!CLK) enable = GATE | SCE;' '  assign GCLK = CLK & enable;' 'endmodule' > $@
+
+$(BENCH_BUILD)/files.f: design.json $(BENCH_BUILD)/cells.sv
+	mkdir -p $(BENCH_BUILD)
+	printf '%s\n' $(BENCH_BUILD)/cells.sv $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) > $@
+
+bench-build: $(BENCH_BUILD)/files.f
+	verilator $(VERILATOR_BENCH_FLAGS) --Mdir $(BENCH_BUILD)/obj -f $(BENCH_BUILD)/files.f \
+		-CFLAGS -O1 > $(BENCH_BUILD)/build.log 2>&1 || { tail -n 30 $(BENCH_BUILD)/build.log; exit 1; }
+
+# Every run in turn, with its processor time; the last line of each log is its verdict
+bench: bench-build
+	@failed=0; total=0; \
+	for run in $(BENCH_RUNS); do \
+		log=$(BENCH_BUILD)/$$run.log; \
+		start=$$(date +%s.%N); \
+		$(BENCH_BUILD)/obj/bench +verilator+seed+1 +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+		end=$$(date +%s.%N); \
+		seconds=$$(echo "$$end - $$start" | bc); \
+		verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+		printf '%-14s %-11s %6.1f s  %s\n' $$run "$${verdict:-no verdict}" $$seconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+		[ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ]
+
+bench-poppy: $(BENCH_BUILD)/files.f
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+		log=$(BENCH_BUILD)/poppy_$$run.log; \
+		poppy sim -f $(BENCH_BUILD)/files.f --top sre_tb --timescale 1ns/1ps -DFUNCTIONAL \
+			+test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+		verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+		printf '%-14s %s\n' $$run "$${verdict:-no verdict}"; \
+		[ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ]
+
+# The bench alone, without the design
+bench-lint:
+	verilator --lint-only --timing -Wall -Wno-DECLFILENAME -Wno-TIMESCALEMOD -Wno-UNUSEDSIGNAL \
+		rtl/sre_pkg.sv tb/sre_frame_pkg.sv tb/sre_model_pkg.sv tb/sre_env_pkg.sv
