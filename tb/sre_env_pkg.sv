@@ -153,6 +153,7 @@ package sre_env_pkg;
     bit resend_frame_open;
     int resend_frames;
     int resend_truncated;
+    int drained_beats;
 
     // Resets
     bit judge;
@@ -213,6 +214,7 @@ package sre_env_pkg;
       resend_frame_open = 0;
       resend_frames = 0;
       resend_truncated = 0;
+      drained_beats = 0;
       judge = 0;
       core_in_reset = 1;
       core_left_reset = 0;
@@ -313,6 +315,9 @@ package sre_env_pkg;
         return;
       end
       item.outcome = model.receive(port, item);
+      if (verbose) begin
+        note($sformatf("port %0d took %s: %s", port, item.label, cause_name(item.outcome)));
+      end
     endfunction
 
     // Resets
@@ -419,6 +424,9 @@ package sre_env_pkg;
       address = item.address + 8 * item.beats;
       if (zero_required && strobe != 0) begin
         fail($sformatf("W beat at %h with strobes %b after the core reset took effect", address, strobe));
+      end
+      if (zero_required) begin
+        drained_beats++;
       end
       if (last != (item.beats == item.length - 1)) begin
         fail($sformatf("wlast %0d on beat %0d of a %0d-beat burst", last, item.beats, item.length));

@@ -651,7 +651,7 @@ package sre_test_pkg;
       lossy = env.add_camera(0, 512);
       configure_port(0);
       choose_seed(0);
-      configure_top(1, 10, 150, 3000);
+      configure_top(1, 10, 300, 4000);
       configure_camera(first_camera, 1, 1);
       configure_camera(lossy, 1, 1);
       blocks.push_back(first_camera.add_block(block_id(first_camera.index, 1), 512, 6, 8));
@@ -1211,7 +1211,7 @@ package sre_test_pkg;
         end
         choose_seed(k);
       end
-      configure_top(1, 10, 400, 5000);
+      configure_top(1, 10, 1000, 8000);
       foreach (sources[i]) begin
         configure_camera(sources[i], 2, 2);
       end
@@ -1302,7 +1302,7 @@ package sre_test_pkg;
       for (int k = 0; k < 4; k++) begin
         sources.push_back(env.add_camera(k, (k == 0) ? 512 : 1452));
       end
-      configure_all(sources, 100, 5000, 6);
+      configure_all(sources, 400, 5000, 6);
 
       // A request frame and a long burst both held by the host side when the reset comes
       env.stall_resend_after_beats = 5;
@@ -1335,8 +1335,9 @@ package sre_test_pkg;
         env.mac_queue[k].delete();
       end
       env.later.delete();
-      if (env.resend_truncated == 0) begin
-        fail("the held resend frame was not ended by the reset");
+      if (env.resend_truncated == 0 || env.drained_beats == 0) begin
+        fail($sformatf("the reset ended %0d resend frames and sent %0d W beats without strobes; the held frame and burst need both",
+                       env.resend_truncated, env.drained_beats));
       end
 
       // A ring access in the first ring cycle after the reset ends
@@ -1355,7 +1356,7 @@ package sre_test_pkg;
       reg_check(0, 16'(credit_register), (request.status == STATUS_DONE) ? 5 : 0);
 
       // Everything again after the reset
-      configure_all(sources, 100, 5000, 6);
+      configure_all(sources, 400, 5000, 6);
       stream_blocks(sources, 2, 10, 1);
       current_blocks(sources, blocks);
       wait_released(blocks, 200000);
@@ -1378,7 +1379,7 @@ package sre_test_pkg;
         void'(env.model.access(NODE_TOP, 1, 16'h0007, 32'h0000_ABCD, value, known));
       end
       reg_check(NODE_TOP, 16'h0006, (request.status == STATUS_DONE) ? 1 : 0);
-      configure_all(sources, 100, 5000, 2);
+      configure_all(sources, 400, 5000, 2);
       stream_blocks(sources, 1, 20, 1);
       current_blocks(sources, blocks);
       wait_released(blocks, 100000);
@@ -1396,7 +1397,7 @@ package sre_test_pkg;
           sources.push_back(env.add_camera(k, 1024));
         end
       end
-      configure_all(sources, 150, 5000, 4);
+      configure_all(sources, 400, 5000, 4);
       stream_blocks(sources, 3, 1, 1);
 
       // Reset in the middle of a request frame
