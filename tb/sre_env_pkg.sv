@@ -271,12 +271,21 @@ package sre_env_pkg;
 
     // Frames
 
+    // Resent packets go ahead of the camera's other queued frames, behind earlier resent ones
     function void queue_frame(int port, frame item);
+      int place;
       if (item.not_before > core_cycle) begin
         later.push_back(item);
-      end else begin
-        mac_queue[port].push_back(item);
+        return;
       end
+      place = mac_queue[port].size();
+      if (item.resent) begin
+        place = 0;
+        while (place < mac_queue[port].size() && mac_queue[port][place].resent) begin
+          place++;
+        end
+      end
+      mac_queue[port].insert(place, item);
     endfunction
 
     function void send_packet(camera source, block_t block, int packet_id);
@@ -284,11 +293,13 @@ package sre_env_pkg;
     endfunction
 
     function void tick();
+      frame due;
       for (int i = 0; i < later.size(); i++) begin
         if (later[i].not_before <= core_cycle) begin
-          mac_queue[later[i].source.port].push_back(later[i]);
+          due = later[i];
           later.delete(i);
           i--;
+          queue_frame(due.source.port, due);
         end
       end
     endfunction

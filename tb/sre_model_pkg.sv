@@ -104,6 +104,7 @@ package sre_model_pkg;
     int payload_size;
     int credit;
     int next_slot;
+    bit [63:0] newest_id;
     block_t current;
     block_t previous;
     int rx_packets;
@@ -116,6 +117,7 @@ package sre_model_pkg;
       payload_size = 0;
       credit = 0;
       next_slot = 0;
+      newest_id = 0;
       current = null;
       previous = null;
       rx_packets = 0;
@@ -256,7 +258,7 @@ package sre_model_pkg;
           return result;
         end
       end
-      if (result.format == 3 && (result.data_length > 1536 || result.data_length > found.payload_size)) begin
+      if (result.format == 3 && (result.data_length == 0 || result.data_length > 1536 || result.data_length > found.payload_size)) begin
         result.cause = DROP_GVSP;
         return result;
       end
@@ -475,11 +477,10 @@ package sre_model_pkg;
       end
       found = port.contexts[parsed.context_index];
 
-      // Leader
+      // Leader: a block ID not above the newest one opened is stale
       if (parsed.format == 1) begin
         block = item.block;
-        if ((found.current != null && found.current.id == parsed.block_id)
-            || (found.previous != null && found.previous.id == parsed.block_id)) begin
+        if (parsed.block_id <= found.newest_id) begin
           port.drops[DROP_NOT_OPEN]++;
           return DROP_NOT_OPEN;
         end
@@ -499,6 +500,7 @@ package sre_model_pkg;
         end
         block.open_port = 1;
         block.refused = 0;
+        found.newest_id = parsed.block_id;
         block.slot = found.next_slot;
         block.stream = stream_of(port_index, parsed.context_index);
         found.next_slot = (found.next_slot + 1) % HOST_SLOTS;
@@ -592,6 +594,7 @@ package sre_model_pkg;
             if (write) begin
               found.tag_port = data[15:0];
               found.valid = data[31];
+              found.newest_id = 0;
             end
             read_data = {found.valid, 15'b0, found.tag_port};
           end

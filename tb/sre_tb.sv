@@ -206,7 +206,7 @@ module sre_tb;
   // Run selection, watchdog and verdict
 
   initial begin : watchdog
-    #30ms;
+    #2500us;
     fail("watchdog: the run did not finish");
     $display("BENCH FAIL");
     $finish;

@@ -574,6 +574,7 @@ package sre_test_pkg;
       int twice[$];
       int first[$];
       int last[$];
+      int alias_id;
       doubled = env.add_camera(0, 256);
       late = env.add_camera(1, 4);
       for (int k = 0; k < 2; k++) begin
@@ -604,10 +605,20 @@ package sre_test_pkg;
       last = '{5, 12};
       expect_requests(late, first, last);
 
-      // The numbers that the late copy would alias must all count as new
-      blocks.push_back(late.add_block(block_id(late.index, 2), 4, WINDOW - 8, 8));
-      send_whole(late, blocks[2]);
-      wait_released(blocks, 200000);
+      // The number that the late copy would alias, W above it, must count as new; the block then times out
+      reg_write(NODE_TOP, 16'h0005, 32'd400);
+      late.answer = 0;
+      blocks.push_back(late.add_block(block_id(late.index, 2), 4, WINDOW + 10, 8));
+      blocks[2].expect_status = 1;
+      alias_id = 4 + WINDOW - blocks[1].expected;
+      env.send_packet(late, blocks[2], 0);
+      for (int packet_id = alias_id - 1; packet_id <= alias_id + 1; packet_id++) begin
+        env.send_packet(late, blocks[2], packet_id);
+      end
+      wait_released(blocks, 60000);
+      if (blocks[2].counted != 3) begin
+        fail($sformatf("the packets around number W + 4 counted %0d times, expected 3", blocks[2].counted));
+      end
       check_all_counters();
     endtask
 
@@ -759,7 +770,7 @@ package sre_test_pkg;
       configure_camera(odd, 1, 1);
       configure_camera(aligned, 1, 1);
       configure_camera(twelve_bit, 1, 1);
-      configure_camera(ahead, 1, 1);
+      configure_camera(ahead, 2, 2);
       configure_camera(ignored, 2, 2);
       configure_camera(malformed, 1, 1);
       configure_camera(crowded, 4, 3);
@@ -772,10 +783,19 @@ package sre_test_pkg;
       send_whole(aligned, blocks[1]);
       send_whole(twelve_bit, blocks[2]);
 
-      // Packets beyond the window base + W, then recovered
-      blocks.push_back(ahead.add_block(block_id(ahead.index, 1), 4, WINDOW + 18, 8));
-      lose = '{1};
-      send_block(ahead, blocks[3], lose, none);
+      // Packets at base + W and beyond while packet 1 is missing; the block times out
+      ahead.answer = 0;
+      blocks.push_back(ahead.add_block(block_id(ahead.index, 1), 4, WINDOW + 76, 8));
+      blocks[3].expect_status = 1;
+      for (int packet_id = 0; packet_id <= 5; packet_id++) begin
+        if (packet_id != 1) begin
+          env.send_packet(ahead, blocks[3], packet_id);
+        end
+      end
+      for (int packet_id = WINDOW + 1; packet_id <= WINDOW + 4; packet_id++) begin
+        env.send_packet(ahead, blocks[3], packet_id);
+      end
+      env.send_packet(ahead, blocks[3], WINDOW + 77);
 
       // Late resend after the block timed out and its successor took the same packet ID
       ignored.answer = 0;
@@ -828,12 +848,17 @@ package sre_test_pkg;
         fail($sformatf("the third block opened on slot %0d, expected 2", blocks[9].slot));
       end
 
-      // The late packet of the released block
+      // The late packet of the released block, and a block after the one that timed out at base + W
       env.send_packet(ignored, blocks[4], 3);
       wait_released(blocks, 200000);
-      first = '{1, WINDOW + 1};
-      last = '{1, WINDOW + 19};
-      expect_requests(ahead, first, last);
+      if (ahead.request_first.size() == 0 || ahead.request_first[0] != 1 || ahead.request_last[0] != 1) begin
+        fail("the first request of the sparse block is not for packet 1 alone");
+      end
+      ahead.answer = 1;
+      blocks.delete();
+      blocks.push_back(ahead.add_block(block_id(ahead.index, 2), 4, 6, 8));
+      send_whole(ahead, blocks[0]);
+      wait_released(blocks, 20000);
       check_all_counters();
     endtask
 
