@@ -25,9 +25,20 @@ $(BENCH_BUILD)/cells.sv:
 	printf '%s\n' 'module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);' \
 		'  logic enable;' 'always_latch if (!CLK) enable = GATE | SCE;' '  assign GCLK = CLK & enable;' 'endmodule' > $@
 
-$(BENCH_BUILD)/files.f: design.json $(BENCH_BUILD)/cells.sv
+# BENCH_REVISION=HEAD builds the committed RTL, exported beside the build, with the working bench
+ifdef BENCH_REVISION
+BENCH_RTL_FILES = $(addprefix $(BENCH_BUILD)/tree/,$(BENCH_RTL))
+else
+BENCH_RTL_FILES = $(BENCH_RTL)
+endif
+
+$(BENCH_BUILD)/files.f: design.json $(BENCH_BUILD)/cells.sv FORCE
 	mkdir -p $(BENCH_BUILD)
-	printf '%s\n' $(BENCH_BUILD)/cells.sv $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) > $@
+	$(if $(BENCH_REVISION),rm -rf $(BENCH_BUILD)/tree && mkdir -p $(BENCH_BUILD)/tree && git archive $(BENCH_REVISION) rtl | tar -x -C $(BENCH_BUILD)/tree)
+	printf '%s\n' $(BENCH_BUILD)/cells.sv $(BENCH_MODELS) $(BENCH_RTL_FILES) $(BENCH_TB) > $@
+
+.PHONY: FORCE
+FORCE:
 
 bench-build: $(BENCH_BUILD)/files.f
 	verilator $(VERILATOR_BENCH_FLAGS) --Mdir $(BENCH_BUILD)/obj -f $(BENCH_BUILD)/files.f \
