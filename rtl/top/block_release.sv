@@ -6,9 +6,7 @@
 // past its trailer. The descriptor processor is held while a release runs.
 module block_release
   import sre_pkg::*;
-#(
-  localparam int NUMBER_BITS = 18
-) (
+(
   input  logic                        clock,
   input  logic                        reset_n,
   input  logic                        scan_en,

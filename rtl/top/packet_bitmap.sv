@@ -7,8 +7,7 @@
 module packet_bitmap
   import sre_pkg::*;
 #(
-  localparam int ROW_BITS = $clog2(BITMAP_ROWS),
-  localparam int NUMBER_BITS = 18
+  localparam int ROW_BITS = $clog2(BITMAP_ROWS)
 ) (
   input  logic                   clock,
   input  logic                   reset_n,

@@ -5,9 +5,7 @@
 // dropped packet's pages go back unread, and the next descriptor waits until the base has settled.
 module packet_processor
   import sre_pkg::*;
-#(
-  localparam int NUMBER_BITS = 18
-) (
+(
   input  logic                   clock,
   input  logic                   reset_n,
 

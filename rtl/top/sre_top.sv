@@ -75,7 +75,6 @@ module sre_top
 );
 
   localparam int ROW_BITS = $clog2(BITMAP_ROWS);
-  localparam int NUMBER_BITS = 18;
 
   // The package allows 4 to 12 streams per port; any other value stops elaboration here.
   if ((STREAMS_PER_PORT < 4) || (STREAMS_PER_PORT > 12)) begin : g_streams_per_port_out_of_range
