@@ -770,6 +770,7 @@ package sre_env_pkg;
       source.request_first.push_back(int'(first));
       source.request_last.push_back(int'(last));
       source.request_block.push_back(block_id);
+      source.request_cycle.push_back(started);
       if (block.released && block.released_cycle + REQUEST_GRACE_CYCLES < started) begin
         fail($sformatf("resend request for packets %0d to %0d of %s after its release", first, last, block.name()));
       end

@@ -393,6 +393,7 @@ package sre_frame_pkg;
     int delayed_copy_gap;
     int requests_seen;
     int requests_ignored;
+    longint request_cycle[$];
     int request_first[$];
     int request_last[$];
     bit [63:0] request_block[$];

@@ -335,11 +335,15 @@ package sre_test_pkg;
       end
     endtask
 
+    // An uncontended read takes six cycles, so the longest one after any payload is six
     task check_top_counters();
       bit [31:0] value;
       reg_read(NODE_TOP, 16'h0002, value);
       for (int address = 16'h0010; address <= 16'h0018; address++) begin
         reg_read(NODE_TOP, 16'(address), value);
+      end
+      if (env.payload_bytes > 0) begin
+        reg_check(NODE_TOP, 16'h0008, 6);
       end
     endtask
 
@@ -544,6 +548,17 @@ package sre_test_pkg;
       first = '{3, 7, 15, 22, 29};
       last = '{3, 8, 15, 22, 29};
       expect_requests(holes, first, last);
+
+      // Rounds come every RESEND_TIMEOUT ticks, and a round takes a few cycles of its own
+      for (int i = 1; i < holes.request_cycle.size(); i++) begin
+        longint apart;
+        longint rounds;
+        apart = holes.request_cycle[i] - holes.request_cycle[i - 1];
+        rounds = (apart + 750) / 1500;
+        if (rounds == 0 || apart < rounds * 1500 - 10 || apart > rounds * 1580) begin
+          fail($sformatf("requests %0d cycles apart, not a whole number of 1500-cycle rounds", apart));
+        end
+      end
       first = '{5};
       last = '{7};
       expect_requests(tail, first, last);
@@ -557,6 +572,16 @@ package sre_test_pkg;
       lose = '{4};
       send_block(disabled, blocks[0], lose, none);
       wait_released(blocks, 60000);
+
+      // The block times out BLOCK_TIMEOUT ticks after its last new packet, the trailer
+      if (verbose) begin
+        note($sformatf("timed out %0d cycles after the trailer", blocks[0].released_cycle - blocks[0].marked_cycle[blocks[0].expected + 1]));
+      end
+      if (blocks[0].released_cycle - blocks[0].marked_cycle[blocks[0].expected + 1] < 400 * 10 - 10
+          || blocks[0].released_cycle - blocks[0].marked_cycle[blocks[0].expected + 1] > 400 * 10 + 300) begin
+        fail($sformatf("block released %0d cycles after its trailer; the timeout is 4000 cycles",
+                       blocks[0].released_cycle - blocks[0].marked_cycle[blocks[0].expected + 1]));
+      end
       blocks.push_back(disabled.add_block(block_id(disabled.index, 2), 512, 8, 8));
       send_whole(disabled, blocks[1]);
       wait_released(blocks, 60000);
@@ -926,6 +951,14 @@ package sre_test_pkg;
       reg_check(NODE_TOP, 16'h0020, 32'hFFFF);
       reg_check(NODE_TOP, 16'h0100, 32'hFFFF);
 
+      // PAGE_INDEX moves on after a read of PAGE_DATA as after a write
+      reg_write(NODE_TOP, 16'h0006, 32'd5);
+      reg_write(NODE_TOP, 16'h0007, 32'h0ABC_DEF1);
+      reg_check(NODE_TOP, 16'h0006, 6);
+      reg_write(NODE_TOP, 16'h0006, 32'd5);
+      reg_check(NODE_TOP, 16'h0007, 32'h0ABC_DEF1);
+      reg_check(NODE_TOP, 16'h0006, 6);
+
       // Registers that do not exist, and a request that no node takes
       reg_read(0, 16'h0007, value);
       reg_read(1, 16'(16'h0100 + 16 * CONTEXTS), value);
@@ -1086,6 +1119,7 @@ package sre_test_pkg;
       env.send_packet(good, block, 3);
       header = good.spec();
       header.padding = 7;
+      header.udp_checksum = 1;
       item = good.payload(block, 4, 5, header);
       env.queue_frame(0, with_source(item, good, block, 4));
       env.send_packet(good, block, 5);
