@@ -67,7 +67,8 @@
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+    "RM_IHPSG13_1P_1024x32_c2_bm_bist",
+    "sre_port"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
