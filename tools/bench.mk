@@ -11,7 +11,7 @@ BENCH_RTL = $(call bench_json,["files"])
 BENCH_TB = $(call bench_json,["bench"]["files"])
 BENCH_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_MODELS = $(BENCH_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	$(addprefix $(BENCH_SRAM_DIR)/,$(addsuffix .v,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')))
+	$(addprefix $(BENCH_SRAM_DIR)/,$(addsuffix .v,$(shell python3 -c 'import json; print(" ".join(m for m in json.load(open("design.json"))["macros"] if m.startswith("RM_")))')))
 
 VERILATOR_BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 	-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
