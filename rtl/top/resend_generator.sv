@@ -1,8 +1,10 @@
 // Per-stream resend timers and scan pointers, the source and destination registers, and the resend scan.
-// When the block walk reaches a stream whose timer has passed RESEND_TIMEOUT, a round looks for the first clear
-// bit at or after the pointer, one bitmap row per SCAN op, up to the highest number received plus one, or up to
-// the open blocks' trailer after a round with no new packet in between. The run of clear bits from there, at
-// most 64 numbers and within its block, is asked for with one PACKETRESEND and the pointer moves past it.
+// A stream's timer starts when a block opens in a stream with none open and again at the end of each round; new
+// packets leave it alone, so an older block's hole is asked for while a newer block streams in. When the block
+// walk reaches a stream whose timer has passed RESEND_TIMEOUT, a round looks for the first clear bit at or after
+// the pointer, one bitmap row per SCAN op, up to the highest number received plus one, or up to the newest open
+// block's trailer when no new packet or leader came since the previous round. The run of clear bits from there,
+// at most 64 numbers and within its block, is asked for with one PACKETRESEND and the pointer moves past it.
 module resend_generator
   import sre_pkg::*;
 #(
@@ -20,6 +22,7 @@ module resend_generator
   // new packets and leaders
   input  logic [STREAM_BITS-1:0] processor_stream,
   input  logic                   packet_seen,
+  input  logic                   stream_opened,
 
   // walked stream
   input  logic [STREAM_BITS-1:0] walk_stream,
@@ -318,7 +321,7 @@ module resend_generator
   for (genvar stream = 0; stream < STREAM_SLOTS; stream++) begin : g_stream
     logic        seen_here;
     logic        walked_here;
-    logic        sent_here;
+    logic        restart_here;
     logic        pointer_here;
     logic        stamp_clock;
     logic        pointer_clock;
@@ -327,12 +330,13 @@ module resend_generator
 
     assign seen_here = packet_seen && (processor_stream == STREAM_BITS'(stream));
     assign walked_here = (walk_stream == STREAM_BITS'(stream));
-    assign sent_here = request_accept && walked_here;
+    assign restart_here = (stream_opened && (processor_stream == STREAM_BITS'(stream)))
+                          || ((state == ROUND_DONE) && walked_here);
     assign pointer_here = walked_here && ((state == ROUND_NONE) || ((state == ROUND_SEND) && request_accept));
 
     clock_gate u_stamp_gate (
       .clock      (clock),
-      .enable     (seen_here || sent_here),
+      .enable     (restart_here),
       .scan_en    (scan_en),
       .gated_clock(stamp_clock)
     );
@@ -365,7 +369,7 @@ module resend_generator
         expired[stream] <= 1'b0;
         fresh[stream] <= 1'b0;
       end else begin
-        if (seen_here || sent_here) begin
+        if (restart_here) begin
           expired[stream] <= 1'b0;
         end else if (walked_here && elapsed) begin
           expired[stream] <= 1'b1;

@@ -142,6 +142,7 @@ module sre_top
   logic [63:0]            open_block_id;
   logic                   count_valid;
   logic                   packet_seen;
+  logic                   stream_opened;
   logic [NUMBER_BITS-1:0] next_number;
   logic                   assign_valid;
   logic [15:0]            assign_count;
@@ -450,6 +451,9 @@ module sre_top
     .scan_result          (scan_result)
   );
 
+  // A leader that opens a block in a stream with none open starts the stream's resend timer
+  assign stream_opened = open_valid && !entry_valid;
+
   block_release u_release (
     .clock           (core_clk),
     .reset_n         (datapath_reset_n),
@@ -507,6 +511,7 @@ module sre_top
     .resend_timeout   (resend_timeout),
     .processor_stream (processor_stream),
     .packet_seen      (packet_seen),
+    .stream_opened    (stream_opened),
     .walk_stream      (walk_stream),
     .walk_valid       (walk_valid),
     .walk_first       (walk_first),
