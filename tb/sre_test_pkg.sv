@@ -1298,6 +1298,14 @@ package sre_test_pkg;
           end
         end
       end
+      // Page table accesses while the scatter engine reads it: entries in use read back, later slots written
+      wait_cycles(6000);
+      foreach (sources[i]) begin
+        reg_write(NODE_TOP, 16'h0006, 32'(sources[i].stream * HOST_SLOTS));
+        reg_check(NODE_TOP, 16'h0007, env.page_entry(sources[i].stream, 0));
+        reg_check(NODE_TOP, 16'h0007, env.page_entry(sources[i].stream, 1));
+        reg_write(NODE_TOP, 16'h0007, env.page_entry(sources[i].stream, 2));
+      end
       wait_released(blocks, 400000);
       if (env.errors_injected == 0) begin
         fail("no error response was given");
