@@ -654,6 +654,9 @@ package sre_env_pkg;
         fail($sformatf("completion record %0d of %s: %s", item.record_number, block.name(), record_text(item)));
       end
       if (status == 0) begin
+        if (!block.marked[block.expected + 1] && block.maybe_delivered[block.expected + 1]) begin
+          model.top.late_mark(block, block.expected + 1);
+        end
         if (!block.complete) begin
           fail($sformatf("%s released as complete with %0d of %0d packets counted", block.name(), block.counted, block.expected + 1));
         end

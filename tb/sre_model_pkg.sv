@@ -319,6 +319,7 @@ package sre_model_pkg;
     int counters[9];
     int record_count;
     int request_count;
+    bit duplicates_unknown;
 
     function new();
       resend_enable = 0;
@@ -345,6 +346,7 @@ package sre_model_pkg;
       end
       record_count = 0;
       request_count = 0;
+      duplicates_unknown = 0;
     endfunction
 
     function void leader(block_t block);
@@ -390,8 +392,9 @@ package sre_model_pkg;
         counters[TOP_MALFORMED]++;
         return;
       end
-      if (uncertain && kind == KIND_PAYLOAD) begin
+      if (uncertain) begin
         block.maybe_delivered[packet_id] = 1;
+        duplicates_unknown = 1;
         return;
       end
       number = block.base_number + packet_id - 1;
@@ -406,10 +409,10 @@ package sre_model_pkg;
       end
     endfunction
 
-    // A payload that could have been dropped for pages, once its bytes are seen
+    // A packet that could have been dropped at the partition, once its bytes or its block's completion are seen
     function void late_mark(block_t block, int packet_id);
       if (!block.marked[packet_id]) begin
-        mark(block, KIND_PAYLOAD, packet_id);
+        mark(block, (packet_id == block.expected + 1) ? KIND_TRAILER : KIND_PAYLOAD, packet_id);
       end
     endfunction
 
@@ -524,10 +527,11 @@ package sre_model_pkg;
         port.drops[DROP_NOT_OPEN]++;
         return DROP_NOT_OPEN;
       end
-      if (parsed.format == 3 && port.pages_uncertain) begin
+      // Where pages or the queue to the lookup may run out, the design's count decides
+      if (port.pages_uncertain) begin
         port.uncertain++;
         found.rx_uncertain++;
-        top.packet(block, KIND_PAYLOAD, int'(parsed.packet_id), 1);
+        top.packet(block, (parsed.format == 3) ? KIND_PAYLOAD : KIND_TRAILER, int'(parsed.packet_id), 1);
         return ACCEPTED_OR_NO_PAGE;
       end
       port.good_packets++;
@@ -753,6 +757,7 @@ package sre_model_pkg;
         default: begin
           if (address >= 16'h0010 && address <= 16'h0018) begin
             read_data = 32'(top.counters[int'(address) - 16'h0010]);
+            known = !(address == 16'h0012 && top.duplicates_unknown);
           end else begin
             return STATUS_NO_REGISTER;
           end
