@@ -47,6 +47,9 @@ module ring_controller (
           fail($sformatf("ring_out_valid with no access in flight (byte %h)", out_data));
         end else begin
           response[received] = out_data;
+          if (received == 0) begin
+            current.answered_cycle = env.ring_cycle;
+          end
           received++;
           env.ring_response_started = 1;
           if (received == 7) begin

@@ -83,6 +83,7 @@ package sre_env_pkg;
     bit [15:0] response_address;
     bit [31:0] read_data;
     longint started_cycle;
+    longint answered_cycle;
 
     function new(int node_index, bit is_write, bit [15:0] register_address, bit [31:0] value);
       node = node_index;
@@ -98,6 +99,7 @@ package sre_env_pkg;
       response_address = 0;
       read_data = 0;
       started_cycle = 0;
+      answered_cycle = 0;
     endfunction
   endclass
 
