@@ -108,6 +108,8 @@ module sre_top
   logic [3:0][4:0]  free_page;
   logic [3:0]       release_valid;
   logic [3:0][3:0]  release_context;
+  logic [7:0]       ring_in_data_register;
+  logic             ring_in_valid_register;
   logic [5:0][7:0]  ring_data;
   logic [5:0]       ring_valid;
 
@@ -268,9 +270,16 @@ module sre_top
   assign mac_tvalid = {mac3_tvalid, mac2_tvalid, mac1_tvalid, mac0_tvalid};
   assign {mac3_tready, mac2_tready, mac1_tready, mac0_tready} = mac_tready;
 
+  // Ring input register, without a reset like the ring stops' own input registers. A frame that starts in the
+  // first ring cycle after ring_rst_n rises then reaches u_port0 a cycle later, once its ring stop is out of reset.
+  always_ff @(posedge ring_clk) begin
+    ring_in_data_register <= ring_in_data;
+    ring_in_valid_register <= ring_in_valid;
+  end
+
   // Ring hops: in, port 0, port 1, top node, port 2, port 3, out
-  assign ring_data[0] = ring_in_data;
-  assign ring_valid[0] = ring_in_valid;
+  assign ring_data[0] = ring_in_data_register;
+  assign ring_valid[0] = ring_in_valid_register;
   assign ring_out_data = ring_data[5];
   assign ring_out_valid = ring_valid[5];
 
