@@ -48,7 +48,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 40,
+    "seconds": 25,
     "plusargs": [
       "+test=workload",
       "+test=loss",

@@ -1,32 +1,93 @@
 {
   "top": "sre_port",
-  "files": ["rtl/sre_pkg.sv", "rtl/common/clock_gate.sv", "rtl/common/reset_synchronizer.sv", "rtl/common/synchronizer.sv",
-            "rtl/common/ring_stop.sv", "rtl/common/sram_512x64.sv", "rtl/port/*.sv"],
+  "files": [
+    "rtl/sre_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/reset_synchronizer.sv",
+    "rtl/common/synchronizer.sv",
+    "rtl/common/ring_stop.sv",
+    "rtl/common/sram_512x64.sv",
+    "rtl/port/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 9.708, "target_ns": 9.708},
-    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "core_clk",
+      "period_ns": 9.708,
+      "target_ns": 9.708
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "sre_tb",
     "instance": "dut.g_port[0].u_port",
-    "files": ["rtl/common/sram_256x64.sv", "rtl/common/sram_1024x32.sv", "rtl/top/*.sv",
-              "tb/bench_pins.sv", "tb/sre_frame_pkg.sv", "tb/sre_model_pkg.sv", "tb/sre_env_pkg.sv", "tb/sre_test_pkg.sv",
-              "tb/mac_driver.sv", "tb/axi_slave.sv", "tb/resend_sink.sv", "tb/ring_controller.sv", "tb/sre_tb.sv"],
+    "files": [
+      "rtl/common/sram_256x64.sv",
+      "rtl/common/sram_1024x32.sv",
+      "rtl/top/*.sv",
+      "tb/bench_pins.sv",
+      "tb/sre_frame_pkg.sv",
+      "tb/sre_model_pkg.sv",
+      "tb/sre_env_pkg.sv",
+      "tb/sre_test_pkg.sv",
+      "tb/mac_driver.sv",
+      "tb/axi_slave.sv",
+      "tb/resend_sink.sv",
+      "tb/ring_controller.sv",
+      "tb/sre_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 40,
-    "plusargs": ["+test=workload", "+test=loss", "+test=duplicates", "+test=sources", "+test=boundaries", "+test=errors",
-                 "+test=exhaustion", "+test=backpressure", "+test=core_reset", "+test=ring_reset"]
+    "seconds": 25,
+    "plusargs": [
+      "+test=workload",
+      "+test=loss",
+      "+test=duplicates",
+      "+test=sources",
+      "+test=boundaries",
+      "+test=errors",
+      "+test=exhaustion",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=ring_reset"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/sre_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/sre_port/settings.tcl", "sdc": ["constraints/sre_port_func.sdc", "constraints/sre_port_shift.sdc"]},
-  "goal": {"figure": "bench_line_rate_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/sre_port/settings.tcl",
+    "sdc": [
+      "constraints/sre_port_func.sdc",
+      "constraints/sre_port_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_line_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
