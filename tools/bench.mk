@@ -5,6 +5,9 @@ BENCH_RUNS ?= workload loss duplicates sources boundaries errors exhaustion back
 BENCH_PERIOD := 9.708
 BENCH_JOBS ?= 4
 
+# Registers start at zero; BENCH_START="+verilator+rand+reset+2 +verilator+seed+3" starts them at random, as gate simulation does
+BENCH_START ?= +verilator+seed+1
+
 # Sources as design.json lists them, and the kit's models of the SRAMs it instantiates
 bench_json = $(shell python3 -c 'import json, glob; d = json.load(open("design.json")); found = [f for p in d$(1) for f in sorted(glob.glob(p))]; print(" ".join(dict.fromkeys(found)))')
 BENCH_RTL = $(call bench_json,["files"])
@@ -50,7 +53,7 @@ bench: bench-build
 	for run in $(BENCH_RUNS); do \
 		log=$(BENCH_BUILD)/$$run.log; \
 		start=$$(date +%s.%N); \
-		$(BENCH_BUILD)/obj/bench +verilator+seed+1 +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+		$(BENCH_BUILD)/obj/bench $(BENCH_START) +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 		end=$$(date +%s.%N); \
 		seconds=$$(echo "$$end - $$start" | bc); \
 		verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
