@@ -520,8 +520,8 @@ package sre_test_pkg;
       end
       configure_top(1, 10, 150, 3000);
       configure_camera(early_loss, 2, 2);
-      configure_camera(holes, 1, 1);
-      configure_camera(tail, 1, 1);
+      configure_camera(holes, 3, 3);
+      configure_camera(tail, 3, 3);
       configure_camera(disabled, 2, 2);
 
       // Loss at the end of a block with the next block already started
@@ -563,9 +563,12 @@ package sre_test_pkg;
       last = '{7};
       expect_requests(tail, first, last);
 
+      // Timed-out releases: the window checks and sweeps right after the base jumps
+      reg_write(NODE_TOP, 16'h0005, 32'd400);
+      jump_cases(tail, holes);
+
       // Resend off: the block times out, and the next one starts after its trailer
       reg_write(NODE_TOP, 16'h0000, 32'h0);
-      reg_write(NODE_TOP, 16'h0005, 32'd400);
       blocks.delete();
       blocks.push_back(disabled.add_block(block_id(disabled.index, 1), 512, 8, 8));
       blocks[0].expect_status = 1;
@@ -600,14 +603,40 @@ package sre_test_pkg;
       int first[$];
       int last[$];
       int alias_id;
+      camera stale;
+      camera twin;
       doubled = env.add_camera(0, 256);
       late = env.add_camera(1, 4);
-      for (int k = 0; k < 2; k++) begin
+      stale = env.add_camera(2, 256);
+      twin = env.add_camera(3, 4);
+      for (int k = 0; k < 4; k++) begin
         configure_port(k);
       end
       configure_top(1, 10, 150, 3000);
       configure_camera(doubled, 1, 1);
       configure_camera(late, 2, 2);
+      configure_camera(stale, 2, 2);
+      configure_camera(twin, 1, 1);
+
+      // One packet twice, held back by the host so that both descriptors meet at the top
+      blocks.push_back(twin.add_block(block_id(twin.index, 1), 4, 4, 8));
+      env.send_packet(twin, blocks[0], 0);
+      while (!blocks[0].leader_recorded && error_count < error_limit) begin
+        wait_cycles(16);
+      end
+      env.hold_aw = 1;
+      env.hold_w = 1;
+      env.send_packet(twin, blocks[0], 1);
+      env.send_packet(twin, blocks[0], 1);
+      wait_sent(5000);
+      wait_cycles(100);
+      env.hold_aw = 0;
+      env.hold_w = 0;
+      for (int packet_id = 2; packet_id <= 5; packet_id++) begin
+        env.send_packet(twin, blocks[0], packet_id);
+      end
+      wait_released(blocks, 20000);
+      blocks.delete();
 
       // Duplicates behind a hole and a loss later in the block
       blocks.push_back(doubled.add_block(block_id(doubled.index, 1), 256, 12, 8));
@@ -632,19 +661,87 @@ package sre_test_pkg;
 
       // The number that the late copy would alias, W above it, must count as new; the block then times out
       reg_write(NODE_TOP, 16'h0005, 32'd400);
+
+      // A leader of a block that timed out comes again: it is stale and opens nothing
+      stale.answer = 0;
+      blocks.push_back(stale.add_block(block_id(stale.index, 1), 256, 2, 8));
+      blocks[2].expect_status = 1;
+      env.send_packet(stale, blocks[2], 0);
+
       late.answer = 0;
       blocks.push_back(late.add_block(block_id(late.index, 2), 4, WINDOW + 10, 8));
-      blocks[2].expect_status = 1;
+      blocks[3].expect_status = 1;
       alias_id = 4 + WINDOW - blocks[1].expected;
-      env.send_packet(late, blocks[2], 0);
+      env.send_packet(late, blocks[3], 0);
       for (int packet_id = alias_id - 1; packet_id <= alias_id + 1; packet_id++) begin
-        env.send_packet(late, blocks[2], packet_id);
+        env.send_packet(late, blocks[3], packet_id);
       end
       wait_released(blocks, 60000);
-      if (blocks[2].counted != 3) begin
-        fail($sformatf("the packets around number W + 4 counted %0d times, expected 3", blocks[2].counted));
+      if (blocks[3].counted != 3) begin
+        fail($sformatf("the packets around number W + 4 counted %0d times, expected 3", blocks[3].counted));
       end
+      env.send_packet(stale, blocks[2], 0);
+      stale.answer = 1;
+      blocks.push_back(stale.add_block(block_id(stale.index, 2), 256, 2, 8));
+      send_whole(stale, blocks[4]);
+      wait_released(blocks, 20000);
       check_all_counters();
+    endtask
+
+    // A block released by timeout with packets of the next one already received, and a packet
+    // W above the old base that arrives right after the jump
+    task jump_cases(camera sweep, camera ahead);
+      block_t blocks[$];
+      longint deadline;
+      bit sweep_sent;
+      bit ahead_sent;
+      frame keep_alive;
+      sweep_sent = 0;
+      ahead_sent = 0;
+      sweep.answer = 0;
+      ahead.answer = 0;
+      blocks.push_back(sweep.add_block(block_id(sweep.index, 2), 512, 2, 8));
+      blocks.push_back(sweep.add_block(block_id(sweep.index, 3), 512, 2, 8));
+      blocks.push_back(ahead.add_block(block_id(ahead.index, 2), 256, 2, 8));
+      blocks.push_back(ahead.add_block(block_id(ahead.index, 3), 256, WINDOW + 176, 8));
+      blocks[0].expect_status = 1;
+      blocks[2].expect_status = 1;
+      blocks[3].expect_status = 1;
+      env.send_packet(sweep, blocks[0], 0);
+      env.send_packet(sweep, blocks[0], 1);
+      env.send_packet(sweep, blocks[0], 3);
+      env.send_packet(sweep, blocks[1], 0);
+      env.send_packet(sweep, blocks[1], 1);
+      env.send_packet(ahead, blocks[2], 0);
+      env.send_packet(ahead, blocks[3], 0);
+      keep_alive = ahead.packet(blocks[3], 1);
+      keep_alive.not_before = core_cycle + 2000;
+      env.queue_frame(ahead.port, keep_alive);
+      deadline = core_cycle + 60000;
+      while (!(sweep_sent && ahead_sent) && core_cycle < deadline) begin
+        @(negedge pins.core_clk);
+        if (blocks[0].released && !sweep_sent) begin
+          env.send_packet(sweep, blocks[1], 2);
+          env.send_packet(sweep, blocks[1], 3);
+          sweep_sent = 1;
+        end
+        if (blocks[2].released && !ahead_sent) begin
+          env.send_packet(ahead, blocks[3], WINDOW);
+          ahead_sent = 1;
+        end
+      end
+      wait_released(blocks, 60000);
+      if (blocks[1].counted != 3 || blocks[3].counted != 2) begin
+        fail($sformatf("after the jumps the next blocks counted %0d and %0d packets, expected 3 and 2", blocks[1].counted,
+                       blocks[3].counted));
+      end
+      foreach (sweep.request_block[i]) begin
+        if (sweep.request_block[i] == blocks[0].id && sweep.request_cycle[i] > blocks[0].released_cycle + 100) begin
+          fail("resend request for a block after its timed-out release");
+        end
+      end
+      sweep.answer = 1;
+      ahead.answer = 1;
     endtask
 
     task wait_until_requested(camera source, int count, longint limit);
@@ -774,6 +871,9 @@ package sre_test_pkg;
       camera malformed;
       camera crowded;
       camera ahead;
+      camera overtaken;
+      block_t newer;
+      block_t older;
       block_t blocks[$];
       block_t waiting[$];
       int lose[$];
@@ -786,6 +886,7 @@ package sre_test_pkg;
       ahead = env.add_camera(0, 4);
       ignored = env.add_camera(1, 256);
       malformed = env.add_camera(2, 256);
+      overtaken = env.add_camera(2, 256);
       crowded = env.add_camera(3, 256);
       for (int k = 0; k < 4; k++) begin
         configure_port(k);
@@ -798,6 +899,7 @@ package sre_test_pkg;
       configure_camera(ahead, 2, 2);
       configure_camera(ignored, 2, 2);
       configure_camera(malformed, 1, 1);
+      configure_camera(overtaken, 2, 1);
       configure_camera(crowded, 4, 3);
 
       // Short last packets, every host byte checked
@@ -850,6 +952,16 @@ package sre_test_pkg;
       send_block(crowded, blocks[8], lose, none);
       send_whole(crowded, blocks[9]);
 
+      // A leader that comes after a newer block's leader is stale, and so are its packets
+      newer = overtaken.add_block(block_id(overtaken.index, 2), 256, 2, 8);
+      older = overtaken.add_block(block_id(overtaken.index, 1), 256, 2, 8);
+      env.send_packet(overtaken, newer, 0);
+      env.send_packet(overtaken, newer, 1);
+      env.send_packet(overtaken, older, 0);
+      env.send_packet(overtaken, older, 1);
+      env.send_packet(overtaken, newer, 2);
+      env.send_packet(overtaken, newer, 3);
+
       // Successor of the ignored block, well after it
       wait_cycles(5000);
       send_whole(ignored, blocks[5]);
@@ -875,7 +987,11 @@ package sre_test_pkg;
 
       // The late packet of the released block, and a block after the one that timed out at base + W
       env.send_packet(ignored, blocks[4], 3);
+      blocks.push_back(newer);
       wait_released(blocks, 200000);
+      if (older.open_port || older.leader_recorded) begin
+        fail("a leader older than the context's newest block opened a block");
+      end
       if (ahead.request_first.size() == 0 || ahead.request_first[0] != 1 || ahead.request_last[0] != 1) begin
         fail("the first request of the sparse block is not for packet 1 alone");
       end
