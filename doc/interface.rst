@@ -76,7 +76,9 @@ Core reset alone
   the reset themselves: an AXI4 write burst whose AW was accepted gets its
   remaining W beats with ``wstrb`` 0 and ``wlast`` on the last one, every
   outstanding B response is accepted, and an open resend frame is ended by one
-  beat with ``tlast`` 1 and ``tkeep`` 0001. They start nothing new. A
+  beat with ``tlast`` 1 and ``tkeep`` 0001. An AW that is offered when the reset comes stays
+  offered until it is accepted, as AXI4 requires, and its burst then gets all
+  its W beats with ``wstrb`` 0. They start nothing new. A
   sequencer that has not finished 1,024 cycles after the reset was asserted
   (a slave that holds ``wready`` or ``tready`` low) is reset all the same.
   The block leaves reset three cycles after ``core_rst_n`` rises, or when the
@@ -155,7 +157,8 @@ Step   Rule                                                       Counter
 9      payload: enough free pages for its length                   DROP_NO_PAGE
 =====  =========================================================  =============
 
-  Bytes after the UDP length (Ethernet padding) are ignored. Every frame that
+  A frame that ends before a field that a rule reads fails that rule. Bytes
+  after the UDP length (Ethernet padding) are ignored. Every frame that
   passes is counted in ``GOOD_PACKETS`` and in its context's ``RX_PACKETS``.
   A frame that finds the queue between parser and lookup full, or a leader
   that arrives while the previous leader's E is still being computed (about
@@ -198,7 +201,9 @@ Stream lookup
     c = (h[19:10] ^ h[9:0]) mod S
 
   Context ``c`` matches when ``TAG_PORT`` bit 31 is 1 and its tag equals
-  (A, U). Only context ``c`` is compared.
+  (A, U). Only context ``c`` is compared. With four contexts, some sets of
+  four tags have no seed that separates them. The driver then moves one
+  camera to another source port.
 
 Blocks in a context
   A context holds up to two open blocks, the current and the previous one.
@@ -344,9 +349,9 @@ Bytes    Leader record (type 1)     Completion record (type 2)
 3        0                          status: 0 complete, 1 timed out
 4-7      record number r            record number r
 8-15     block ID                   block ID
-16-23    timestamp                  E (16 bits), then packets counted
-                                    (16), the trailer included, so E + 1
-                                    for a complete block
+16-23    timestamp                  E (16 bits), packets counted (16),
+                                    the trailer included, so E + 1 for a
+                                    complete block, then 4 bytes of 0
 24-27    pixel format               0
 28-31    size x                     0
 32-35    size y                     0
@@ -440,7 +445,12 @@ Release
   packet of it. Per stream, the previous block is released before the
   current one. Release writes the completion record, once the B responses of
   the block's bursts are in, and then sends ``release_valid`` to the
-  partition. When a timed-out block is released, the base moves to the
+  partition. A block that is complete when its turn comes is released as
+  complete, even if it also waited longer than ``BLOCK_TIMEOUT``. The top's
+  NOT_OPEN counter counts descriptors that reach the top after their block
+  was released there, which only a release in flight can cause, since the
+  partition drops packets of blocks it does not hold. When a timed-out block
+  is released, the base moves to the
   number after its trailer, if it is not already beyond, and then past every
   number already received, as above.
 
@@ -472,12 +482,15 @@ Header    Field
 ========  =================================================================
 
 A node takes a request whose hop count is 0, does it and sends the response
-in its place, with the same address and, for a read, the data read. A write
-response carries the data written. It passes any other request with the hop
-count less one, and any response unchanged, two ring cycles after it came
-in. The ring carries one access at a time: the controller starts a request
-only after the previous response has left ``ring_out``. A request that no
-node takes leaves the ring as a request with hop count (H - 5).
+in its place, with the same address, hop count 0 and, for a read, the data
+read. A write response carries the data written. It passes any other request
+with the hop count less one, and any response unchanged, two ring cycles
+after it came in. The top registers ``ring_in`` once more before ``u_port0``,
+so a frame that passes every node leaves ``ring_out`` twelve ring cycles
+after it entered. The ring carries one access at a time: the controller
+starts a request only after the previous response has left ``ring_out``. A
+request that no node takes leaves the ring as a request with hop count
+(H - 5).
 
 Partition registers
   Registers are 32 bits. Unused bits read 0. Counters wrap and are cleared by
