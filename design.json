@@ -73,10 +73,7 @@
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/sre_top/settings.tcl",
-    "sdc": [
-      "constraints/sre_top_func.sdc",
-      "constraints/sre_top_shift.sdc"
-    ]
+    "sdc": ["constraints/sre_top.sdc"]
   },
   "goal": {
     "figure": "bench_line_rate_pct",

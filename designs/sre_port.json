@@ -77,10 +77,7 @@
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/sre_port/settings.tcl",
-    "sdc": [
-      "constraints/sre_port_func.sdc",
-      "constraints/sre_port_shift.sdc"
-    ]
+    "sdc": ["constraints/sre_port.sdc"]
   },
   "goal": {
     "figure": "bench_line_rate_pct",
