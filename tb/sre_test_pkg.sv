@@ -1088,9 +1088,10 @@ package sre_test_pkg;
         fail($sformatf("request with hop count 6 left the ring as type %0d hop %0d", request.response_type, request.response_hop));
       end
 
-      // Five nodes, two ring cycles each; the first byte goes out one edge after it is driven and is sampled one edge late
-      if (request.answered_cycle - request.started_cycle != 11) begin
-        fail($sformatf("a request passed the ring in %0d cycles; five nodes of two cycles each take 10",
+      // Five nodes of two ring cycles and the top's input register; the first byte goes out one edge after it is
+      // driven and is sampled one edge late
+      if (request.answered_cycle - request.started_cycle != 13) begin
+        fail($sformatf("a request passed the ring in %0d cycles; five nodes of two cycles and one input register take 12",
                        request.answered_cycle - request.started_cycle - 1));
       end
 
