@@ -486,7 +486,7 @@ in its place, with the same address, hop count 0 and, for a read, the data
 read. A write response carries the data written. It passes any other request
 with the hop count less one, and any response unchanged, two ring cycles
 after it came in. The top registers ``ring_in`` once more before ``u_port0``,
-so a frame that passes every node leaves ``ring_out`` twelve ring cycles
+so a frame that passes every node leaves ``ring_out`` eleven ring cycles
 after it entered. The ring carries one access at a time: the controller
 starts a request only after the previous response has left ``ring_out``. A
 request that no node takes leaves the ring as a request with hop count

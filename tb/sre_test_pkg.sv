@@ -1090,8 +1090,8 @@ package sre_test_pkg;
 
       // Five nodes of two ring cycles and the top's input register; the first byte goes out one edge after it is
       // driven and is sampled one edge late
-      if (request.answered_cycle - request.started_cycle != 13) begin
-        fail($sformatf("a request passed the ring in %0d cycles; five nodes of two cycles and one input register take 12",
+      if (request.answered_cycle - request.started_cycle != 12) begin
+        fail($sformatf("a request passed the ring in %0d cycles; five nodes of two cycles and one input register take 11",
                        request.answered_cycle - request.started_cycle - 1));
       end
 
