@@ -1,6 +1,7 @@
 # Filler cells and the final database, netlist and timing
 source flow/setup.tcl
 source flow/corners.tcl
+source flow/extract.tcl
 set ::clock_tree_built 1
 open_stage_corners 11_drt
 
@@ -14,7 +15,7 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
-# Final views, written before extraction, which drops the router's patches
+# Final database, DEF and netlist
 set final $build/final
 file mkdir $final
 write_db $final/$level.odb
@@ -23,11 +24,10 @@ write_verilog $final/$level.v
 save_stage 12_finish
 
 # Timing on extracted wires
-source flow/extract.tcl
-extract_layout $final/$level.spef $corners
+extract_layout $final/$level.spef $scenes
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap input_pins fanout} -digits 3 \
   > $reports/12_finish_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $reports/12_finish_hold.rpt
+report_checks -path_delay min -scenes {fast shift_fast} -group_path_count 10 -digits 3 > $reports/12_finish_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/12_finish_electrical.rpt
 report_clock_latency > $reports/12_finish_latency.rpt
 report_stage 12_finish

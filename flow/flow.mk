@@ -106,7 +106,7 @@ test-floorplan-check:
 FORCE:
 
 # Stages from the clock tree to the finished layout, timed at both corners: $(1) short name, $(2) module
-route_inputs := flow/corners.tcl flow/extract.tcl
+route_inputs := flow/corners.tcl flow/extract.tcl flow/reroute.tcl
 define route_stages
 $(call stage_rules,$(2),9_cts,$(call stage_script,$(2),clock_tree),$(BUILD)/$(2)/8_dpl.def $(route_inputs))
 $(call stage_rules,$(2),10_grt,$(call stage_script,$(2),global_route),$(BUILD)/$(2)/9_cts.def $(route_inputs))

@@ -26,7 +26,7 @@ read_sdc $views/$level.sdc
 source $platform/setRC.tcl
 
 # Extracted wires of the routed partition, so that the arcs carry its real clock tree
-extract_layout $views/${level}_$corner.spef
+extract_layout $views/$level.spef
 set file_corner [dict get {slow slow typical typ fast fast} $corner]
 write_timing_model -library_name ${level}_$file_corner -cell_name $level $views/${level}_$file_corner.lib
 
