@@ -1,6 +1,7 @@
 # GDS of a finished level by the router's own stream-out, with the layouts of the cells, SRAMs and partitions
 source flow/setup.tcl
-read_db $build/final/$level.odb
+set result $::env(FLOW_RESULT)
+read_db $build/$result/$level.odb
 
 set layouts [list $platform/gds/sg13g2_stdcell.gds]
 set masters {}
@@ -17,4 +18,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # The SRAMs' layouts hold empty placeholder cells of their bit kit
-write_gds -tech $platform/sg13g2.lyt -cells $layouts -allow_empty {RM_IHPSG13_\dP_BITKIT_16x2_.*} $build/final/$level.gds
+write_gds -tech $platform/sg13g2.lyt -cells $layouts -allow_empty {RM_IHPSG13_\dP_BITKIT_16x2_.*} $build/$result/$level.gds

@@ -15,8 +15,9 @@ run_stage = FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_HOOKS=tools/hooks.tcl \
 draw_layout = FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_DEF=$(3) FLOW_PNG=$(4) QT_QPA_PLATFORM=offscreen \
 	openroad -exit -no_splash -no_init -threads $(FLOW_THREADS) -log $(2)/logs/picture.log flow/picture.tcl > /dev/null
 
-# GDS of a finished level, with its cells' layouts: $(call write_layout_gds,LEVEL,BUILD)
-write_layout_gds = FLOW_LEVEL=$(1) FLOW_BUILD=$(2) \
+# GDS of a finished level, with its cells' layouts: $(call write_layout_gds,LEVEL,BUILD[,FOLDER]), from
+# BUILD/FOLDER/LEVEL.odb, final by default
+write_layout_gds = FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_RESULT=$(or $(3),final) \
 	laypnr -exit -no_splash -threads $(FLOW_THREADS) -log $(2)/logs/gds.log tools/gds.tcl > /dev/null
 
 # the floorplan check of a DEF: $(call check_floorplan,LEVEL,BUILD,DEF)
