@@ -22,25 +22,8 @@ for {set round 0} {$round < 3 && [check_antennas -report_file $reports/11_drt_an
 
 # Repair on extracted wires
 # The global route's estimate misses the detours of long nets round the SRAMs, so slew and load are
-# repaired again on the extracted layout, and so are setup and hold. Slew keeps half of each limit in hand
-# as before the route, load 5%, as the extraction now carries each corner's capacitance. Hold keeps 20 ps:
-# 50 ps took 150 buffers for a single end that missed. Nets routed again can take new detours, so the
-# layout is extracted and repaired again, three rounds at most, until a round touches nothing.
-set hold_margin 0.02
-set slew_margin 50
-set load_margin 5
-for {set round 1} {$round <= 3} {incr round} {
-  extract_layout $build/11_drt.spef $scenes
-  report_stage 11_drt_round$round
-  set touched [repair_routed {
-    repair_design -slew_margin $slew_margin -cap_margin $load_margin
-    repair_timing -setup
-    repair_timing -hold -hold_margin $hold_margin
-  } $route_args]
-  if {$touched == 0} {
-    break
-  }
-}
+# repaired again on the extracted layout, and so are setup and hold.
+repair_in_rounds 11_drt $build/11_drt.spef $route_args
 check_antennas -report_file $reports/11_drt_antenna.rpt
 
 save_stage 11_drt

@@ -130,7 +130,21 @@ $(BUILD)/$(2)/final/$(2).png: $(BUILD)/$(2)/12_finish.def flow/picture.tcl
 $(1)-final: $(BUILD)/$(2)/final/$(2).gds $(BUILD)/$(2)/final/$(2).png
 endef
 
+# An ECO on the finished layout, run only when asked: $(1) short name, $(2) module. With FLOW_SPEF_DIR set
+# to a sign-off run's parasitics folder, its first round of repair times sign-off's own extraction.
+define eco_rules
+$(BUILD)/$(2)/eco/$(2).def: $(BUILD)/$(2)/12_finish.def flow/eco.tcl $(route_inputs)
+	$$(call run_stage,$(2),$(BUILD)/$(2),flow/eco.tcl,eco)
+$(BUILD)/$(2)/eco/$(2).gds: $(BUILD)/$(2)/eco/$(2).def tools/gds.tcl
+	$$(call write_layout_gds,$(2),$(BUILD)/$(2),eco)
+
+.PHONY: $(1)-eco
+$(1)-eco: $(BUILD)/$(2)/eco/$(2).gds
+endef
+
 $(eval $(call route_stages,port,sre_port))
 $(eval $(call route_stages,top,sre_top))
 $(eval $(call final_rules,port,sre_port,))
 $(eval $(call final_rules,top,sre_top,$(BUILD)/sre_port/final/sre_port.gds))
+$(eval $(call eco_rules,port,sre_port))
+$(eval $(call eco_rules,top,sre_top))

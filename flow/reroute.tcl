@@ -44,3 +44,28 @@ proc repair_routed {repair route_args} {
   puts "repair on routes: $touched nets routed again"
   return $touched
 }
+
+# Rounds of repair on the extracted layout, three at most, until a round touches nothing, as nets routed
+# again can take new detours. Slew keeps half of each limit in hand as before the route, load 5%, as the
+# extraction carries each corner's capacitance. Hold keeps 20 ps: 50 ps took 150 buffers for a single end
+# that missed. With loaded set, the first round times the parasitics already read.
+proc repair_in_rounds {stage spef route_args {loaded 0}} {
+  global scenes
+  set ::hold_margin 0.02
+  set ::slew_margin 50
+  set ::load_margin 5
+  for {set round 1} {$round <= 3} {incr round} {
+    if {$round > 1 || !$loaded} {
+      extract_layout $spef $scenes
+    }
+    report_stage ${stage}_round$round
+    set touched [repair_routed {
+      repair_design -slew_margin $::slew_margin -cap_margin $::load_margin
+      repair_timing -setup
+      repair_timing -hold -hold_margin $::hold_margin
+    } $route_args]
+    if {$touched == 0} {
+      break
+    }
+  }
+}
