@@ -1,6 +1,6 @@
 // Descriptor words to the top, one in each cycle after the ready pin
-// register held 1. A leader's fields are read from the parser's leader buffer,
-// which is handed back once the last word is out.
+// register held 1. A leader's fields are read from the oldest entry of the
+// leader queue, which is freed once the last word is out.
 module descriptor_builder
   import sre_pkg::*;
 (

@@ -3,7 +3,8 @@
 // A shift-and-add multiplier first forms size_x * bits_per_pixel and then
 // multiplies it by size_y, shifting the product right, so that one 24-bit
 // adder serves both; a restoring divider follows. Each takes one bit a cycle,
-// about 45 cycles in all, which leaders, a few per block, easily allow.
+// 46 cycles from start to done, well inside the 100 cycles that a leader
+// frame takes on the wire.
 // Because the payload size is a multiple of 4 the product is divided by 32
 // and then by payload_size / 4; the count is rounded up when either division
 // leaves a remainder.
@@ -34,7 +35,7 @@ module expected_count (
   logic [4:0]  steps;
   logic [39:0] product;
   logic [23:0] multiplicand;
-  logic [7:0]  multiplier;
+  logic [7:1]  multiplier;
   logic [13:0] divisor;
   logic [34:0] dividend;
   logic [13:0] remainder;
@@ -43,11 +44,13 @@ module expected_count (
   logic        sticky;
 
   // Multiplier step
-  logic        add_now;
+  // Whether a step adds is registered a step ahead, from the multiplier bit
+  // or product bit that the step will see, so that the adder does not wait
+  // for the state decode.
+  logic        add_step;
   logic [24:0] sum;
 
-  assign add_now = (state == MULTIPLY_DEPTH) ? multiplier[0] : product[0];
-  assign sum = {1'b0, product[39:16]} + (add_now ? {1'b0, multiplicand} : 25'd0);
+  assign sum = {1'b0, product[39:16]} + (add_step ? {1'b0, multiplicand} : 25'd0);
 
   // Divider step: the borrow of one subtraction gives the quotient bit
   logic [14:0] partial;
@@ -134,7 +137,8 @@ module expected_count (
       IDLE: begin
         product <= '0;
         multiplicand <= {8'd0, size_x};
-        multiplier <= bits_per_pixel;
+        multiplier <= bits_per_pixel[7:1];
+        add_step <= bits_per_pixel[0];
         divisor <= payload_size;
       end
 
@@ -142,15 +146,18 @@ module expected_count (
         if (steps == 5'd0) begin
           product <= {24'd0, size_y};
           multiplicand <= sum[23:0];
+          add_step <= size_y[0];
         end else begin
           product[39:16] <= sum[23:0];
           multiplicand <= {multiplicand[22:0], 1'b0};
-          multiplier <= {1'b0, multiplier[7:1]};
+          multiplier <= {1'b0, multiplier[7:2]};
+          add_step <= multiplier[1];
         end
       end
 
       MULTIPLY_SIZE: begin
         product <= {sum, product[15:1]};
+        add_step <= product[1];
       end
 
       ROUND: begin

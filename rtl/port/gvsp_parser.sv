@@ -9,7 +9,6 @@ module gvsp_parser
 (
   input  logic                    clock,
   input  logic                    reset_n,
-  input  logic                    scan_en,
 
   input  logic [31:0]             mac_tdata,
   input  logic [3:0]              mac_tkeep,
@@ -56,15 +55,9 @@ module gvsp_parser
   output logic [14:0]             record_pages,
   output logic [15:2]             record_payload_size,
 
-  input  logic                    leader_release,
-  output logic [15:0]             leader_payload_type,
-  output logic [63:0]             leader_timestamp,
-  output logic [31:0]             leader_pixel_format,
-  output logic [31:0]             leader_size_x,
-  output logic [31:0]             leader_size_y,
-  output logic [31:0]             leader_offset_x,
-  output logic [31:0]             leader_offset_y,
-  output logic [31:0]             leader_padding,
+  input  logic                    leader_space,
+  output logic [4:0]              leader_word_load,
+  output logic [63:0]             leader_word_data,
 
   output logic                    drop_valid,
   output logic [3:0]              drop_cause
@@ -698,21 +691,13 @@ module gvsp_parser
     end
   end
 
-  // Leader buffer: one leader at a time, held until its descriptor is out
-  logic        leader_busy;
+  // Leader capture into a free entry of the leader queue
   logic        capturing;
   logic        leader_sizes_ok;
-  logic [4:0]  leader_word_load;
-  logic [4:0]  leader_word_clock;
-  logic [47:0] leader_word0;
-  logic [63:0] leader_word1;
-  logic [63:0] leader_word2;
-  logic [63:0] leader_word3;
-  logic [31:0] leader_word4;
   logic        capture_start;
 
   assign capture_start = word_valid && (word_index == 12'd0) && (packet_format == FORMAT_LEADER)
-                         && !leader_busy && !capturing;
+                         && leader_space && !capturing;
 
   always_comb begin
     for (int word = 0; word < 5; word++) begin
@@ -720,6 +705,8 @@ module gvsp_parser
                                && ((word == 0) ? capture_start : capturing);
     end
   end
+
+  assign leader_word_data = word_data;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -738,48 +725,6 @@ module gvsp_parser
       end
     end
   end
-
-  for (genvar word = 0; word < 5; word++) begin : g_leader_gate
-    clock_gate u_gate (
-      .clock       (clock),
-      .enable      (leader_word_load[word]),
-      .scan_en     (scan_en),
-      .gated_clock (leader_word_clock[word])
-    );
-  end
-
-  always_ff @(posedge leader_word_clock[0]) begin
-    leader_word0 <= word_data[63:16];
-  end
-
-  always_ff @(posedge leader_word_clock[1]) begin
-    leader_word1 <= word_data;
-  end
-
-  always_ff @(posedge leader_word_clock[2]) begin
-    leader_word2 <= word_data;
-  end
-
-  always_ff @(posedge leader_word_clock[3]) begin
-    leader_word3 <= word_data;
-  end
-
-  always_ff @(posedge leader_word_clock[4]) begin
-    leader_word4 <= word_data[31:0];
-  end
-
-  function automatic logic [31:0] wire_order(input logic [31:0] bytes);
-    return {bytes[7:0], bytes[15:8], bytes[23:16], bytes[31:24]};
-  endfunction
-
-  assign leader_payload_type = {leader_word0[7:0], leader_word0[15:8]};
-  assign leader_timestamp = {wire_order(leader_word0[47:16]), wire_order(leader_word1[31:0])};
-  assign leader_pixel_format = wire_order(leader_word1[63:32]);
-  assign leader_size_x = wire_order(leader_word2[31:0]);
-  assign leader_size_y = wire_order(leader_word2[63:32]);
-  assign leader_offset_x = wire_order(leader_word3[31:0]);
-  assign leader_offset_y = wire_order(leader_word3[63:32]);
-  assign leader_padding = wire_order(leader_word4);
 
   // Verdict, five cycles after the last beat
   logic [3:0]  verdict_cause;
@@ -853,16 +798,6 @@ module gvsp_parser
           free_mask[pages[slot]] = 1'b1;
         end
       end
-    end
-  end
-
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      leader_busy <= 1'b0;
-    end else if (record_valid && leader_frame) begin
-      leader_busy <= 1'b1;
-    end else if (leader_release) begin
-      leader_busy <= 1'b0;
     end
   end
 

@@ -114,7 +114,15 @@ module sre_port
   logic [14:0]                       record_pages;
   logic [15:2]                       record_payload_size;
 
-  // Leader buffer
+  // Leaders
+  logic                              leader_space;
+  logic [4:0]                        leader_word_load;
+  logic [63:0]                       leader_word_data;
+  logic                              leader_commit;
+  logic                              expected_ready;
+  logic [15:0]                       expected_value;
+  logic                              expected_value_ok;
+  logic                              expected_taken;
   logic                              leader_release;
   logic                              leader_drop;
   logic                              leader_done;
@@ -149,12 +157,9 @@ module sre_port
   logic [63:0]                       descriptor_block_id;
   logic [15:0]                       descriptor_expected;
 
-  assign leader_release = leader_drop || leader_done;
-
   gvsp_parser u_parser (
     .clock                (core_clk),
     .reset_n              (core_reset_n),
-    .scan_en              (scan_en),
     .mac_tdata            (mac_tdata),
     .mac_tkeep            (mac_tkeep),
     .mac_tlast            (mac_tlast),
@@ -194,17 +199,38 @@ module sre_port
     .record_page_count    (record_page_count),
     .record_pages         (record_pages),
     .record_payload_size  (record_payload_size),
-    .leader_release       (leader_release),
-    .leader_payload_type  (leader_payload_type),
-    .leader_timestamp     (leader_timestamp),
-    .leader_pixel_format  (leader_pixel_format),
-    .leader_size_x        (leader_size_x),
-    .leader_size_y        (leader_size_y),
-    .leader_offset_x      (leader_offset_x),
-    .leader_offset_y      (leader_offset_y),
-    .leader_padding       (leader_padding),
+    .leader_space         (leader_space),
+    .leader_word_load     (leader_word_load),
+    .leader_word_data     (leader_word_data),
     .drop_valid           (parser_event_valid),
     .drop_cause           (parser_event_cause)
+  );
+
+  assign leader_commit = record_valid && (record_type == DESC_LEADER);
+  assign leader_release = leader_drop || leader_done;
+
+  leader_queue u_leaders (
+    .clock               (core_clk),
+    .reset_n             (core_reset_n),
+    .scan_en             (scan_en),
+    .capture_ready       (leader_space),
+    .word_load           (leader_word_load),
+    .word_data           (leader_word_data),
+    .commit              (leader_commit),
+    .commit_payload_size (record_payload_size),
+    .expected_ready      (expected_ready),
+    .expected            (expected_value),
+    .expected_ok         (expected_value_ok),
+    .expected_taken      (expected_taken),
+    .release_entry       (leader_release),
+    .leader_payload_type (leader_payload_type),
+    .leader_timestamp    (leader_timestamp),
+    .leader_pixel_format (leader_pixel_format),
+    .leader_size_x       (leader_size_x),
+    .leader_size_y       (leader_size_y),
+    .leader_offset_x     (leader_offset_x),
+    .leader_offset_y     (leader_offset_y),
+    .leader_padding      (leader_padding)
   );
 
   stream_lookup u_lookup (
@@ -224,9 +250,10 @@ module sre_port
     .record_pages            (record_pages),
     .record_payload_size     (record_payload_size),
     .record_ready            (record_ready),
-    .leader_size_x           (leader_size_x[15:0]),
-    .leader_size_y           (leader_size_y[15:0]),
-    .leader_bits_per_pixel   (leader_pixel_format[23:16]),
+    .expected_ready          (expected_ready),
+    .expected_value          (expected_value),
+    .expected_value_ok       (expected_value_ok),
+    .expected_taken          (expected_taken),
     .leader_drop             (leader_drop),
     .release_valid           (release_valid),
     .release_context         (release_context),

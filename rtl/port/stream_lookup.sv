@@ -1,11 +1,11 @@
 // Stream contexts of the port and the decision on each parsed frame.
-// Records from the parser wait in a two-entry queue and are decided in order:
-// a leader first gets its expected count, then every record compares its
-// block ID with its context's current and previous block, is judged in the
-// next cycle, and is dropped or passed to the descriptor builder in the one
-// after. A leader opens a block on the next host buffer slot only when its
-// block ID is above the newest one the context has opened, and a release
-// from the top frees the context's oldest open block.
+// Records from the parser wait in a four-entry queue and are decided in
+// order: a leader first waits for its expected count from the leader queue,
+// then every record compares its block ID with its context's current and
+// previous block, is judged in the next cycle, and is dropped or passed to the
+// descriptor builder in the one after. A leader opens a block on the next host
+// buffer slot only when its block ID is above the newest one the context has
+// opened, and a release from the top frees the context's oldest open block.
 module stream_lookup
   import sre_pkg::*;
 (
@@ -27,9 +27,10 @@ module stream_lookup
   input  logic [15:2]                           record_payload_size,
   output logic                                  record_ready,
 
-  input  logic [15:0]                           leader_size_x,
-  input  logic [15:0]                           leader_size_y,
-  input  logic [7:0]                            leader_bits_per_pixel,
+  input  logic                                  expected_ready,
+  input  logic [15:0]                           expected_value,
+  input  logic                                  expected_value_ok,
+  output logic                                  expected_taken,
   output logic                                  leader_drop,
 
   input  logic                                  release_valid,
@@ -61,6 +62,8 @@ module stream_lookup
 );
 
   localparam int RECORD_BITS = 1 + 2 + CONTEXT_BITS + 1 + 1 + 64 + 32 + 11 + 2 + 15 + 14;
+  localparam int ENTRIES = 4;
+  localparam int COUNT_BITS = $clog2(ENTRIES + 1);
 
   localparam logic [3:0] CAUSE_GOOD = 4'd0;
   localparam logic [3:0] CAUSE_GVSP = 4'd6;
@@ -69,39 +72,56 @@ module stream_lookup
   localparam logic [3:0] CAUSE_NOT_OPEN = 4'd9;
   localparam logic [3:0] CAUSE_NO_PAGE = 4'd10;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
-    WAIT_COUNT,
     SELECT,
     DECIDE,
     COMMIT
   } state_t;
 
-  // Record queue
-  logic [RECORD_BITS-1:0] queue [2];
-  logic [1:0]             queue_clock;
-  logic                   write_pointer;
-  logic                   read_pointer;
-  logic [1:0]             queue_count;
-  logic                   queue_pop;
-  logic [RECORD_BITS-1:0] head;
+  // Record queue: entry 0 is the head, and the entries behind it move up
+  // when it leaves, so that the head comes straight from a register.
+  logic [RECORD_BITS-1:0]              record;
+  logic [ENTRIES-1:0][RECORD_BITS-1:0] queue;
+  logic [COUNT_BITS-1:0]               queue_count;
+  logic                                queue_pop;
+  logic                                queue_empty;
+  logic [RECORD_BITS-1:0]              head;
 
-  assign record_ready = queue_count != 2'd2;
+  assign record = {record_clear, record_type, record_context, record_miss, record_no_page,
+                   record_block_id, record_packet_id, record_length, record_page_count,
+                   record_pages, record_payload_size};
+  assign record_ready = queue_count != COUNT_BITS'(ENTRIES);
+  assign queue_empty = queue_count == '0;
 
-  for (genvar entry = 0; entry < 2; entry++) begin : g_queue
+  // An entry with a record behind it can only take that one, so the choice
+  // between moving up and filling depends on the count alone.
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_queue
+    logic                   behind;
+    logic                   move;
+    logic                   fill;
+    logic                   entry_clock;
     logic [RECORD_BITS-1:0] entry_register;
+
+    assign behind = COUNT_BITS'(entry + 1) < queue_count;
+    assign move = queue_pop && behind;
+    assign fill = record_valid && (COUNT_BITS'(entry) == (queue_count - COUNT_BITS'(queue_pop)));
 
     clock_gate u_gate (
       .clock       (clock),
-      .enable      (record_valid && (write_pointer == entry[0])),
+      .enable      (move || fill),
       .scan_en     (scan_en),
-      .gated_clock (queue_clock[entry])
+      .gated_clock (entry_clock)
     );
 
-    always_ff @(posedge queue_clock[entry]) begin
-      entry_register <= {record_clear, record_type, record_context, record_miss, record_no_page,
-                         record_block_id, record_packet_id, record_length,
-                         record_page_count, record_pages, record_payload_size};
+    if (entry + 1 < ENTRIES) begin : g_move
+      always_ff @(posedge entry_clock) begin
+        entry_register <= behind ? queue[entry + 1] : record;
+      end
+    end else begin : g_last
+      always_ff @(posedge entry_clock) begin
+        entry_register <= record;
+      end
     end
 
     assign queue[entry] = entry_register;
@@ -109,19 +129,9 @@ module stream_lookup
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
       queue_count <= '0;
     end else begin
-      if (record_valid) begin
-        write_pointer <= !write_pointer;
-      end
-
-      if (queue_pop) begin
-        read_pointer <= !read_pointer;
-      end
-
-      queue_count <= queue_count + {1'b0, record_valid} - {1'b0, queue_pop};
+      queue_count <= queue_count + COUNT_BITS'(record_valid) - COUNT_BITS'(queue_pop);
     end
   end
 
@@ -138,7 +148,7 @@ module stream_lookup
   logic [14:0]             head_pages;
   logic [15:2]             head_payload_size;
 
-  assign head = queue[read_pointer];
+  assign head = queue[0];
   assign {head_clear, head_type, head_context, head_miss, head_no_page, head_block_id, head_packet_id,
           head_length, head_page_count, head_pages, head_payload_size} = head;
 
@@ -181,24 +191,34 @@ module stream_lookup
   // Head against the newest block ID opened
   // The current ID register still holds the newest block ID after its block
   // is released, so a flag per context tells whether it counts. The compare
-  // is registered every cycle and used only in DECIDE, two cycles or more
-  // after the head and the context last changed.
+  // runs every cycle in two registered steps, 16-bit parts first, and is used
+  // only in DECIDE, two cycles or more after the head and the context last
+  // changed.
   logic [63:0] newest_id;
+  logic [3:0]  part_greater;
+  logic [3:1]  part_equal;
   logic        head_newer;
 
   assign newest_id = (newest_valid[head_context] && !head_clear) ? current_id[head_context] : 64'd0;
 
   always_ff @(posedge clock) begin
-    head_newer <= head_block_id > newest_id;
+    for (int part = 0; part < 4; part++) begin
+      part_greater[part] <= head_block_id[16 * part +: 16] > newest_id[16 * part +: 16];
+    end
+
+    for (int part = 1; part < 4; part++) begin
+      part_equal[part] <= head_block_id[16 * part +: 16] == newest_id[16 * part +: 16];
+    end
+
+    head_newer <= part_greater[3]
+                  || (part_equal[3] && part_greater[2])
+                  || (part_equal[3] && part_equal[2] && part_greater[1])
+                  || (part_equal[3] && part_equal[2] && part_equal[1] && part_greater[0]);
   end
 
   // Sequencer
   state_t                  state;
   logic                    stale;
-  logic                    count_start;
-  logic                    count_done;
-  logic [15:0]             count_value;
-  logic                    count_ok;
   logic [15:0]             expected;
   logic                    expected_ok;
   logic                    selected_previous_valid;
@@ -215,20 +235,7 @@ module stream_lookup
 
   assign head_leader = head_type == DESC_LEADER;
   assign head_payload = head_type == DESC_PAYLOAD;
-  assign count_start = (state == IDLE) && (queue_count != 2'd0) && head_leader;
-
-  expected_count u_expected_count (
-    .clock          (clock),
-    .reset_n        (reset_n),
-    .start          (count_start),
-    .size_x         (leader_size_x),
-    .size_y         (leader_size_y),
-    .bits_per_pixel (leader_bits_per_pixel),
-    .payload_size   (head_payload_size),
-    .done           (count_done),
-    .count          (count_value),
-    .count_ok       (count_ok)
-  );
+  assign expected_taken = (state == IDLE) && !queue_empty && head_leader && expected_ready;
 
   // Decision in the rule order of the frame checks
   always_comb begin
@@ -259,9 +266,11 @@ module stream_lookup
   end
 
   // A release of the record's context before the commit makes it read the
-  // context again
+  // context again. A leader waits for the builder even when it is dropped,
+  // so that leader queue entries are freed in order.
   assign good = verdict == CAUSE_GOOD;
-  assign decide = (state == COMMIT) && !release_here && (!good || descriptor_ready);
+  assign decide = (state == COMMIT) && !release_here
+                  && (descriptor_ready || (!good && !head_leader));
 
   assign queue_pop = decide;
 
@@ -274,22 +283,14 @@ module stream_lookup
     end else begin
       case (state)
         IDLE: begin
-          if (queue_count != 2'd0) begin
-            if (head_leader) begin
-              state <= WAIT_COUNT;
-            end else begin
-              state <= SELECT;
-              expected <= '0;
-              expected_ok <= 1'b1;
-            end
-          end
-        end
-
-        WAIT_COUNT: begin
-          if (count_done) begin
+          if (expected_taken) begin
             state <= SELECT;
-            expected <= count_value;
-            expected_ok <= count_ok;
+            expected <= expected_value;
+            expected_ok <= expected_value_ok;
+          end else if (!queue_empty && !head_leader) begin
+            state <= SELECT;
+            expected <= '0;
+            expected_ok <= 1'b1;
           end
         end
 
