@@ -137,13 +137,21 @@ module port_ring_node
     end
   end
 
+  // Clock gates open during the core reset
+  // A simulation applies an asynchronous reset only on its falling edge or on
+  // a clock edge, so a register behind a closed gate would keep its start
+  // value if the reset was already low when the simulation started.
+  logic in_reset;
+
+  assign in_reset = !core_reset_n;
+
   // Port configuration
   logic [5:0] config_clock;
   logic [5:0] config_load;
 
   always_comb begin
     for (int index = 0; index < 6; index++) begin
-      config_load[index] = commit_write && global_space && (global_index == 5'(index));
+      config_load[index] = (commit_write && global_space && (global_index == 5'(index))) || in_reset;
     end
   end
 
@@ -220,8 +228,8 @@ module port_ring_node
     for (genvar field = 0; field < 3; field++) begin : g_field_gate
       clock_gate u_gate (
         .clock       (core_clk),
-        .enable      (commit_write && context_space && (context_number == 4'(stream))
-                      && (context_field == 4'(field))),
+        .enable      ((commit_write && context_space && (context_number == 4'(stream))
+                       && (context_field == 4'(field))) || in_reset),
         .scan_en     (scan_en),
         .gated_clock (field_clock[field])
       );
@@ -288,7 +296,7 @@ module port_ring_node
 
     clock_gate u_gate (
       .clock       (core_clk),
-      .enable      (step != 2'd0),
+      .enable      ((step != 2'd0) || in_reset),
       .scan_en     (scan_en),
       .gated_clock (counter_clock)
     );
@@ -320,7 +328,7 @@ module port_ring_node
 
     clock_gate u_gate (
       .clock       (core_clk),
-      .enable      (step),
+      .enable      (step || in_reset),
       .scan_en     (scan_en),
       .gated_clock (counter_clock)
     );
