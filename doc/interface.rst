@@ -160,10 +160,18 @@ Step   Rule                                                       Counter
   A frame that ends before a field that a rule reads fails that rule. Bytes
   after the UDP length (Ethernet padding) are ignored. Every frame that
   passes is counted in ``GOOD_PACKETS`` and in its context's ``RX_PACKETS``.
-  A frame that finds the queue between parser and lookup full, or a leader
-  that arrives while the previous leader's E is still being computed (about
-  45 cycles, far below the leader spacing at line rate), is dropped and
-  counted as DROP_NO_PAGE.
+  Frames that pass the parser wait for the stream lookup in a queue of four,
+  behind the descriptor that is being sent. A leader also holds one of four
+  leader entries from its first payload word until its descriptor has been
+  sent or the lookup drops it. A frame that finds the queue full, or a leader
+  that finds no free entry, is dropped and counted as DROP_NO_PAGE. E is
+  computed in 46 core cycles for one leader at a time, in leader order, while
+  the frames ahead of it are decided. At 1000BASE-T wire timing, where frames
+  end at least 69 core cycles apart and leaders at least 100, no frame is
+  dropped this way while ``desc_ready`` is 1, whatever the mix of frames.
+  Frames that arrive while ``desc_ready`` is 0 wait in the queues. For
+  example, four leaders sent back to back, each followed by short payloads,
+  wait out 400 core cycles of ``desc_ready`` at 0 without a drop.
 
 GVSP header (extended IDs)
   The UDP payload starts with 20 header bytes: status (2), flags (2), a byte
