@@ -1605,7 +1605,9 @@ package sre_test_pkg;
       request = new(4, 1, 16'(16'h0103 + 16 * (CONTEXTS - 1)), 32'd3);
       env.ring_queue.push_back(request);
       env.ring_reset_request = 0;
-      ring_do(request);
+      while (!request.done) begin
+        @(negedge pins.ring_clk);
+      end
       check_ring_done(request, 4);
 
       // Reset while a response leaves the ring
@@ -1623,7 +1625,9 @@ package sre_test_pkg;
       request = new(NODE_TOP, 1, 16'h0007, 32'h0000_5A5A);
       env.ring_queue.push_back(request);
       env.ring_reset_request = 0;
-      ring_do(request);
+      while (!request.done) begin
+        @(negedge pins.ring_clk);
+      end
       check_ring_done(request, NODE_TOP);
 
       // Reset while the access is inside a node
