@@ -54,13 +54,12 @@ if {$partition_diodes > 0} {
 # Capacity
 # Metal2 carries the cells' pin access, and crowding it slows the detailed router most, so global routes
 # leave it 70% of its tracks, and Metal4 90%. The horizontal layers keep all of theirs, as the SRAM
-# channels' mouths need every one, and TopMetal1 too, as its supply straps already take 40% and the
-# SRAM stack can be crossed upright on it alone.
+# channels' mouths need every one. TopMetal1's share is the level's own.
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0
-set_global_routing_layer_adjustment TopMetal1 0
+set_global_routing_layer_adjustment TopMetal1 $top_metal_adjustment
 
 # The detailed router could not follow the routes planned in the strip between a macro and the die edge
 # beside it, and took the nets up to 2.7 mm round the die instead, so no global route runs there.

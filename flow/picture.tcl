@@ -23,4 +23,7 @@ gui::set_display_controls "Nets/Ground" visible true
 set routed [expr {[info exists ::env(FLOW_SIGNALS)] && $::env(FLOW_SIGNALS)}]
 gui::set_display_controls "Nets/Signal" visible $routed
 gui::set_display_controls "Nets/Clock" visible $routed
-save_image -width [expr {$routed ? 800 : 1600}] $::env(FLOW_PNG)
+# A routed picture stays small: 800 pixels wide at most and about 530 tall
+set die [[ord::get_db_block] getDieArea]
+set width [expr {$routed ? min(800, int(530.0 * [$die dx] / [$die dy])) : 1600}]
+save_image -width $width $::env(FLOW_PNG)

@@ -64,6 +64,12 @@ set macro_strap_width 2.0
 set macro_strap_first 6.0
 set rail_width 0.44
 
+# Global route
+# TopMetal1 wires need 3.28 um from centre to centre on tracks 2.28 um apart. The SRAM stack can be
+# crossed upright on TopMetal1 alone, though, and with 30% of its tracks taken off the global route left
+# 304 tracks of overflow there, where the detailed router closed with all of them counted.
+set top_metal_adjustment 0
+
 # Placement
 # Endpoints that only the reset bound times: the reset synchronizers' first stages
 set place_density 0.62

@@ -68,6 +68,12 @@ set macro_strap_width 2.0
 set macro_strap_first 6.0
 set rail_width 0.44
 
+# Global route
+# TopMetal1 wires need 3.28 um from centre to centre on tracks 2.28 um apart, so the global route counts
+# 70% of its tracks. With all of them, 147 routes crossed the bitmap SRAM on TopMetal1 and the detailed
+# router left 66 violations over it.
+set top_metal_adjustment 0.3
+
 # Placement
 # Endpoints that only the reset bound times: the reset synchronizers' first stages, and the partitions'
 # reset pins, behind which their own synchronizers stand
