@@ -1,5 +1,5 @@
 // Builds one GVCP PACKETRESEND frame of 70 bytes and sends it as 18 beats on the resend stream.
-// The IPv4 header checksum is summed and folded in the two cycles before the first beat. The request fields must
+// The IPv4 header checksum is summed and folded in the three cycles before the first beat. The request fields must
 // stay still while building is 1. request_accept comes with the last beat. When the core reset stops this sequencer, an
 // open frame is ended by one beat with tlast and tkeep 0001, and no new frame starts.
 module resend_frame (
@@ -38,6 +38,7 @@ module resend_frame (
   // Datapath side
   logic        preparing;
   logic [1:0]  prepare_step;
+  logic [17:0] address_sum;
   logic [18:0] header_sum;
   logic [16:0] folded_sum;
   logic [15:0] checksum;
@@ -63,6 +64,7 @@ module resend_frame (
       preparing <= 1'b0;
       prepare_step <= '0;
       frame_ready <= 1'b0;
+      address_sum <= '0;
       header_sum <= '0;
       checksum <= '0;
       request_id <= 16'd1;
@@ -72,7 +74,7 @@ module resend_frame (
         prepare_step <= '0;
       end else if (preparing) begin
         prepare_step <= prepare_step + 1'b1;
-        if (prepare_step == 2'd1) begin
+        if (prepare_step == 2'd2) begin
           preparing <= 1'b0;
           frame_ready <= 1'b1;
         end
@@ -80,11 +82,15 @@ module resend_frame (
         frame_ready <= 1'b0;
       end
 
+      // The addresses come through the stream select, so they are summed apart from the fixed words
       if (preparing && (prepare_step == 2'd0)) begin
-        header_sum <= 19'h0c549 + 19'(request_id) + 19'(source_ip[31:16]) + 19'(source_ip[15:0])
-                      + 19'(destination_ip[31:16]) + 19'(destination_ip[15:0]);
+        address_sum <= 18'(source_ip[31:16]) + 18'(source_ip[15:0]) + 18'(destination_ip[31:16])
+                       + 18'(destination_ip[15:0]);
       end
       if (preparing && (prepare_step == 2'd1)) begin
+        header_sum <= 19'h0c549 + 19'(request_id) + 19'(address_sum);
+      end
+      if (preparing && (prepare_step == 2'd2)) begin
         checksum <= ~(folded_sum[15:0] + 16'(folded_sum[16]));
       end
 

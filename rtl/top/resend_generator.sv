@@ -70,6 +70,7 @@ module resend_generator
 
   typedef enum logic [3:0] {
     ROUND_IDLE,
+    ROUND_LOAD,
     ROUND_START,
     ROUND_SCAN,
     ROUND_WAIT,
@@ -91,9 +92,21 @@ module resend_generator
   logic [STREAM_SLOTS-1:0] fresh;
   logic                    elapsed;
 
+  // Walked stream, taken at the start of a round
+  logic [1:0]              round_valid;
+  logic                    round_current;
+  logic [1:0][NUMBER_BITS-1:0] round_first;
+  logic [1:0][15:0]        round_expected;
+  logic [NUMBER_BITS-1:0]  round_base;
+  logic [NUMBER_BITS-1:0]  round_pointer;
+  logic [NUMBER_BITS-1:0]  round_scan_end;
+  logic                    round_received;
+  logic                    round_fresh;
+  logic                    load_clock;
+
   // Round
   round_state_t            state;
-  logic [NUMBER_BITS-1:0]  round_base;
+  logic                    round_active;
   logic [NUMBER_BITS-1:0]  cursor;
   logic signed [NUMBER_BITS:0] limit;
   logic [63:0]             row;
@@ -104,12 +117,14 @@ module resend_generator
   logic [NUMBER_BITS-1:0]  last_number;
   logic [31:0]             first_id;
   logic [31:0]             last_id;
-  logic                    round_active;
   logic                    request_accept;
 
   // Round arithmetic
+  logic [NUMBER_BITS-1:0]  pointer_distance;
   logic                    pointer_behind;
   logic [NUMBER_BITS-1:0]  start_number;
+  logic [NUMBER_BITS-1:0]  start_distance;
+  logic [1:0][NUMBER_BITS-1:0] entry_trailer;
   logic                    trailer_entry;
   logic [NUMBER_BITS-1:0]  trailer_distance;
   logic signed [NUMBER_BITS:0] extended_limit;
@@ -120,13 +135,16 @@ module resend_generator
   logic                    zero_found;
   logic [5:0]              zero_index;
   logic [NUMBER_BITS-1:0]  zero_number;
+  logic [NUMBER_BITS-1:0]  zero_distance;
   logic [NUMBER_BITS-1:0]  next_row;
   logic [1:0]              owns;
   logic                    owner_select;
   logic [NUMBER_BITS-1:0]  found_distance;
   logic [NUMBER_BITS-1:0]  owner_trailer;
+  logic [15:0]             owner_offset;
   logic [NUMBER_BITS-1:0]  run_most;
   logic [NUMBER_BITS-1:0]  limit_last;
+  logic [NUMBER_BITS-1:0]  run_distance;
   logic [63:0]             one_after;
   logic                    one_found;
   logic [5:0]              one_index;
@@ -154,12 +172,20 @@ module resend_generator
     return (stream % CONTEXT_SLOTS) < STREAMS_PER_PORT;
   endfunction
 
+  // Index of the lowest set bit, through a prefix OR in six levels, so that it does not become a 64-step chain
   function automatic logic [5:0] lowest_one(logic [63:0] value);
-    logic [5:0] index;
+    logic [63:0] seen;
+    logic [5:0]  index;
+    seen = value;
+    for (int span = 1; span < 64; span = span * 2) begin
+      for (int bit_index = 63; bit_index >= span; bit_index--) begin
+        seen[bit_index] = seen[bit_index] || seen[bit_index - span];
+      end
+    end
     index = '0;
-    for (int bit_index = 63; bit_index >= 0; bit_index--) begin
-      if (value[bit_index]) begin
-        index = 6'(bit_index);
+    for (int bit_index = 1; bit_index < 64; bit_index++) begin
+      if (seen[bit_index] && !seen[bit_index - 1]) begin
+        index = index | 6'(bit_index);
       end
     end
     return index;
@@ -168,38 +194,45 @@ module resend_generator
   // Timer of the walked stream
   assign elapsed = (16'(now - stamp[walk_stream]) >= resend_timeout);
   assign resend_due = resend_enable && (walk_valid != 2'b00) && (expired[walk_stream] || elapsed);
-  assign round_active = (state != ROUND_IDLE);
 
-  // Scan start and end
-  assign pointer_behind = $signed(NUMBER_BITS'(pointer[walk_stream] - query_base)) < 0;
-  assign start_number = pointer_behind ? query_base : pointer[walk_stream];
-  assign trailer_entry = walk_valid[walk_current] ? walk_current : !walk_current;
-  assign trailer_distance = walk_first[trailer_entry] + NUMBER_BITS'(walk_expected[trailer_entry]) - query_base;
+  // Scan start and end, from the walked stream as taken in ROUND_LOAD
+  assign pointer_distance = round_pointer - round_base;
+  assign pointer_behind = pointer_distance[NUMBER_BITS-1];
+  assign start_number = pointer_behind ? round_base : round_pointer;
+  assign start_distance = pointer_behind ? '0 : pointer_distance;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_trailer
+    assign entry_trailer[entry] = round_first[entry] + NUMBER_BITS'(round_expected[entry]) - round_base;
+  end
+
+  assign trailer_entry = round_valid[round_current] ? round_current : !round_current;
+  assign trailer_distance = entry_trailer[trailer_entry];
   assign extended_limit = (!trailer_distance[NUMBER_BITS-1] && (trailer_distance >= NUMBER_BITS'(WINDOW_PACKETS)))
                           ? (NUMBER_BITS + 1)'(WINDOW_PACKETS)
                           : $signed({trailer_distance[NUMBER_BITS-1], trailer_distance}) + LIMIT_ONE;
-  assign end_distance = query_scan_end - query_base;
-  assign fresh_limit = query_received ? $signed({end_distance[NUMBER_BITS-1], end_distance}) : '0;
-  assign start_limit = fresh[walk_stream] ? fresh_limit : extended_limit;
+  assign end_distance = round_scan_end - round_base;
+  assign fresh_limit = round_received ? $signed({end_distance[NUMBER_BITS-1], end_distance}) : '0;
+  assign start_limit = round_fresh ? fresh_limit : extended_limit;
 
   // First clear bit at or after the cursor
   assign zero_after = ~row & ({64{1'b1}} << cursor[5:0]);
   assign zero_found = (zero_after != '0);
   assign zero_index = lowest_one(zero_after);
   assign zero_number = {cursor[NUMBER_BITS-1:6], zero_index};
+  assign zero_distance = zero_number - round_base;
   assign next_row = {cursor[NUMBER_BITS-1:6] + 1'b1, 6'd0};
 
   // Block that owns the number found, and the furthest the run may go
   for (genvar entry = 0; entry < 2; entry++) begin : g_owner
-    assign owns[entry] = walk_valid[entry]
-                         && (NUMBER_BITS'(found - walk_first[entry]) <= NUMBER_BITS'(walk_expected[entry]));
+    assign owns[entry] = round_valid[entry]
+                         && (NUMBER_BITS'(found - round_first[entry]) <= NUMBER_BITS'(round_expected[entry]));
   end
 
   assign owner_select = owns[1];
+  assign found_distance = found - round_base;
   assign run_most = found_distance + NUMBER_BITS'(63);
   assign limit_last = NUMBER_BITS'(limit - LIMIT_ONE);
-  assign found_distance = found - round_base;
-  assign owner_trailer = walk_first[owner_select] + NUMBER_BITS'(walk_expected[owner_select]) - round_base;
+  assign owner_trailer = entry_trailer[owner_select];
 
   // First set bit after the run start in this row, or from bit 0 in the next row
   assign one_after = (state == ROUND_OWNER) ? (row & ({64{1'b1}} << found[5:0]) & ~(64'd1 << found[5:0])) : row;
@@ -207,11 +240,51 @@ module resend_generator
   assign one_index = lowest_one(one_after);
   assign run_end = one_found ? {1'b0, one_index} : 7'd64;
   assign run_last = {cursor[NUMBER_BITS-1:6], 6'd0} + NUMBER_BITS'(run_end) - 1'b1 - round_base;
+  assign run_distance = (last_distance < last_most) ? last_distance : last_most;
+  assign last_number = round_base + run_distance;
+
+  // Packet ID p of a block is number first + p - 1
+  assign owner_offset = 16'(round_base - round_first[owner]);
+
+  // The walked stream's entries, base, pointer and scan end are registered in ROUND_LOAD, a cycle before their
+  // first use, because the stream select leaves too little of the cycle for the comparisons behind it. They hold
+  // for the round: an entry that the round can name stays open and unchanged, and a base that moves meanwhile
+  // passes only numbers that have arrived, so at worst one of those is asked for again.
+  clock_gate u_load_gate (
+    .clock      (clock),
+    .enable     (state == ROUND_LOAD),
+    .scan_en    (scan_en),
+    .gated_clock(load_clock)
+  );
+
+  always_ff @(posedge load_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      round_valid <= '0;
+      round_current <= 1'b0;
+      round_first <= '0;
+      round_expected <= '0;
+      round_base <= '0;
+      round_pointer <= '0;
+      round_scan_end <= '0;
+      round_received <= 1'b0;
+      round_fresh <= 1'b0;
+    end else begin
+      round_valid <= walk_valid;
+      round_current <= walk_current;
+      round_first <= walk_first;
+      round_expected <= walk_expected;
+      round_base <= query_base;
+      round_pointer <= pointer[walk_stream];
+      round_scan_end <= query_scan_end;
+      round_received <= query_received;
+      round_fresh <= fresh[walk_stream];
+    end
+  end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       state <= ROUND_IDLE;
-      round_base <= '0;
+      round_active <= 1'b0;
       cursor <= '0;
       limit <= '0;
       row <= '0;
@@ -225,14 +298,17 @@ module resend_generator
       case (state)
         ROUND_IDLE: begin
           if (resend_go) begin
-            state <= ROUND_START;
+            state <= ROUND_LOAD;
           end
         end
+        ROUND_LOAD: begin
+          state <= ROUND_START;
+          round_active <= 1'b1;
+        end
         ROUND_START: begin
-          round_base <= query_base;
           cursor <= start_number;
           limit <= start_limit;
-          state <= ($signed({1'b0, NUMBER_BITS'(start_number - query_base)}) < start_limit) ? ROUND_SCAN : ROUND_NONE;
+          state <= ($signed({1'b0, start_distance}) < start_limit) ? ROUND_SCAN : ROUND_NONE;
         end
         ROUND_SCAN: begin
           if (scan_accept) begin
@@ -248,7 +324,7 @@ module resend_generator
         ROUND_FIND: begin
           if (zero_found) begin
             found <= zero_number;
-            state <= ($signed({1'b0, NUMBER_BITS'(zero_number - round_base)}) < limit) ? ROUND_OWNER : ROUND_NONE;
+            state <= ($signed({1'b0, zero_distance}) < limit) ? ROUND_OWNER : ROUND_NONE;
           end else begin
             cursor <= next_row;
             state <= ($signed({1'b0, NUMBER_BITS'(next_row - round_base)}) < limit) ? ROUND_SCAN : ROUND_NONE;
@@ -293,8 +369,8 @@ module resend_generator
           state <= ROUND_REQUEST;
         end
         ROUND_REQUEST: begin
-          first_id <= 32'(16'(found - walk_first[owner]) + 16'd1);
-          last_id <= 32'(16'(last_number - walk_first[owner]) + 16'd1);
+          first_id <= {16'd0, 16'(found_distance) + owner_offset + 16'd1};
+          last_id <= {16'd0, 16'(run_distance) + owner_offset + 16'd1};
           state <= ROUND_SEND;
         end
         ROUND_SEND: begin
@@ -307,12 +383,12 @@ module resend_generator
         end
         default: begin
           state <= ROUND_IDLE;
+          round_active <= 1'b0;
         end
       endcase
     end
   end
 
-  assign last_number = round_base + ((last_distance < last_most) ? last_distance : last_most);
   assign scan_valid = (state == ROUND_SCAN) || ((state == ROUND_RUN_SCAN) && (last_distance < last_most));
   assign scan_row = cursor[6 +: ROW_BITS];
   assign resend_done = (state == ROUND_DONE);
@@ -376,7 +452,7 @@ module resend_generator
         end
         if (seen_here) begin
           fresh[stream] <= 1'b1;
-        end else if (walked_here && (state == ROUND_START)) begin
+        end else if (walked_here && (state == ROUND_LOAD)) begin
           fresh[stream] <= 1'b0;
         end
       end

@@ -236,8 +236,13 @@ module scatter_engine
     end
     if (stage1_valid) begin
       product <= 30'(product_low) + {product_high, 6'd0};
-      page_base <= table_data_out;
     end
+  end
+
+  // The page table's read data is taken every cycle, so that no enable mux sits behind the macro's late output.
+  // Stage 2 always follows stage 1 and reads the entry from here in the next cycle.
+  always_ff @(posedge clock) begin
+    page_base <= table_data_out;
   end
 
   // Host address and beat counts
