@@ -110,6 +110,9 @@ module resend_generator
   logic [NUMBER_BITS-1:0]  cursor;
   logic signed [NUMBER_BITS:0] limit;
   logic [63:0]             row;
+  logic [NUMBER_BITS-1:0]  scan_base;
+  logic [5:0]              scan_offset;
+  logic                    base_passed;
   logic [NUMBER_BITS-1:0]  found;
   logic                    owner;
   logic [NUMBER_BITS-1:0]  last_most;
@@ -131,6 +134,9 @@ module resend_generator
   logic [NUMBER_BITS-1:0]  end_distance;
   logic signed [NUMBER_BITS:0] fresh_limit;
   logic signed [NUMBER_BITS:0] start_limit;
+  logic [NUMBER_BITS-1:0]  base_lead;
+  logic                    base_ahead;
+  logic                    base_in_row;
   logic [63:0]             zero_after;
   logic                    zero_found;
   logic [5:0]              zero_index;
@@ -214,8 +220,14 @@ module resend_generator
   assign fresh_limit = round_received ? $signed({end_distance[NUMBER_BITS-1], end_distance}) : '0;
   assign start_limit = round_fresh ? fresh_limit : extended_limit;
 
-  // First clear bit at or after the cursor
-  assign zero_after = ~row & ({64{1'b1}} << cursor[5:0]);
+  // The base moves on while a round runs, and the bits it passes are cleared, so each row is searched from the
+  // base as it was when the row was read, or skipped when that base has left the row
+  assign base_lead = query_base - cursor;
+  assign base_ahead = !base_lead[NUMBER_BITS-1] && (base_lead != '0);
+  assign base_in_row = (query_base[NUMBER_BITS-1:6] == cursor[NUMBER_BITS-1:6]);
+
+  // First clear bit at or after the cursor and the base
+  assign zero_after = ~row & ({64{1'b1}} << scan_offset);
   assign zero_found = (zero_after != '0);
   assign zero_index = lowest_one(zero_after);
   assign zero_number = {cursor[NUMBER_BITS-1:6], zero_index};
@@ -248,8 +260,7 @@ module resend_generator
 
   // The walked stream's entries, base, pointer and scan end are registered in ROUND_LOAD, a cycle before their
   // first use, because the stream select leaves too little of the cycle for the comparisons behind it. They hold
-  // for the round: an entry that the round can name stays open and unchanged, and a base that moves meanwhile
-  // passes only numbers that have arrived, so at worst one of those is asked for again.
+  // for the round, as an entry that the round can name stays open and unchanged.
   clock_gate u_load_gate (
     .clock      (clock),
     .enable     (state == ROUND_LOAD),
@@ -288,6 +299,9 @@ module resend_generator
       cursor <= '0;
       limit <= '0;
       row <= '0;
+      scan_base <= '0;
+      scan_offset <= '0;
+      base_passed <= 1'b0;
       found <= '0;
       owner <= 1'b0;
       last_most <= '0;
@@ -318,11 +332,17 @@ module resend_generator
         ROUND_WAIT: begin
           if (scan_result_valid) begin
             row <= scan_result;
+            scan_base <= query_base;
+            scan_offset <= (base_ahead && base_in_row) ? query_base[5:0] : cursor[5:0];
+            base_passed <= base_ahead && !base_in_row;
             state <= ROUND_FIND;
           end
         end
         ROUND_FIND: begin
-          if (zero_found) begin
+          if (base_passed) begin
+            cursor <= scan_base;
+            state <= ($signed({1'b0, NUMBER_BITS'(scan_base - round_base)}) < limit) ? ROUND_SCAN : ROUND_NONE;
+          end else if (zero_found) begin
             found <= zero_number;
             state <= ($signed({1'b0, zero_distance}) < limit) ? ROUND_OWNER : ROUND_NONE;
           end else begin
