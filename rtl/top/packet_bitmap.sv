@@ -518,7 +518,9 @@ module packet_bitmap
   assign query_scan_end = scan_end[query_stream];
   assign query_received = received[query_stream];
 
-  // Per-stream registers, a clock gate for each field
+  // Per-stream registers, a clock gate for each field. The gates also open during the reset: a simulation applies
+  // an asynchronous reset only on its falling edge or on a clock edge, so a register behind a closed gate would
+  // keep its start value when the reset was already low as the simulation started.
   for (genvar stream = 0; stream < STREAM_SLOTS; stream++) begin : g_stream
     logic base_write;
     logic next_write;
@@ -538,21 +540,21 @@ module packet_bitmap
 
     clock_gate u_base_gate (
       .clock      (clock),
-      .enable     (base_write),
+      .enable     (base_write || !reset_n),
       .scan_en    (scan_en),
       .gated_clock(base_clock)
     );
 
     clock_gate u_next_gate (
       .clock      (clock),
-      .enable     (next_write),
+      .enable     (next_write || !reset_n),
       .scan_en    (scan_en),
       .gated_clock(next_clock)
     );
 
     clock_gate u_end_gate (
       .clock      (clock),
-      .enable     (end_write),
+      .enable     (end_write || !reset_n),
       .scan_en    (scan_en),
       .gated_clock(end_clock)
     );

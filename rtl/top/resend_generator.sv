@@ -268,28 +268,16 @@ module resend_generator
     .gated_clock(load_clock)
   );
 
-  always_ff @(posedge load_clock or negedge reset_n) begin
-    if (!reset_n) begin
-      round_valid <= '0;
-      round_current <= 1'b0;
-      round_first <= '0;
-      round_expected <= '0;
-      round_base <= '0;
-      round_pointer <= '0;
-      round_scan_end <= '0;
-      round_received <= 1'b0;
-      round_fresh <= 1'b0;
-    end else begin
-      round_valid <= walk_valid;
-      round_current <= walk_current;
-      round_first <= walk_first;
-      round_expected <= walk_expected;
-      round_base <= query_base;
-      round_pointer <= pointer[walk_stream];
-      round_scan_end <= query_scan_end;
-      round_received <= query_received;
-      round_fresh <= fresh[walk_stream];
-    end
+  always_ff @(posedge load_clock) begin
+    round_valid <= walk_valid;
+    round_current <= walk_current;
+    round_first <= walk_first;
+    round_expected <= walk_expected;
+    round_base <= query_base;
+    round_pointer <= pointer[walk_stream];
+    round_scan_end <= query_scan_end;
+    round_received <= query_received;
+    round_fresh <= fresh[walk_stream];
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -413,7 +401,8 @@ module resend_generator
   assign scan_row = cursor[6 +: ROW_BITS];
   assign resend_done = (state == ROUND_DONE);
 
-  // Per-stream timers and pointers
+  // Per-stream timers and pointers. Their gates, like those of the destination registers, also open during the
+  // reset, which a simulation otherwise applies only on an edge of the reset or of the gated clock.
   for (genvar stream = 0; stream < STREAM_SLOTS; stream++) begin : g_stream
     logic        seen_here;
     logic        walked_here;
@@ -432,7 +421,7 @@ module resend_generator
 
     clock_gate u_stamp_gate (
       .clock      (clock),
-      .enable     (restart_here),
+      .enable     (restart_here || !reset_n),
       .scan_en    (scan_en),
       .gated_clock(stamp_clock)
     );
@@ -447,7 +436,7 @@ module resend_generator
 
     clock_gate u_pointer_gate (
       .clock      (clock),
-      .enable     (pointer_here),
+      .enable     (pointer_here || !reset_n),
       .scan_en    (scan_en),
       .gated_clock(pointer_clock)
     );
@@ -535,7 +524,7 @@ module resend_generator
 
         clock_gate u_gate (
           .clock      (clock),
-          .enable     (write_here && (config_address[1:0] == 2'(word))),
+          .enable     ((write_here && (config_address[1:0] == 2'(word))) || !reset_n),
           .scan_en    (scan_en),
           .gated_clock(word_clock)
         );
