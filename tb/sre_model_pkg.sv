@@ -320,6 +320,7 @@ package sre_model_pkg;
     int record_count;
     int request_count;
     bit duplicates_unknown;
+    int racing[9];
 
     function new();
       resend_enable = 0;
@@ -347,6 +348,9 @@ package sre_model_pkg;
       record_count = 0;
       request_count = 0;
       duplicates_unknown = 0;
+      foreach (racing[i]) begin
+        racing[i] = 0;
+      end
     endfunction
 
     function void leader(block_t block);
@@ -379,34 +383,66 @@ package sre_model_pkg;
       end
     endfunction
 
+    // Every packet of the block has come in at least once, so the top may already be releasing it
+    function bit may_be_complete(block_t block);
+      if (block.complete) begin
+        return 1;
+      end
+      for (int packet_id = 1; packet_id <= block.expected + 1; packet_id++) begin
+        if (!block.marked[packet_id] && !block.maybe_delivered[packet_id]) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    // A drop that a release in flight may turn into NOT_OPEN
+    function void drop(int counter, bit release_racing);
+      counters[counter]++;
+      if (release_racing) begin
+        racing[counter]++;
+      end
+    endfunction
+
+    // A packet that comes in after the last one its block needed may reach the top once the release has started
+    // there, while the partition still holds the block. The top then counts it as NOT_OPEN instead.
     function void packet(block_t block, int kind, int packet_id, bit uncertain);
       stream_model stream;
       int number;
+      bit release_racing;
       stream = streams[block.stream];
       if (!block.open_top) begin
         counters[TOP_NOT_OPEN]++;
         return;
       end
+      release_racing = may_be_complete(block);
       if ((kind == KIND_PAYLOAD && (packet_id == 0 || packet_id > block.expected))
           || (kind == KIND_TRAILER && packet_id != block.expected + 1)) begin
-        counters[TOP_MALFORMED]++;
+        drop(TOP_MALFORMED, release_racing);
         return;
       end
       if (uncertain) begin
         block.maybe_delivered[packet_id] = 1;
         duplicates_unknown = 1;
+        if (release_racing) begin
+          racing[TOP_DUPLICATES]++;
+        end
         return;
       end
       number = block.base_number + packet_id - 1;
       if (number < stream.base) begin
-        counters[TOP_DUPLICATES]++;
+        drop(TOP_DUPLICATES, release_racing);
       end else if (number >= stream.base + WINDOW) begin
-        counters[TOP_AHEAD]++;
+        drop(TOP_AHEAD, release_racing);
       end else if (stream.received.exists(number)) begin
-        counters[TOP_DUPLICATES]++;
+        drop(TOP_DUPLICATES, release_racing);
       end else begin
         mark(block, kind, packet_id);
       end
+    endfunction
+
+    function int racing_total();
+      return racing[TOP_MALFORMED] + racing[TOP_DUPLICATES] + racing[TOP_AHEAD];
     endfunction
 
     // A packet that could have been dropped at the partition, once its bytes or its block's completion are seen
@@ -757,7 +793,8 @@ package sre_model_pkg;
         default: begin
           if (address >= 16'h0010 && address <= 16'h0018) begin
             read_data = 32'(top.counters[int'(address) - 16'h0010]);
-            known = !(address == 16'h0012 && top.duplicates_unknown);
+            known = !(address == 16'h0012 && top.duplicates_unknown) && top.racing[int'(address) - 16'h0010] == 0
+                    && !(address == 16'h0010 && top.racing_total() > 0);
           end else begin
             return STATUS_NO_REGISTER;
           end

@@ -338,14 +338,55 @@ package sre_test_pkg;
     // An uncontended read takes six cycles, so the longest one after any payload is six
     task check_top_counters();
       bit [31:0] value;
+      bit [31:0] counters[9];
       reg_read(NODE_TOP, 16'h0002, value);
       for (int address = 16'h0010; address <= 16'h0018; address++) begin
-        reg_read(NODE_TOP, 16'(address), value);
+        reg_read(NODE_TOP, 16'(address), counters[address - 16'h0010]);
       end
+      check_racing(counters);
       if (env.payload_bytes > 0) begin
         reg_check(NODE_TOP, 16'h0008, 6);
       end
     endtask
+
+    // Drops that a release in flight may have turned into NOT_OPEN: each is counted once, as one or the other.
+    // The design is quiet, so every such packet has been decided and the model takes the counts it read.
+    function void check_racing(bit [31:0] counters[9]);
+      top_model top;
+      int extra;
+      int total;
+      int wanted;
+      top = env.model.top;
+      if (top.racing_total() == 0) begin
+        return;
+      end
+      extra = int'(counters[TOP_NOT_OPEN]) - top.counters[TOP_NOT_OPEN];
+      if (extra < 0 || extra > top.racing_total()) begin
+        fail($sformatf("NOT_OPEN is %0d; the model expects %0d and at most %0d more from releases in flight",
+                       counters[TOP_NOT_OPEN], top.counters[TOP_NOT_OPEN], top.racing_total()));
+      end
+      total = extra;
+      wanted = 0;
+      foreach (counters[i]) begin
+        if (i != TOP_NOT_OPEN && top.racing[i] > 0 && !(i == TOP_DUPLICATES && top.duplicates_unknown)) begin
+          if (int'(counters[i]) > top.counters[i] || int'(counters[i]) < top.counters[i] - top.racing[i]) begin
+            fail($sformatf("top counter %0d is %0d; the model expects %0d, or down to %0d with releases in flight", i,
+                           counters[i], top.counters[i], top.counters[i] - top.racing[i]));
+          end
+          total += int'(counters[i]);
+          wanted += top.counters[i];
+        end
+      end
+      if (!top.duplicates_unknown && total != wanted) begin
+        fail($sformatf("%0d packets raced a release; NOT_OPEN and the drop counters account for %0d", wanted, total));
+      end
+      foreach (counters[i]) begin
+        if (top.racing[i] > 0 || i == TOP_NOT_OPEN) begin
+          top.counters[i] = int'(counters[i]);
+        end
+        top.racing[i] = 0;
+      end
+    endfunction
 
     task check_all_counters();
       wait_quiet();
