@@ -354,8 +354,16 @@ module sre_top
     .config_read_data (config_read_data)
   );
 
-  assign count_event = {response_error, packet_written, timed_out_event, complete_event, request_event,
-                        ahead_event, duplicate_event, malformed_event, not_open_event};
+  // Events are registered on their way to the counters, so that the processor's ID checks behind the stream select
+  // and the 32-bit increments do not share a cycle
+  always_ff @(posedge core_clk or negedge datapath_reset_n) begin
+    if (!datapath_reset_n) begin
+      count_event <= '0;
+    end else begin
+      count_event <= {response_error, packet_written, timed_out_event, complete_event, request_event,
+                      ahead_event, duplicate_event, malformed_event, not_open_event};
+    end
+  end
 
   tick_counter u_tick (
     .clock      (core_clk),
