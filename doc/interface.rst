@@ -90,7 +90,9 @@ Core reset alone
   that was still waiting for a frame boundary when the reset came.
 
 Ring reset alone
-  ``ring_out_valid`` is 0 for the whole reset and any frame in flight is lost.
+  ``ring_out_valid`` is 0 from two ring cycles after ``ring_rst_n`` falls,
+  when the synchronized reset reaches the last node, until the reset ends, and
+  any frame in flight is lost.
   The core keeps running on the configuration it holds. The first frame that
   starts after ``ring_rst_n`` rises is taken normally.
 
@@ -432,11 +434,15 @@ otherwise                                              mark, count,    none
   a bit is set only for a received number inside the window.
 
 Resend
-  Each stream has a scan pointer and a resend timer, which runs while the
-  stream has an open block and starts again after every round. New packets
+  Each stream has a scan pointer and a resend timer. The timer starts from
+  zero when a leader opens a block in a stream with none open, runs while the
+  stream has an open block, and starts from zero again at the end of every
+  round. New packets
   do not restart it, so a hole in an older block is asked for while a newer
-  block streams in. When the timer reaches ``RESEND_TIMEOUT`` ticks, a round
-  starts: the top looks for the first number at or above
+  block streams in. When the timer has reached ``RESEND_TIMEOUT`` ticks, a
+  round starts as soon as the top's walk over the streams next comes to this
+  stream, after the rounds and releases of the streams before it. In the
+  round the top looks for the first number at or above
   ``max(pointer, base)`` whose bit is clear, up to the scan end, and asks for
   the run of clear bits that starts there, at most 64 numbers and not beyond
   the scan end or the end of its block. The pointer moves past the run. The
@@ -444,7 +450,9 @@ Resend
   no new packet since the previous round, when it is the number after the
   trailer of the newest open block, and at most base + W. When nothing is
   found the pointer goes back to the base and no frame is sent that round. A
-  leader counts as a new packet here. The request
+  leader counts as a new packet here. A hole that stays unanswered is
+  therefore asked for again every second round, and so is a packet that the
+  camera has not sent yet when an idle round extends the scan end. The request
   names the block that owns the run.
 
 Release
@@ -456,7 +464,9 @@ Release
   partition. A block that is complete when its turn comes is released as
   complete, even if it also waited longer than ``BLOCK_TIMEOUT``. The top's
   NOT_OPEN counter counts descriptors that reach the top after their block
-  was released there, which only a release in flight can cause, since the
+  was released there (a block is released at the top when its completion
+  record is handed to the scatter engine, before the record is written and
+  before ``release_valid``), which only a release in flight can cause, since the
   partition drops packets of blocks it does not hold. When a timed-out block
   is released, the base moves to the
   number after its trailer, if it is not already beyond, and then past every
