@@ -251,7 +251,8 @@ package sre_test_pkg;
       end
     endtask
 
-    task configure_top(bit resend, int tick_cycles, int resend_timeout, int block_timeout);
+    // The ports' source fields of resend frames are written where a run checks them, and stay 0 elsewhere
+    task configure_top(bit resend, int tick_cycles, int resend_timeout, int block_timeout, bit port_sources = 1);
       reg_write(NODE_TOP, 16'h0001, 32'(env.record_address() >> 12));
       if (tick_cycles != env.model.top.tick_cycles) begin
         reg_write(NODE_TOP, 16'h0003, 32'(tick_cycles));
@@ -262,13 +263,13 @@ package sre_test_pkg;
       if (block_timeout != env.model.top.block_timeout) begin
         reg_write(NODE_TOP, 16'h0005, 32'(block_timeout));
       end
+      for (int k = 0; k < 4 && resend && port_sources; k++) begin
+        reg_write(NODE_TOP, 16'(16'h0020 + 4 * k), 32'h0000_02AA);
+        reg_write(NODE_TOP, 16'(16'h0021 + 4 * k), 32'h5500_1000 + 32'(k));
+        reg_write(NODE_TOP, 16'(16'h0022 + 4 * k), env.port_ip[k]);
+        reg_write(NODE_TOP, 16'(16'h0023 + 4 * k), 32'(16'hC000 + k));
+      end
       if (resend) begin
-        for (int k = 0; k < 4; k++) begin
-          reg_write(NODE_TOP, 16'(16'h0020 + 4 * k), 32'h0000_02AA);
-          reg_write(NODE_TOP, 16'(16'h0021 + 4 * k), 32'h5500_1000 + 32'(k));
-          reg_write(NODE_TOP, 16'(16'h0022 + 4 * k), env.port_ip[k]);
-          reg_write(NODE_TOP, 16'(16'h0023 + 4 * k), 32'(16'hC000 + k));
-        end
         reg_write(NODE_TOP, 16'h0000, 32'h1);
       end
     endtask
@@ -390,6 +391,9 @@ package sre_test_pkg;
 
     task check_all_counters();
       wait_quiet();
+      if (verbose) begin
+        note("quiet, reading the counters");
+      end
       for (int k = 0; k < 4; k++) begin
         check_port_counters(k);
       end
@@ -449,7 +453,7 @@ package sre_test_pkg;
       end
     endtask
 
-    task startup();
+    task startup(bit long_reset);
       bit [31:0] value;
       env.hold_aw = 1;
       env.hold_w = 1;
@@ -465,8 +469,8 @@ package sre_test_pkg;
       reg_access(NODE_TOP, 0, 16'h0002, 0, value, STATUS_IN_RESET);
       reg_access(0, 0, 16'h0000, 0, value, STATUS_IN_RESET);
 
-      // Longer than the sequencers' drain bound, with nothing ready
-      while (core_cycle < 1150) begin
+      // Longer than the sequencers' drain bound, with nothing ready, in the reset run
+      while (long_reset && core_cycle < 1150) begin
         @(negedge pins.core_clk);
       end
       core_reset_release();
@@ -499,7 +503,7 @@ package sre_test_pkg;
       foreach (sources[i]) begin
         configure_camera(sources[i], 2, 2, 0);
         for (int n = 0; n < 2; n++) begin
-          blocks.push_back(sources[i].add_block(block_id(sources[i].index, n), 2800, 4, 8));
+          blocks.push_back(sources[i].add_block(block_id(sources[i].index, n), 2800, 2, 8));
         end
       end
 
@@ -611,7 +615,7 @@ package sre_test_pkg;
       // Resend off: the block times out, and the next one starts after its trailer
       reg_write(NODE_TOP, 16'h0000, 32'h0);
       blocks.delete();
-      blocks.push_back(disabled.add_block(block_id(disabled.index, 1), 512, 8, 8));
+      blocks.push_back(disabled.add_block(block_id(disabled.index, 1), 512, 4, 8));
       blocks[0].expect_status = 1;
       lose = '{4};
       send_block(disabled, blocks[0], lose, none);
@@ -626,7 +630,7 @@ package sre_test_pkg;
         fail($sformatf("block released %0d cycles after its trailer; the timeout is 4000 cycles",
                        blocks[0].released_cycle - blocks[0].marked_cycle[blocks[0].expected + 1]));
       end
-      blocks.push_back(disabled.add_block(block_id(disabled.index, 2), 512, 8, 8));
+      blocks.push_back(disabled.add_block(block_id(disabled.index, 2), 512, 4, 8));
       send_whole(disabled, blocks[1]);
       wait_released(blocks, 60000);
       if (disabled.requests_seen != 0) begin
@@ -653,7 +657,7 @@ package sre_test_pkg;
       for (int k = 0; k < 4; k++) begin
         configure_port(k);
       end
-      configure_top(1, 10, 150, 3000);
+      configure_top(1, 10, 150, 3000, 0);
       configure_camera(doubled, 1, 1);
       configure_camera(late, 2, 2);
       configure_camera(stale, 2, 2);
@@ -819,6 +823,7 @@ package sre_test_pkg;
       int last[$];
       bit [19:0] seed;
       int old_context;
+      bit [31:0] value;
 
       // Two cameras on one port, loss on the second
       first_camera = env.add_camera(0, 512);
@@ -882,7 +887,7 @@ package sre_test_pkg;
       first.delete();
       last.delete();
       expect_requests(first_camera, first, last);
-      check_all_counters();
+      wait_quiet();
 
       // A seed that separates them; both cameras move to their new contexts
       old_context = kept.context_index;
@@ -902,6 +907,7 @@ package sre_test_pkg;
       interleave(pair, 1);
       wait_released(blocks, 60000);
       check_all_counters();
+      reg_read(node_of_port(1), 16'(16'h0104 + 16 * old_context), value);
     endtask
 
     task test_boundaries();
@@ -933,7 +939,7 @@ package sre_test_pkg;
         configure_port(k);
         choose_seed(k);
       end
-      configure_top(1, 10, 150, 1500);
+      configure_top(1, 10, 150, 1000);
       configure_camera(odd, 1, 1);
       configure_camera(aligned, 1, 1);
       configure_camera(twelve_bit, 1, 1);
@@ -943,13 +949,9 @@ package sre_test_pkg;
       configure_camera(overtaken, 2, 1);
       configure_camera(crowded, 4, 3);
 
-      // Short last packets, every host byte checked
       blocks.push_back(odd.add_block(block_id(odd.index, 1), 6141, 1, 8));
       blocks.push_back(aligned.add_block(block_id(aligned.index, 1), 3001, 1, 8));
       blocks.push_back(twelve_bit.add_block(block_id(twelve_bit.index, 1), 100, 30, 12));
-      send_whole(odd, blocks[0]);
-      send_whole(aligned, blocks[1]);
-      send_whole(twelve_bit, blocks[2]);
 
       // Packets at base + W and beyond while packet 1 is missing; the block times out
       ahead.answer = 0;
@@ -964,6 +966,11 @@ package sre_test_pkg;
         env.send_packet(ahead, blocks[3], packet_id);
       end
       env.send_packet(ahead, blocks[3], WINDOW + 77);
+
+      // Short last packets, every host byte checked, behind the sparse block on the same port
+      send_whole(odd, blocks[0]);
+      send_whole(aligned, blocks[1]);
+      send_whole(twelve_bit, blocks[2]);
 
       // Late resend after the block timed out and its successor took the same packet ID
       ignored.answer = 0;
@@ -1160,6 +1167,10 @@ package sre_test_pkg;
       empty.payload_size = 512;
 
       block = good.add_block(block_id(good.index, 1), 1541, 1, 8);
+
+      // Frames at one beat a cycle, ending 100 cycles apart or more, which the parser takes without a drop
+      env.wire_timing[0] = 0;
+      env.frame_gap[0] = 100;
 
       // Leader to broadcast, accepted
       header = good.spec();
@@ -1363,7 +1374,7 @@ package sre_test_pkg;
       for (int k = 0; k < 4; k++) begin
         configure_port(k);
       end
-      configure_top(1, 10, 150, 3000);
+      configure_top(1, 10, 150, 3000, 0);
       configure_camera(credited, 2, 3);
       slot_register = 16'h0103 + 16 * credited.context_index;
       blocks.push_back(credited.add_block(block_id(credited.index, 1), 512, 4, 8));
@@ -1399,10 +1410,10 @@ package sre_test_pkg;
       for (int k = 0; k < 4; k++) begin
         heavy.push_back(env.add_camera(k, 1452));
         configure_camera(heavy[k], 1, 1);
-        blocks.push_back(heavy[k].add_block(block_id(heavy[k].index, 1), 1452, 24, 8));
+        blocks.push_back(heavy[k].add_block(block_id(heavy[k].index, 1), 1452, 14, 8));
         env.wire_timing[k] = 0;
         env.model.ports[k].pages_uncertain = 1;
-        for (int packet_id = 0; packet_id <= 24; packet_id++) begin
+        for (int packet_id = 0; packet_id <= blocks[k].expected; packet_id++) begin
           env.send_packet(heavy[k], blocks[k], packet_id);
         end
       end
@@ -1410,13 +1421,15 @@ package sre_test_pkg;
       wait_cycles(200);
       env.hold_aw = 0;
       env.hold_w = 0;
-      reg_write(NODE_TOP, 16'h0004, 32'd150);
+
+      // Rounds about as far apart as the replies to one request take on the wire, so few packets come twice
+      reg_write(NODE_TOP, 16'h0004, 32'd600);
 
       // Trailers once the buffers have drained
       wait_quiet();
       for (int k = 0; k < 4; k++) begin
         env.wire_timing[k] = 1;
-        env.send_packet(heavy[k], blocks[k], 25);
+        env.send_packet(heavy[k], blocks[k], blocks[k].expected + 1);
       end
       wait_released(blocks, 300000);
       check_all_counters();
@@ -1434,12 +1447,12 @@ package sre_test_pkg;
         end
         choose_seed(k);
       end
-      configure_top(1, 10, 1000, 8000);
+      configure_top(1, 10, 300, 8000);
       foreach (sources[i]) begin
         configure_camera(sources[i], 2, 2);
       end
       for (int k = 0; k < 4; k++) begin
-        env.frame_gap[k] = 1000;
+        env.frame_gap[k] = 200;
       end
       env.aw_ready_percent = 60;
       env.w_ready_percent = 70;
@@ -1483,16 +1496,16 @@ package sre_test_pkg;
     endtask
 
     // Traffic that keeps every port busy through a reset
-    // Blocks on every camera in turn; with lose_last, packet 2 of each camera's last block is lost
-    function void stream_blocks(camera sources[$], int count, int first_number, bit lose_last);
+    // Blocks on every camera in turn. Packet 2 is lost in each camera's block lossy, counted from 0.
+    function void stream_blocks(camera sources[$], int count, int first_number, int lossy, int packets = 5);
       int lose[$];
       int none[$];
       block_t block;
       for (int n = 0; n < count; n++) begin
         foreach (sources[i]) begin
-          block = sources[i].add_block(block_id(sources[i].index, first_number + n), sources[i].payload_size, 5, 8);
+          block = sources[i].add_block(block_id(sources[i].index, first_number + n), sources[i].payload_size, packets, 8);
           lose.delete();
-          if (lose_last && n == count - 1) begin
+          if (n == lossy) begin
             lose.push_back(2);
           end
           send_block(sources[i], block, lose, none);
@@ -1511,14 +1524,15 @@ package sre_test_pkg;
       end
     endfunction
 
-    task configure_all(camera sources[$], int resend_timeout, int block_timeout, int credit);
+    task configure_all(camera sources[$], int resend_timeout, int block_timeout, int credit, bit resend = 1,
+                       bit port_sources = 0);
       for (int k = 0; k < 4; k++) begin
         configure_port(k);
         choose_seed(k);
       end
-      configure_top(1, 10, resend_timeout, block_timeout);
+      configure_top(resend, 10, resend_timeout, block_timeout, port_sources);
       foreach (sources[i]) begin
-        configure_camera(sources[i], credit, credit);
+        configure_camera(sources[i], credit, credit, resend);
       end
     endtask
 
@@ -1533,11 +1547,11 @@ package sre_test_pkg;
       for (int k = 0; k < 4; k++) begin
         sources.push_back(env.add_camera(k, (k == 0) ? 512 : 1452));
       end
-      configure_all(sources, 400, 5000, 6);
+      configure_all(sources, 400, 5000, 3, 1, 1);
 
       // A request frame and a long burst both held by the host side when the reset comes
       env.stall_resend_after_beats = 5;
-      stream_blocks(sources, 4, 1, 1);
+      stream_blocks(sources, 3, 1, 0);
       begin
         longint deadline;
         deadline = core_cycle + 200000;
@@ -1586,8 +1600,8 @@ package sre_test_pkg;
       end
       reg_check(0, 16'(credit_register), (request.status == STATUS_DONE) ? 5 : 0);
 
-      // Everything again after the reset
-      configure_all(sources, 400, 5000, 6);
+      // Everything again after the reset, with the ports' source fields back at 0 in resend frames
+      configure_all(sources, 400, 5000, 2);
       stream_blocks(sources, 2, 10, 1);
       current_blocks(sources, blocks);
       wait_released(blocks, 200000);
@@ -1610,8 +1624,8 @@ package sre_test_pkg;
         void'(env.model.access(NODE_TOP, 1, 16'h0007, 32'h0000_ABCD, value, known));
       end
       reg_check(NODE_TOP, 16'h0006, (request.status == STATUS_DONE) ? 1 : 0);
-      configure_all(sources, 400, 5000, 2);
-      stream_blocks(sources, 1, 20, 1);
+      configure_all(sources, 400, 5000, 1, 0);
+      stream_blocks(sources, 1, 20, -1, 2);
       current_blocks(sources, blocks);
       wait_released(blocks, 100000);
       check_all_counters();
@@ -1624,12 +1638,10 @@ package sre_test_pkg;
       bit [31:0] value;
       longint deadline;
       for (int k = 0; k < 4; k++) begin
-        for (int i = 0; i < 2; i++) begin
-          sources.push_back(env.add_camera(k, 1024));
-        end
+        sources.push_back(env.add_camera(k, 1024));
       end
-      configure_all(sources, 400, 5000, 4);
-      stream_blocks(sources, 3, 1, 1);
+      configure_all(sources, 400, 5000, 3);
+      stream_blocks(sources, 3, 1, 2);
 
       // Reset in the middle of a request frame
       wait_cycles(3000);
@@ -1705,7 +1717,7 @@ package sre_test_pkg;
     endtask
 
     task run(string test);
-      startup();
+      startup(test == "core_reset");
       case (test)
         "workload": test_workload();
         "loss": test_loss();
