@@ -70,3 +70,41 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 12.4]
 output_ns = [0.0, 12.4]
+
+# Scan structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from ring_clk flops to core_clk flops"
+
+# Clock-domain crossings of the ring node and the reset inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_ring_stop.acknowledge_toggle", "u_ring_node.u_ring_stop.core_alive", "u_ring_node.u_ring_stop.link_ring", "u_ring_node.u_ring_stop.request_toggle"]
+reason = "the ring node's toggle request and acknowledge and its link flags, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_ring_stop.result_data", "u_ring_node.u_ring_stop.result_status"]
+to = ["u_ring_node.u_ring_stop.frame"]
+reason = "the core side holds the answer until the acknowledge toggle, which the ring side takes through its synchronizer before it loads the frame"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_ring_stop.frame"]
+to = ["u_ring_node.u_ring_stop.access_address", "u_ring_node.u_ring_stop.access_data", "u_ring_node.u_ring_stop.access_write"]
+reason = "the ring side holds address and data while the request toggle is outstanding; the core side loads them after its synchronizer sees the toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage"]
+modes = ["func"]
+reason = "the ring reset enters through its reset synchronizer, which asserts and releases on ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage"]
+modes = ["func"]
+reason = "the core reset enters through its reset synchronizer, which asserts and releases on core_clk"
