@@ -147,7 +147,18 @@ module axi_write_sequencer (
   assign writes_complete = !axi_awvalid && (queue_count == 2'd0) && !burst_open && !axi_wvalid
                            && (responses_outstanding == '0);
 
-  assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
+  // Assertions wait for the first reset
+  // A start state of the core reset controller can hold this reset for two cycles before core_rst_n reaches it,
+  // while the ports still run, so only a reset seen at three edges in a row counts. Assertions alone read this.
+  logic [1:0] reset_cycles = 2'd0;
+
+  always_ff @(posedge clock) begin
+    if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_n ? 2'd0 : reset_cycles + 2'd1;
+    end
+  end
+
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1 || reset_cycles !== 2'd3)
                    !(response_accepted && (responses_outstanding == '0) && !address_accepted))
     else $error("axi_write_sequencer: B response with no burst outstanding");
 

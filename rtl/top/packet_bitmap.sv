@@ -591,8 +591,19 @@ module packet_bitmap
     assign received[stream] = received_value;
   end
 
+  // Assertions wait for the first reset
+  // A start state of the core reset controller can hold this reset for two cycles before core_rst_n reaches it,
+  // while the ports still run, so only a reset seen at three edges in a row counts. Assertions alone read this.
+  logic [1:0] reset_cycles = 2'd0;
+
+  always_ff @(posedge clock) begin
+    if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_n ? 2'd0 : reset_cycles + 2'd1;
+    end
+  end
+
   // One row access per edge
-  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !(a_valid && writeback_now))
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1 || reset_cycles !== 2'd3) !(a_valid && writeback_now))
     else $error("packet_bitmap: read and write in one cycle");
 
 endmodule

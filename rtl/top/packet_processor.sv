@@ -236,12 +236,23 @@ module packet_processor
     {descriptor_words[4], descriptor_words[5]}
   };
 
+  // Assertions wait for the first reset
+  // A start state of the core reset controller can hold this reset for two cycles before core_rst_n reaches it,
+  // while the ports still run, so only a reset seen at three edges in a row counts. Assertions alone read this.
+  logic [1:0] reset_cycles = 2'd0;
+
+  always_ff @(posedge clock) begin
+    if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_n ? 2'd0 : reset_cycles + 2'd1;
+    end
+  end
+
   // The partition drops empty payloads, and the scatter engine relies on at least one byte
-  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) job_valid && !leader |-> job_length != 11'd0)
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1 || reset_cycles !== 2'd3) job_valid && !leader |-> job_length != 11'd0)
     else $error("packet_processor: payload of length 0");
 
   // The partition opens a block only with its previous entry free, and both sides free entries in one order
-  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) open_valid |-> previous_free)
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1 || reset_cycles !== 2'd3) open_valid |-> previous_free)
     else $error("packet_processor: leader with both block entries open");
 
   // Dropped pages, one per cycle

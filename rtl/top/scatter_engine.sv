@@ -615,19 +615,30 @@ module scatter_engine
     end
   end
 
-  assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
+  // Assertions wait for the first reset
+  // A start state of the core reset controller can hold this reset for two cycles before core_rst_n reaches it,
+  // while the ports still run, so only a reset seen at three edges in a row counts. Assertions alone read this.
+  logic [1:0] reset_cycles = 2'd0;
+
+  always_ff @(posedge clock) begin
+    if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_n ? 2'd0 : reset_cycles + 2'd1;
+    end
+  end
+
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1 || reset_cycles !== 2'd3)
                    !(issue_age[6] && (reads_ahead == '0) && !(token_pop && head_read)))
     else $error("scatter_engine: a payload read took more than seven cycles");
 
-  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !(response_valid && !(token_pop && head_read)))
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1 || reset_cycles !== 2'd3) !(response_valid && !(token_pop && head_read)))
     else $error("scatter_engine: read response with no read waiting for it");
 
   // The partition relies on two cycles without a read between packets, which the idle and address states give
-  assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1 || reset_cycles !== 2'd3)
                    (token_issue && token_read && (beat_index == 8'd0)) |-> !($past(|rd_req_valid) || |rd_req_valid))
     else $error("scatter_engine: no read gap before a packet");
 
-  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) $onehot0(rd_rsp_valid))
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1 || reset_cycles !== 2'd3) $onehot0(rd_rsp_valid))
     else $error("scatter_engine: two ports answered in one cycle");
 
 endmodule

@@ -61,10 +61,21 @@ module sync_fifo #(
     end
   end
 
+  // Assertions wait for the first reset
+  // A start state of the core reset controller can hold this reset for two cycles before core_rst_n reaches it,
+  // while the ports still run, so only a reset seen at three edges in a row counts. Assertions alone read this.
+  logic [1:0] reset_cycles = 2'd0;
+
+  always_ff @(posedge clock) begin
+    if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_n ? 2'd0 : reset_cycles + 2'd1;
+    end
+  end
+
   // Misuse
-  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !(push && full && !pop))
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1 || reset_cycles !== 2'd3) !(push && full && !pop))
     else $error("sync_fifo: push into a full FIFO");
-  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !(pop && empty))
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1 || reset_cycles !== 2'd3) !(pop && empty))
     else $error("sync_fifo: pop from an empty FIFO");
 
 endmodule
