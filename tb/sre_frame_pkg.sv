@@ -294,6 +294,8 @@ package sre_frame_pkg;
     bit marked[];
     longint marked_cycle[];
     bit maybe_delivered[];
+    longint drop_cycles[$];
+    int drop_counters[$];
 
     // records
     bit leader_recorded;

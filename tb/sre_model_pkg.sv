@@ -11,6 +11,10 @@ package sre_model_pkg;
   localparam int HOST_SLOTS = 1024 / STREAM_SLOTS;
   localparam int PAGES = 32;
 
+  // From a frame's last beat to its descriptor at the top takes about 14 cycles, and the completion record's last
+  // beat follows the release at the top by a few cycles more
+  localparam int RACE_CYCLES = 32;
+
   // Outcomes of a frame at the partition
   localparam int ACCEPTED = 0;
   localparam int DROP_DISABLED = 1;
@@ -383,62 +387,55 @@ package sre_model_pkg;
       end
     endfunction
 
-    // Every packet of the block has come in at least once, so the top may already be releasing it
-    function bit may_be_complete(block_t block);
-      if (block.complete) begin
-        return 1;
-      end
-      for (int packet_id = 1; packet_id <= block.expected + 1; packet_id++) begin
-        if (!block.marked[packet_id] && !block.maybe_delivered[packet_id]) begin
-          return 0;
-        end
-      end
-      return 1;
-    endfunction
-
-    // A drop that a release in flight may turn into NOT_OPEN
-    function void drop(int counter, bit release_racing);
+    // A drop at the top, kept with its block until the block is released
+    function void drop(block_t block, int counter);
       counters[counter]++;
-      if (release_racing) begin
-        racing[counter]++;
-      end
+      block.drop_cycles.push_back(core_cycle);
+      block.drop_counters.push_back(counter);
     endfunction
 
-    // A packet that comes in after the last one its block needed may reach the top once the release has started
-    // there, while the partition still holds the block. The top then counts it as NOT_OPEN instead.
     function void packet(block_t block, int kind, int packet_id, bit uncertain);
       stream_model stream;
       int number;
-      bit release_racing;
       stream = streams[block.stream];
       if (!block.open_top) begin
         counters[TOP_NOT_OPEN]++;
         return;
       end
-      release_racing = may_be_complete(block);
       if ((kind == KIND_PAYLOAD && (packet_id == 0 || packet_id > block.expected))
           || (kind == KIND_TRAILER && packet_id != block.expected + 1)) begin
-        drop(TOP_MALFORMED, release_racing);
+        drop(block, TOP_MALFORMED);
         return;
       end
       if (uncertain) begin
         block.maybe_delivered[packet_id] = 1;
         duplicates_unknown = 1;
-        if (release_racing) begin
-          racing[TOP_DUPLICATES]++;
-        end
+        block.drop_cycles.push_back(core_cycle);
+        block.drop_counters.push_back(TOP_DUPLICATES);
         return;
       end
       number = block.base_number + packet_id - 1;
       if (number < stream.base) begin
-        drop(TOP_DUPLICATES, release_racing);
+        drop(block, TOP_DUPLICATES);
       end else if (number >= stream.base + WINDOW) begin
-        drop(TOP_AHEAD, release_racing);
+        drop(block, TOP_AHEAD);
       end else if (stream.received.exists(number)) begin
-        drop(TOP_DUPLICATES, release_racing);
+        drop(block, TOP_DUPLICATES);
       end else begin
         mark(block, kind, packet_id);
       end
+    endfunction
+
+    // A descriptor that is on its way to the top when its block is released there counts as NOT_OPEN in place of
+    // the drop predicted for it. The partition took its frame at most RACE_CYCLES before the completion record.
+    function void releases_in_flight(block_t block);
+      foreach (block.drop_cycles[i]) begin
+        if (block.drop_cycles[i] + RACE_CYCLES >= core_cycle) begin
+          racing[block.drop_counters[i]]++;
+        end
+      end
+      block.drop_cycles.delete();
+      block.drop_counters.delete();
     endfunction
 
     function int racing_total();
@@ -456,6 +453,7 @@ package sre_model_pkg;
       stream_model stream;
       int after;
       stream = streams[block.stream];
+      releases_in_flight(block);
       block.open_top = 0;
       block.released = 1;
       block.released_cycle = core_cycle;

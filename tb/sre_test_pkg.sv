@@ -661,7 +661,7 @@ package sre_test_pkg;
       configure_camera(doubled, 1, 1);
       configure_camera(late, 2, 2);
       configure_camera(stale, 2, 2);
-      configure_camera(twin, 1, 1);
+      configure_camera(twin, 2, 2);
 
       // One packet twice, held back by the host so that both descriptors meet at the top
       blocks.push_back(twin.add_block(block_id(twin.index, 1), 4, 4, 8));
@@ -681,6 +681,16 @@ package sre_test_pkg;
         env.send_packet(twin, blocks[0], packet_id);
       end
       wait_released(blocks, 20000);
+      blocks.delete();
+
+      // A copy of packet 1 right behind the trailer that completes the block, while slow B responses hold the
+      // block's release at the top. The copy reaches the top before the release, so it counts as a duplicate.
+      env.b_delay = 400;
+      blocks.push_back(twin.add_block(block_id(twin.index, 2), 4, 2, 8));
+      send_whole(twin, blocks[0]);
+      env.send_packet(twin, blocks[0], 1);
+      wait_released(blocks, 20000);
+      env.b_delay = 6;
       blocks.delete();
 
       // Duplicates behind a hole and a loss later in the block
