@@ -7,7 +7,9 @@ clock tree is not meaningful there. Routed runs are timed with the clock trees o
 12% more wire capacitance at slow and 12% less at fast, and their hold is the worst of the fast corner.
 Overflow counts tracks over the global route's adjusted capacity after repair, and DRC the detailed
 router's violations. Area is standard-cell area without the SRAMs, partitions or filler cells. The
-routing_1 run was timed on the extraction's nominal capacitance at both corners.
+routing_1 run was timed on the extraction's nominal capacitance at both corners. The sign-off row gives
+the sign-off command's own figures on the routing_3 layout, with its extraction; DRC there is the
+router's checker run afresh (the kit's deck found nothing either).
 
 =====================  ========  ===========  ========  ========  =========  ========  ===  ========  ============
 Run                    Level     Stage        WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cells     Area (um2)
@@ -24,4 +26,5 @@ routing_1              sre_port  routed       +0.174    0.000     +0.054     15 
 routing_2              sre_port  routed       +1.500    0.000     +0.073     3         0    20,935    454,143
 routing_3              sre_port  routed       +1.112    0.000     +0.069     24        0    24,971    561,526
 routing_3              sre_top   routed       +0.153    0.000     +0.075     4         0    57,805    1,335,769
+signoff_port_1         sre_port  signed off   +1.351    0.000     +0.065               0    24,971    561,530
 =====================  ========  ===========  ========  ========  =========  ========  ===  ========  ============
