@@ -9,32 +9,55 @@ port partitions (`sre_port`) and a top level (`sre_top`), with 18 SRAMs. Each
 port's payload buffer is made of four 512x64 SRAMs, because the kit's release
 withdrew the 1024x64 macro.
 
-![Top level after placement](runs/pictures/placement_4_sre_top.png)
+![Top level after routing](runs/pictures/routing_3_sre_top.png)
 
-The layout above is placement 4: the partitions `u_port0` and `u_port1`,
+The routed top level of run routing_3: the partitions `u_port0` and
+`u_port1` (named `g_port[0].u_port` and `g_port[1].u_port` in the netlist),
 the top region with its page table and bitmap, then `u_port2` and `u_port3`
-mirrored.
+mirrored, under the north corridor.
 
-**Status: not signed off.** No level has a SIGNOFF PASS yet. What is open is
-listed in `signoff/pending` and below.
+**Status: not signed off.** No level has a SIGNOFF PASS yet. The routed
+partition passed 24 of 29 checks in its first whole sign-off run, DRC and
+LVS among them; the top has been routed but not run through sign-off. What
+is open is listed in `signoff/pending`, in runs/runs.rst and below.
+
+## Open
+
+- Mutants at the partition level: 19 of 30 caught, against a bar of 26.
+- The fixes for structure, crossings and gate-level simulation of the
+  partition have not been through a whole sign-off run yet.
+- The top: no whole sign-off run, no flat timing across the hierarchy, no
+  IR drop with real feed points from the chip grid.
+- The partition's read select sits between the SRAM pairs, so 243 nets
+  cross the SRAM stack on TopMetal1 and its detailed route takes 20
+  minutes; a placement region in the east column is the next step.
+- CI takes about 30 minutes, above the 20-minute aim, because the top's
+  early check needs the routed partition's timing views.
+- The partitions are instantiated as `g_port[k].u_port` rather than
+  `u_port0` to `u_port3`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 9.708 ns (103 MHz) | see the runs table | runs/runs.rst |
-| Ring clock | 40 ns, asynchronous | constrained, crossings bounded | constraints/ |
-| Uncertainty | 0.3 ns setup, 50 ps hold | in every SDC | constraints/ |
-| Port budgets | MAC 3.9, AXI4 4.9, resend 4.4, ring 18 ns | early sign-off passes | `make port-early top-early` |
+| Core clock, slow corner | 9.708 ns (103 MHz) | partition +1.351 ns setup by sign-off; top +0.153 ns by our own extraction | signoff_port_1, routing_3 |
+| Hold, fast corner | 50 ps uncertainty | partition +0.065 ns by sign-off; top +0.075 ns by our own extraction | signoff_port_1, routing_3 |
+| Ring clock | 40 ns, asynchronous | crossings listed and bounded | constraints, signoff_port_1 |
+| Port budgets | MAC 3.9, AXI4 4.9, resend 4.4, ring 18 ns | early sign-off of both levels passes | `make port-early top-early` |
 | Line rate | 100% on all four ports | 100.00% | bench `+test=workload` |
 | Read latency | at most 7 cycles | 6 cycles | bench `+test=workload` |
-| Utilization | 52% in each partition | 50.2% after placement | placement_4 |
+| Utilization | 52% in each partition | 51.4% routed | signoff_port_1 |
 | Channels | at most 30 um | 20.16 um | placement_3 |
 | Outline | about 4:1 | 4.20:1 | placement_3 |
-| Scan | 16 balanced chains per level | 16 chains of 268 or 269 (partition), 798 (top) | placement_4 |
-| Layers | Metal1 to TopMetal1 | floorplan check passes | placement_4 |
-| Static IR drop | 2.0% partition, 1.0% top | not measured | |
-| Cells | about 79,000 placed, 18 SRAMs | 126,224 placed, 18 SRAMs | placement_4 |
+| Scan | 16 balanced chains per level | 16 chains of 268 or 269 (partition) and 798 (top) | placement_4 |
+| Layers | Metal1 to TopMetal1 | floorplan check and sign-off routing pass | placement_4, signoff_port_1 |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.04% fed over its own straps; top not measured | signoff_port_1 |
+| DRC and LVS | kit decks, no waiver | partition clean; top not run | signoff_port_1 |
+| Cells | about 79,000 placed, 18 SRAMs | 4 x 24,971 + 57,805 = 157,689 routed, 18 SRAMs | routing_3 |
+
+The cell count is twice the estimate, mostly from the top's per-stream
+registers and the partition's leader queues; runs/stream_count.rst gives the
+counts at each stream count tried and why four streams per port was chosen.
 
 ## Using the repository
 
