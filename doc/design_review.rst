@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before any design work.
 Each fault below comes with a concrete case, and the plan and the Interface
 were fixed as the table says. R1 to R14 come from the first review and S1 to
-S5 from a second review of the fixed plan. Bench runs are named by their ``+test`` argument. The message
+S5 from a second review of the fixed plan. M1 to M3 come from the protocol
+models and T1 from the top's RTL work, and changed the plan in the same way.
+Bench runs are named by their ``+test`` argument. The message
 model is one of the two Murphi models that ``make model`` runs (Protocol
 models).
 
@@ -157,3 +159,33 @@ models).
      - After a timeout with no new packet, the scan runs on to the open
        block's trailer within the window.
      - ``loss`` (loss at the end of the last block), message model
+   * - M1
+     - serious
+     - A copy of a leader arrives after its block was released, or a
+       leader is overtaken by the next block's. It opens the block again
+       on a new slot and a second completion record follows, out of order.
+     - A context keeps the newest block ID it opened and refuses a leader
+       that is not above it.
+     - message model, ``duplicates``, ``boundaries``
+   * - M2
+     - serious
+     - With E near 65,000, a late copy of packet 1 of a complete block
+       falls inside the next block's window modulo 2^16 and is counted
+       twice.
+     - Running numbers of 18 bits, compared with the base by signed
+       difference.
+     - message model (a bench run would need 65,000 packets; not run)
+   * - M3
+     - serious
+     - The bitmap op issued right after a sweep was checked against the
+       old base, so a duplicate could be counted as new and a second sweep
+       could move the base back.
+     - No op is issued in the slot after a sweep.
+     - pipeline model, ``duplicates``, ``loss``
+   * - T1
+     - serious
+     - A resend timer restarted by every new packet never fires while a
+       newer block streams in, so a hole near the end of the older block
+       is never requested and the block times out.
+     - The timer runs per round and new packets do not restart it.
+     - ``loss`` (hole at the end of a block while the next streams)
