@@ -1314,8 +1314,57 @@ package sre_test_pkg;
         waiting.push_back(block);
         wait_released(waiting, 40000);
       end
+
+      // Every port enabled: short frames, and UDP sums short by one bit that is 1 in the good sum
+      reg_write(node_of_port(1), 16'h0000, 32'h1);
+      configure_port(2);
+      for (int k = 0; k < 4; k++) begin
+        camera sender;
+        sender = env.add_camera(k, 512);
+        sender.unplaced = 1;
+        other = sender.add_block(block_id(sender.index, 1), 512, 8, 8);
+        env.queue_frame(k, short_frame(sender, 10));
+        env.queue_frame(k, short_frame(sender, 16));
+        env.queue_frame(k, short_sum_frame(sender, other, 12));
+        env.queue_frame(k, short_sum_frame(sender, other, 3));
+      end
+      wait_sent(20000);
       check_all_counters();
     endtask
+
+    // The first bytes of a good frame's Ethernet header and beyond
+    function frame short_frame(camera source, int length);
+      frame_spec header;
+      frame item;
+      u8 body[$];
+      header = source.spec();
+      item = header.assemble(body);
+      while (item.data.size() > length) begin
+        void'(item.data.pop_back());
+      end
+      item.generation = source.generation;
+      item.label = $sformatf("%0d-byte frame", length);
+      return item;
+    endfunction
+
+    // A payload whose UDP checksum field has bit bit_number cleared where the good sum has it set
+    function frame short_sum_frame(camera source, block_t block, int bit_number);
+      frame_spec header;
+      frame item;
+      int at;
+      at = (bit_number >= 8) ? 40 : 41;
+      header = source.spec();
+      header.udp_checksum = 1;
+      for (int packet_id = 1; packet_id < 64; packet_id++) begin
+        item = source.payload(block, packet_id, 64, header);
+        if (item.data[at][bit_number % 8]) begin
+          item.data[at][bit_number % 8] = 1'b0;
+          return with_source(item, source, block, packet_id);
+        end
+      end
+      fail("bench: no packet ID gives a UDP sum with that bit set");
+      return with_source(item, source, block, 1);
+    endfunction
 
     function frame with_source(frame item, camera source, block_t block, int packet_id);
       tag_frame(item, source, block, packet_id);
