@@ -184,7 +184,7 @@ package sre_env_pkg;
       generation = 0;
       foreach (port_mac[k]) begin
         port_mac[k] = 48'h02_1E_55_00_00_10 + 48'(k);
-        port_ip[k] = 32'hC0_A8_0A_01 + (32'(k) << 8);
+        port_ip[k] = 32'hC0_A8_0A_35 + (32'(k) << 8);
         port_udp[k] = 16'(50000 + k);
         wire_timing[k] = 1;
         beat_gap[k] = 1;

@@ -269,6 +269,7 @@ package sre_frame_pkg;
     bit [63:0] id;
     int expected;
     int payload_size;
+    int packet_length;
     int last_length;
     bit [63:0] timestamp;
     bit [31:0] pixel_format;
@@ -322,6 +323,7 @@ package sre_frame_pkg;
       total = (longint'(width) * longint'(height) * bits_per_pixel + 7) / 8;
       expected = int'((longint'(width) * longint'(height) * bits_per_pixel + 8 * payload - 1) / (8 * payload));
       last_length = int'(total - longint'(expected - 1) * payload);
+      packet_length = payload;
       timestamp = {block_id[31:0], 32'h5EED_0000} ^ 64'h0123_4567_89AB_CDEF;
       offset_x = 32'd16;
       offset_y = 32'd8;
@@ -360,11 +362,19 @@ package sre_frame_pkg;
       if (packet_id == expected) begin
         return last_length;
       end
-      return payload_size;
+      return packet_length;
+    endfunction
+
+    // Packets that carry fewer bytes than the payload size, which leaves the rest of each stride unwritten
+    function void shorten(int length);
+      packet_length = length;
+      if (last_length > length) begin
+        last_length = length;
+      end
     endfunction
 
     function longint total_bytes();
-      return longint'(expected - 1) * payload_size + last_length;
+      return longint'(expected - 1) * packet_length + last_length;
     endfunction
 
     function string name();
@@ -409,10 +419,10 @@ package sre_frame_pkg;
       index = camera_index;
       port = mac_port;
       generation = 0;
-      mac = 48'h02_00_5E_00_00_00 | (48'(camera_index) << 8) | 48'h11;
+      mac = 48'h02_3C_5E_A5_00_00 | (48'(camera_index) << 8) | 48'h11;
       ip = 32'h0A_10_00_00 | ((32'(camera_index) * 32'h9E35 + 32'h01B3) & 32'hFFFF);
       udp_port = 16'(20000 + 97 * camera_index);
-      channel = 16'(camera_index);
+      channel = 16'(16'h3C00 + 16'h0111 * camera_index);
       payload_size = payload;
       udp_checksum = camera_index[0];
       context_index = -1;

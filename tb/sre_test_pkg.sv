@@ -189,8 +189,9 @@ package sre_test_pkg;
       end
     endfunction
 
+    // Block IDs rise with the number and have ones in every byte, in records, descriptors and resend frames
     function bit [63:0] block_id(int camera_index, int number);
-      return {32'hB10C_0000 | 32'(camera_index), 32'h0000_1000 + 32'(number)};
+      return {32'hB10C_0000 ^ (32'(camera_index) * 32'h0093_0A07), 32'h0000_1000 + 32'(number) * 32'h0105_0B1D};
     endfunction
 
     // Configuration
@@ -208,8 +209,9 @@ package sre_test_pkg;
     endtask
 
     // A seed that puts the cameras of one port on distinct contexts; a camera may move to another source port.
-    // Only the low 12 bits of the seed and of the folded tag decide the context.
-    function bit [19:0] separating_seed(camera sources[$], bit [19:0] first);
+    // Only the low 12 bits of the seed and of the folded tag decide the context. With placed at 0 or above, camera
+    // i goes to context placed + i, so that runs can spread their resend frames over every stream.
+    function bit [19:0] separating_seed(camera sources[$], bit [19:0] first, int placed = -1);
       bit [19:0] seed;
       bit used[CONTEXTS];
       bit clash;
@@ -221,7 +223,8 @@ package sre_test_pkg;
             used[c] = 0;
           end
           foreach (sources[i]) begin
-            if (used[context_of(sources[i].ip, sources[i].udp_port, seed)]) begin
+            if (used[context_of(sources[i].ip, sources[i].udp_port, seed)]
+                || placed >= 0 && context_of(sources[i].ip, sources[i].udp_port, seed) != (placed + i) % CONTEXTS) begin
               clash = 1;
             end
             used[context_of(sources[i].ip, sources[i].udp_port, seed)] = 1;
@@ -237,7 +240,7 @@ package sre_test_pkg;
       return first;
     endfunction
 
-    task choose_seed(int port, bit [19:0] first = 0);
+    task choose_seed(int port, bit [19:0] first = 0, int placed = -1);
       camera sources[$];
       bit [19:0] seed;
       foreach (env.cameras[i]) begin
@@ -245,7 +248,7 @@ package sre_test_pkg;
           sources.push_back(env.cameras[i]);
         end
       end
-      seed = separating_seed(sources, first);
+      seed = separating_seed(sources, first, placed);
       if (seed != env.model.ports[port].seed) begin
         reg_write(node_of_port(port), 16'h0005, {12'h0, seed});
       end
@@ -265,9 +268,9 @@ package sre_test_pkg;
       end
       for (int k = 0; k < 4 && resend && port_sources; k++) begin
         reg_write(NODE_TOP, 16'(16'h0020 + 4 * k), 32'h0000_02AA);
-        reg_write(NODE_TOP, 16'(16'h0021 + 4 * k), 32'h5500_1000 + 32'(k));
+        reg_write(NODE_TOP, 16'(16'h0021 + 4 * k), 32'h55C3_96E1 + 32'(k));
         reg_write(NODE_TOP, 16'(16'h0022 + 4 * k), env.port_ip[k]);
-        reg_write(NODE_TOP, 16'(16'h0023 + 4 * k), 32'(16'hC000 + k));
+        reg_write(NODE_TOP, 16'(16'h0023 + 4 * k), 32'(16'hC35A + k));
       end
       if (resend) begin
         reg_write(NODE_TOP, 16'h0000, 32'h1);
@@ -929,6 +932,7 @@ package sre_test_pkg;
       camera crowded;
       camera ahead;
       camera overtaken;
+      camera strided;
       block_t newer;
       block_t older;
       block_t blocks[$];
@@ -942,6 +946,7 @@ package sre_test_pkg;
       twelve_bit = env.add_camera(0, 600);
       ahead = env.add_camera(0, 4);
       ignored = env.add_camera(1, 256);
+      strided = env.add_camera(1, 16'hC0A4);
       malformed = env.add_camera(2, 256);
       overtaken = env.add_camera(2, 256);
       crowded = env.add_camera(3, 256);
@@ -958,6 +963,7 @@ package sre_test_pkg;
       configure_camera(malformed, 1, 1);
       configure_camera(overtaken, 2, 1);
       configure_camera(crowded, 4, 3);
+      configure_camera(strided, 1, 1);
 
       blocks.push_back(odd.add_block(block_id(odd.index, 1), 6141, 1, 8));
       blocks.push_back(aligned.add_block(block_id(aligned.index, 1), 3001, 1, 8));
@@ -1010,6 +1016,11 @@ package sre_test_pkg;
       send_block(crowded, blocks[8], lose, none);
       send_whole(crowded, blocks[9]);
 
+      // A payload size above 48 KB with packets of 100 bytes, each a whole payload size after the one before
+      blocks.push_back(strided.add_block(block_id(strided.index, 1), 16'hC0A4, 3, 8));
+      blocks[$].shorten(100);
+      send_whole(strided, blocks[$]);
+
       // A leader that comes after a newer block's leader is stale, and so are its packets
       newer = overtaken.add_block(block_id(overtaken.index, 2), 256, 2, 8);
       older = overtaken.add_block(block_id(overtaken.index, 1), 256, 2, 8);
@@ -1050,8 +1061,11 @@ package sre_test_pkg;
       if (older.open_port || older.leader_recorded) begin
         fail("a leader older than the context's newest block opened a block");
       end
-      if (ahead.request_first.size() == 0 || ahead.request_first[0] != 1 || ahead.request_last[0] != 1) begin
-        fail("the first request of the sparse block is not for packet 1 alone");
+      // Packet 1 alone, then from the pointer past it, up to base + W in a round without new packets
+      if (ahead.request_first.size() < 3 || ahead.request_first[0] != 1 || ahead.request_last[0] != 1
+          || ahead.request_first[1] != 6 || ahead.request_last[1] != 69 || ahead.request_first[2] != 70
+          || ahead.request_last[2] != 133) begin
+        fail("the sparse block's first requests are not for packet 1 alone, 6 to 69 and 70 to 133");
       end
       ahead.answer = 1;
       blocks.delete();
@@ -1466,12 +1480,16 @@ package sre_test_pkg;
       reg_write(NODE_TOP, 16'h0004, 32'd5000);
       env.hold_aw = 1;
       env.hold_w = 1;
+      // Port 3 starts first, so its buffer holds most of its pages, the high ones too, while the host waits.
+      // Each camera sits on context 2 of its port; other runs ask for resends on contexts 0, 1 and 3.
+      credited.unplaced = 1;
       for (int k = 0; k < 4; k++) begin
-        heavy.push_back(env.add_camera(k, 1452));
+        heavy.push_back(env.add_camera(3 - k, 1452));
+        choose_seed(3 - k, 0, 2);
         configure_camera(heavy[k], 1, 1);
         blocks.push_back(heavy[k].add_block(block_id(heavy[k].index, 1), 1452, 14, 8));
-        env.wire_timing[k] = 0;
-        env.model.ports[k].pages_uncertain = 1;
+        env.wire_timing[3 - k] = 0;
+        env.model.ports[3 - k].pages_uncertain = 1;
         for (int packet_id = 0; packet_id <= blocks[k].expected; packet_id++) begin
           env.send_packet(heavy[k], blocks[k], packet_id);
         end
@@ -1504,7 +1522,7 @@ package sre_test_pkg;
         for (int i = 0; i < 2; i++) begin
           sources.push_back(env.add_camera(k, (i == 0) ? 1452 : 1024));
         end
-        choose_seed(k);
+        choose_seed(k, 0, 0);
       end
       configure_top(1, 10, 300, 8000);
       foreach (sources[i]) begin
@@ -1587,7 +1605,7 @@ package sre_test_pkg;
                        bit port_sources = 0);
       for (int k = 0; k < 4; k++) begin
         configure_port(k);
-        choose_seed(k);
+        choose_seed(k, 0, 3);
       end
       configure_top(resend, 10, resend_timeout, block_timeout, port_sources);
       foreach (sources[i]) begin
