@@ -841,6 +841,9 @@ package sre_test_pkg;
       // Two cameras on one port, loss on the second
       first_camera = env.add_camera(0, 512);
       lossy = env.add_camera(0, 512);
+      unset = env.add_camera(0, 256);
+      stranger = env.add_camera(0, 256);
+      stranger.unplaced = 1;
       configure_port(0);
       choose_seed(0);
       configure_top(1, 10, 300, 4000);
@@ -858,14 +861,14 @@ package sre_test_pkg;
       end
 
       // Two cameras whose tags collide under one seed
-      kept = env.add_camera(1, 256);
-      collided = env.add_camera(1, 256);
+      kept = env.add_camera(2, 256);
+      collided = env.add_camera(2, 256);
       seed = 20'h2_4680;
       while (context_of(kept.ip, kept.udp_port, seed) != context_of(collided.ip, collided.udp_port, seed)) begin
         collided.udp_port = collided.udp_port + 16'd1;
       end
-      configure_port(1);
-      reg_write(node_of_port(1), 16'h0005, {12'h0, seed});
+      configure_port(2);
+      reg_write(node_of_port(2), 16'h0005, {12'h0, seed});
       configure_camera(kept, 2, 2);
       blocks.push_back(kept.add_block(block_id(kept.index, 1), 256, 4, 8));
       blocks.push_back(collided.add_block(block_id(collided.index, 1), 256, 4, 8));
@@ -874,11 +877,6 @@ package sre_test_pkg;
       send_whole(collided, blocks[3]);
 
       // An unknown source, and a tag whose valid bit is 0
-      stranger = env.add_camera(2, 256);
-      stranger.unplaced = 1;
-      unset = env.add_camera(2, 256);
-      configure_port(2);
-      choose_seed(2);
       configure_camera(unset, 1, 1, 1, 0);
       blocks.push_back(stranger.add_block(block_id(stranger.index, 1), 256, 2, 8));
       blocks.push_back(unset.add_block(block_id(unset.index, 1), 256, 2, 8));
@@ -907,8 +905,8 @@ package sre_test_pkg;
       do begin
         seed = seed + 20'h0_0F0F;
       end while (context_of(kept.ip, kept.udp_port, seed) == context_of(collided.ip, collided.udp_port, seed));
-      reg_write(node_of_port(1), 16'h0005, {12'h0, seed});
-      reg_write(node_of_port(1), 16'(16'h0101 + 16 * old_context), 32'h0);
+      reg_write(node_of_port(2), 16'h0005, {12'h0, seed});
+      reg_write(node_of_port(2), 16'(16'h0101 + 16 * old_context), 32'h0);
       configure_camera(kept, 1, 1);
       configure_camera(collided, 1, 1);
       blocks.delete();
@@ -919,8 +917,88 @@ package sre_test_pkg;
       pair.push_back(collided);
       interleave(pair, 1);
       wait_released(blocks, 60000);
+      wait_quiet();
+
+      leader_bursts();
       check_all_counters();
-      reg_read(node_of_port(1), 16'(16'h0104 + 16 * old_context), value);
+      reg_read(node_of_port(2), 16'(16'h0104 + 16 * old_context), value);
+    endtask
+
+    // Four cameras on each of ports 1 and 3, two of them with a block open. The host holds its writes, so the top
+    // stops taking descriptors, and payload packets fill the way to it: seven on port 3, which reach as far as the
+    // scatter engine, and then three on port 1. Four leaders then wait back to back on each port, each with an E of
+    // its own, and none of them is dropped. Their payloads follow once the host takes writes again. Two stale
+    // leaders on port 1 move its burst two entries on in the leader queue, so that between the two ports every
+    // entry holds a waiting leader while a later one's E is computed.
+    task leader_bursts();
+      camera burst[2][$];
+      block_t opened[2][$];
+      block_t leading[2][$];
+      block_t blocks[$];
+      int port;
+
+      // The idle rounds during the hold would ask for packets not sent yet
+      reg_write(NODE_TOP, 16'h0000, 32'h0);
+      for (int side = 0; side < 2; side++) begin
+        port = 2 * side + 1;
+        configure_port(port);
+        for (int i = 0; i < 4; i++) begin
+          burst[side].push_back(env.add_camera(port, 64));
+        end
+        choose_seed(port);
+        foreach (burst[side][i]) begin
+          configure_camera(burst[side][i], (i < 2) ? 2 : 1, (i < 2) ? 2 : 1, 0);
+        end
+        opened[side].push_back(burst[side][0].add_block(block_id(burst[side][0].index, 1), 64, 8, 8));
+        opened[side].push_back(burst[side][1].add_block(block_id(burst[side][1].index, 1), 64, 1, 8));
+        for (int i = 0; i < 4; i++) begin
+          leading[side].push_back(burst[side][i].add_block(block_id(burst[side][i].index, 2), 64, 2 + i, 8));
+        end
+        env.send_packet(burst[side][0], opened[side][0], 0);
+        env.send_packet(burst[side][1], opened[side][1], 0);
+        if (port == 1) begin
+          env.send_packet(burst[side][1], opened[side][1], 0);
+          env.send_packet(burst[side][1], opened[side][1], 0);
+        end
+        blocks.push_back(opened[side][0]);
+        blocks.push_back(opened[side][1]);
+      end
+      while (!(blocks[0].leader_recorded && blocks[1].leader_recorded && blocks[2].leader_recorded
+               && blocks[3].leader_recorded) && error_count < error_limit) begin
+        wait_cycles(16);
+      end
+      wait_sent(5000);
+      env.hold_aw = 1;
+      env.hold_w = 1;
+      for (int side = 1; side >= 0; side--) begin
+        for (int packet_id = 1; packet_id <= ((side == 1) ? 7 : 3); packet_id++) begin
+          env.send_packet(burst[side][0], opened[side][0], packet_id);
+        end
+        wait_sent(5000);
+      end
+      for (int side = 0; side < 2; side++) begin
+        foreach (leading[side][i]) begin
+          env.send_packet(burst[side][i], leading[side][i], 0);
+        end
+      end
+      wait_sent(5000);
+      wait_cycles(400);
+      env.hold_aw = 0;
+      env.hold_w = 0;
+      for (int side = 0; side < 2; side++) begin
+        for (int packet_id = (side == 1) ? 8 : 4; packet_id <= 9; packet_id++) begin
+          env.send_packet(burst[side][0], opened[side][0], packet_id);
+        end
+        env.send_packet(burst[side][1], opened[side][1], 1);
+        env.send_packet(burst[side][1], opened[side][1], 2);
+        foreach (leading[side][i]) begin
+          for (int packet_id = 1; packet_id <= leading[side][i].expected + 1; packet_id++) begin
+            env.send_packet(burst[side][i], leading[side][i], packet_id);
+          end
+          blocks.push_back(leading[side][i]);
+        end
+      end
+      wait_released(blocks, 40000);
     endtask
 
     task test_boundaries();
