@@ -23,6 +23,11 @@ is open is listed in `signoff/pending`, in runs/runs.rst and below.
 
 ## Open
 
+- Two bench runs fail and stay in as listed misses. In `duplicates` a copy
+  that reaches the top before its block's release is decided after it and
+  counted as NOT_OPEN, a fault of the top's RTL. In `errors` one short frame
+  a port is counted under another drop cause than the model expects, not
+  yet diagnosed. The top's mutants cannot run until every run passes.
 - Mutants at the partition level: 19 of 30 caught, against a bar of 26.
 - The fixes for structure, crossings and gate-level simulation of the
   partition have not been through a whole sign-off run yet.
@@ -44,7 +49,7 @@ is open is listed in `signoff/pending`, in runs/runs.rst and below.
 | Hold, fast corner | 50 ps uncertainty | partition +0.065 ns by sign-off; top +0.075 ns by our own extraction | signoff_port_1, routing_3 |
 | Ring clock | 40 ns, asynchronous | crossings listed and bounded | constraints, signoff_port_1 |
 | Port budgets | MAC 3.9, AXI4 4.9, resend 4.4, ring 18 ns | early sign-off of both levels passes | `make port-early top-early` |
-| Line rate | 100% on all four ports | 100.00% | bench `+test=workload` |
+| Line rate | 100% on all four ports | 100.00% | bench `+test=workload` (8 of 10 runs pass) |
 | Read latency | at most 7 cycles | 6 cycles | bench `+test=workload` |
 | Utilization | 52% in each partition | 51.4% routed | signoff_port_1 |
 | Channels | at most 30 um | 20.16 um | placement_3 |
