@@ -55,7 +55,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 25,
+    "seconds": 32,
     "plusargs": [
       "+test=workload",
       "+test=loss",
