@@ -430,7 +430,7 @@ package sre_model_pkg;
     // the drop predicted for it. The partition took its frame at most RACE_CYCLES before the completion record.
     function void releases_in_flight(block_t block);
       foreach (block.drop_cycles[i]) begin
-        if (block.drop_cycles[i] + RACE_CYCLES >= core_cycle) begin
+        if (block.drop_cycles[i] + longint'(RACE_CYCLES) >= core_cycle) begin
           racing[block.drop_counters[i]]++;
         end
       end
