@@ -25,9 +25,9 @@ is open is listed in `signoff/pending`, in runs/runs.rst and below.
 
 - Two bench runs fail and stay in as listed misses. In `duplicates` a copy
   that reaches the top before its block's release is decided after it and
-  counted as NOT_OPEN, a fault of the top's RTL. In `errors` one short frame
-  a port is counted under another drop cause than the model expects, not
-  yet diagnosed. The top's mutants cannot run until every run passes.
+  counted as NOT_OPEN, a fault of the top's RTL. In `errors` a 14- to 16-byte
+  frame with a good MAC and EtherType is counted as an Ethernet drop where
+  the specification gives an IPv4 drop, a fault of the parser. The top's mutants cannot run until every run passes.
 - Mutants at the partition level: 19 of 30 caught, against a bar of 26.
 - The fixes for structure, crossings and gate-level simulation of the
   partition have not been through a whole sign-off run yet.
