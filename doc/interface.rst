@@ -467,7 +467,12 @@ Release
   was released there (a block is released at the top when its completion
   record is handed to the scatter engine, before the record is written and
   before ``release_valid``), which only a release in flight can cause, since the
-  partition drops packets of blocks it does not hold. When a timed-out block
+  partition drops packets of blocks it does not hold. A descriptor reaches the
+  top when the packet processor takes it from the descriptor arbiter. The
+  processor takes none in the cycle a release starts, nor while a timed-out
+  block's release runs; while a complete block's record waits for the B
+  responses, it goes on taking descriptors and decides them against the open
+  block. When a timed-out block
   is released, the base moves to the
   number after its trailer, if it is not already beyond, and then past every
   number already received, as above.

@@ -399,7 +399,11 @@ module gvsp_parser
     if (frame_end) begin
       end_enabled <= at_beat(beat_index, 0) ? port_enable : frame_enabled;
       end_user <= beat_user;
-      end_ethernet_ok <= (beat_index >= 12'd4) && mac_ok && type_ok;
+      // A frame that ends in the EtherType's beat (14 to 16 bytes) is judged on that beat's bytes,
+      // since type_ok loads from it on this same edge
+      end_ethernet_ok <= mac_ok && (((beat_index >= 12'd4) && type_ok)
+                                    || (at_beat(beat_index, 3) && beat_keep[1]
+                                        && (big[31:16] == 16'h0800)));
       end_version_ok <= version_ok;
       frame_bytes <= {beat_index, 2'd0} + {11'd0, last_bytes};
     end

@@ -3,7 +3,10 @@
 // flips the pointer. A walk visits one stream per cycle, marks blocks whose timeout has passed, and stops to
 // release the stream's oldest block when it is complete or timed out, or to let the resend generator scan the
 // stream. A release writes the completion record, sends release_valid and, for a timed-out block, moves the base
-// past its trailer. The descriptor processor is held while a release runs.
+// past its trailer. The descriptor processor is held from the start of a release while it can change the block:
+// through the whole release of a timed-out block, and for one cycle of a complete block, whose entry no descriptor
+// can count. Descriptors that reach the top while a complete block's record waits for the scatter engine are
+// therefore decided against the open block, before its release.
 module block_release
   import sre_pkg::*;
 (
@@ -28,6 +31,7 @@ module block_release
   input  logic [63:0]                 open_block_id,
   input  logic                        count_valid,
   output logic                        release_active,
+  output logic                        release_hold,
 
   // walk and resend
   output logic [STREAM_BITS-1:0]      walk_stream,
@@ -135,6 +139,8 @@ module block_release
   assign release_active = release_start || (state == RELEASE_RECORD) || (state == RELEASE_JUMP)
                           || (state == RELEASE_SETTLE);
   assign release_timed_out = !complete[oldest_index];
+  assign release_hold = release_start || ((state == RELEASE_RECORD) && release_timed_out)
+                        || (state == RELEASE_JUMP) || (state == RELEASE_SETTLE);
   assign release_clear = (state == RELEASE_RECORD) && job_accept;
 
   // Completion record of the oldest block

@@ -19,7 +19,7 @@ module packet_processor
   output logic [STREAM_BITS-1:0] stream,
   output logic                   block,
   output logic                   idle,
-  input  logic                   release_active,
+  input  logic                   release_hold,
   input  logic                   entry_valid,
   input  logic [15:0]            entry_expected,
   input  logic [NUMBER_BITS-1:0] entry_first,
@@ -94,7 +94,7 @@ module packet_processor
   logic           malformed;
   logic           leader;
 
-  assign start = (state == PROCESS_IDLE) && descriptor_valid && !release_active;
+  assign start = (state == PROCESS_IDLE) && descriptor_valid && !release_hold;
   assign leader = (kind == DESC_LEADER);
   assign idle = (state == PROCESS_IDLE);
 

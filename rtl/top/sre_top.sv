@@ -171,6 +171,7 @@ module sre_top
 
   // Block walk and release
   logic                   release_active;
+  logic                   release_hold;
   logic [STREAM_BITS-1:0] walk_stream;
   logic [1:0]             walk_valid;
   logic [1:0][NUMBER_BITS-1:0] walk_first;
@@ -397,7 +398,7 @@ module sre_top
     .stream          (processor_stream),
     .block           (processor_block),
     .idle            (processor_idle),
-    .release_active  (release_active),
+    .release_hold    (release_hold),
     .entry_valid     (entry_valid),
     .entry_expected  (entry_expected),
     .entry_first     (entry_first),
@@ -491,6 +492,7 @@ module sre_top
     .open_block_id   (open_block_id),
     .count_valid     (count_valid),
     .release_active  (release_active),
+    .release_hold    (release_hold),
     .walk_stream     (walk_stream),
     .walk_valid      (walk_valid),
     .walk_first      (walk_first),
