@@ -59,3 +59,64 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.9]
 output_ns = [0.0, 3.9]
+
+# Scan structure and fixed AXI4 fields
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from ring_clk flops to core_clk flops"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awburst[*]", "axi_awid[*]", "axi_awsize[*]"]
+reason = "the interface fixes the write bursts as INCR of 8-byte beats with ID 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bid[*]"]
+reason = "every write uses ID 0, so the response ID carries nothing"
+
+# Clock-domain crossings of the ring node and the reset inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_stop.acknowledge_toggle", "u_ring_node.u_stop.core_alive", "u_ring_node.u_stop.link_ring", "u_ring_node.u_stop.request_toggle"]
+reason = "the ring node's toggle request and acknowledge and its link flags, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_stop.result_data", "u_ring_node.u_stop.result_status"]
+to = ["u_ring_node.u_stop.frame"]
+reason = "the core side holds the answer until the acknowledge toggle, which the ring side takes through its synchronizer before it loads the frame"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_stop.frame"]
+to = ["u_ring_node.u_stop.access_address", "u_ring_node.u_stop.access_data", "u_ring_node.u_stop.access_write"]
+reason = "the ring side holds address and data while the request toggle is outstanding; the core side loads them after its synchronizer sees the toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset.u_ring_sync.stage", "u_ring_node.u_ring_reset.stage"]
+modes = ["func"]
+reason = "the ring reset enters the core reset controller and the ring node through reset synchronizers that assert and release on their clocks"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset.u_core_sync.stage"]
+modes = ["func"]
+reason = "the core reset enters the core reset controller through its reset synchronizer, which asserts and releases on core_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+to = ["g_port[*].u_port.core_rst_n", "g_port[*].u_port.ring_rst_n"]
+modes = ["func"]
+reason = "each partition takes both resets raw and synchronizes them inside, where its own run lists its reset synchronizers"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+to = ["g_port[*].u_port.scan_in*"]
+reason = "scan data into the partitions' chains, read only while scan_en is high in the shift mode"
