@@ -11,7 +11,11 @@ foreach lef $macro_lefs {
   read_lef $lef
 }
 if {$level eq "sre_top"} {
-  read_lef [file dirname $::env(FLOW_BUILD)]/sre_port/views/sre_port.lef
+  if {[info exists ::env(FLOW_BLOCK_LEF)]} {
+    read_lef $::env(FLOW_BLOCK_LEF)
+  } else {
+    read_lef [file dirname $::env(FLOW_BUILD)]/sre_port/views/sre_port.lef
+  }
 }
 read_def $::env(FLOW_DEF)
 
@@ -34,7 +38,7 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
 # Utilization: cells and macros over the core, with room left for the tree and repair. At the top, the
 # partitions' area is taken off the core, and the corridor and bands, sized by their wires, leave no least
-# figure.
+# figure. Fill and decap cells of a routed layout do not count.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -49,7 +53,7 @@ foreach inst [$block getInsts] {
   } elseif {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
-  } else {
+  } elseif {[$master getType] ne "CORE_SPACER"} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
@@ -357,15 +361,25 @@ proc clock_port {iterm} {
   }
   return ""
 }
-# Scan inputs behind a net, through buffers, and the ports that it reaches
+# Scan inputs behind a net, through buffers and inverters, and the ports that it reaches. Repair after
+# the stitch can put an inverter pair into a chain, so each load and port is listed with its inversion.
 proc chain_loads {net} {
   set loads {}
   set ports {}
-  set queue [list $net]
+  set inverted {}
+  set queue [list $net 0]
+  set seen {}
   while {[llength $queue] > 0} {
-    set queue [lassign $queue net]
+    set queue [lassign $queue net parity]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
     foreach bterm [$net getBTerms] {
       lappend ports [$bterm getName]
+      if {$parity} {
+        lappend inverted [$bterm getName]
+      }
     }
     foreach term [$net getITerms] {
       if {[$term isOutputSignal]} {
@@ -374,18 +388,27 @@ proc chain_loads {net} {
       set inst [$term getInst]
       set cell [[$inst getMaster] getName]
       set pin [[$term getMTerm] getName]
+      set next ""
       if {($cell eq $::scan_flop && $pin eq "SCD") || ($cell eq $::lockup_latch && $pin eq "D")} {
         lappend loads $inst
+        if {$parity} {
+          lappend inverted [$inst getName]
+        }
       } elseif {[string match sg13g2_buf_* $cell] || [string match sg13g2_dlygate* $cell]} {
+        set next $parity
+      } elseif {[string match sg13g2_inv_* $cell]} {
+        set next [expr {!$parity}]
+      }
+      if {$next ne ""} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend queue [$out getNet]
+            lappend queue [$out getNet] $next
           }
         }
       }
     }
   }
-  list $loads $ports
+  list $loads $ports $inverted
 }
 
 set scan_total 0
@@ -410,7 +433,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set clock ""
   set last ""
   while {1} {
-    lassign [chain_loads $net] loads ports
+    lassign [chain_loads $net] loads ports inverted
+    if {[llength $inverted] > 0} {
+      lappend chain_faults "chain $chain inverts between [expr {$last eq "" ? "its port" : [$last getName]}] and [lindex $inverted 0]"
+    }
     if {[llength $loads] != 1} {
       if {[llength $loads] > 1} {
         lappend chain_faults "chain $chain forks after [expr {$last eq "" ? "its port" : [$last getName]}]"
