@@ -1,0 +1,63 @@
+# Checks of the routed layouts, in the router, included by the Makefile
+
+LAYOUT_OUT ?= $(BUILD)/checks/layout
+LAYOUT_IR_PORT ?= $(BUILD)/signoff/sre_port
+LAYOUT_IR_TOP ?= $(BUILD)/signoff/sre_top
+LAYOUT_THREADS := 2
+layout_tech_lef := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+layout_block_lef := $(BUILD)/sre_port/views/sre_port.lef
+
+# a check script in the router: $(call layout_check,LEVEL,DEF,SCRIPT,OUT,LOG,BLOCK_LEF)
+layout_check = mkdir -p $(4); FLOW_LEVEL=$(1) FLOW_DEF=$(2) CHECK_OUT=$(4) FLOW_BLOCK_LEF=$(6) \
+	laypnr -exit -no_splash -threads $(LAYOUT_THREADS) $(3) > $(4)/$(5) 2>&1; \
+	status=$$?; grep -E "^(layout area|floorplan check)|^Error" $(4)/$(5); exit $$status
+
+# the current density of a level's supply nets: $(call current_check,LEVEL,DEF,IR_FOLDER,OUT,LOG)
+current_check = mkdir -p $(4); python3 checks/current_density.py --lef $(layout_tech_lef) --def $(2) --level $(1) \
+	$(3)/ir/VDD.current.csv $(3)/ir/VSS.current.csv > $(4)/$(5) 2>&1; status=$$?; cat $(4)/$(5); exit $$status
+
+.PHONY: layout-checks layout-area layout-current layout-floorplan test-layout-checks
+
+# Every check runs, and the target fails if one did
+layout-checks:
+	@status=0; for target in layout-area layout-current layout-floorplan; do \
+		$(MAKE) --no-print-directory $$target || status=1; done; exit $$status
+
+# The top's totals take the partition's counts, so the partition goes first
+layout-area:
+	@($(call layout_check,sre_port,$(BUILD)/sre_port/final/sre_port.def,checks/layout_area.tcl,$(LAYOUT_OUT),area_sre_port.log,)); \
+	port=$$?; \
+	($(call layout_check,sre_top,$(BUILD)/sre_top/final/sre_top.def,checks/layout_area.tcl,$(LAYOUT_OUT),area_sre_top.log,$(layout_block_lef))); \
+	top=$$?; exit $$((port | top))
+
+layout-current:
+	@($(call current_check,sre_port,$(BUILD)/sre_port/final/sre_port.def,$(LAYOUT_IR_PORT),$(LAYOUT_OUT),current_sre_port.log)); \
+	port=$$?; \
+	($(call current_check,sre_top,$(BUILD)/sre_top/final/sre_top.def,$(LAYOUT_IR_TOP),$(LAYOUT_OUT),current_sre_top.log)); \
+	top=$$?; exit $$((port | top))
+
+layout-floorplan:
+	@($(call layout_check,sre_port,$(BUILD)/sre_port/final/sre_port.def,checks/floorplan_check.tcl,$(LAYOUT_OUT),floorplan_sre_port.log,)); \
+	port=$$?; \
+	($(call layout_check,sre_top,$(BUILD)/sre_top/final/sre_top.def,checks/floorplan_check.tcl,$(LAYOUT_OUT),floorplan_sre_top.log,$(layout_block_lef))); \
+	top=$$?; exit $$((port | top))
+
+# Each check must refuse its small bad input with the expected line
+layout_test_out := $(LAYOUT_OUT)/tests
+define expect_failure
+	@if ($(1)) > /dev/null; then echo "$(strip $(2)): passed a bad input"; exit 1; fi
+	@grep -q "$(3)" $(4) || { echo "$(strip $(2)): no line '$(3)' in $(4)"; exit 1; }
+	@echo "$(strip $(2)): refused, as it must"
+endef
+
+test-layout-checks:
+	$(call expect_failure,$(call layout_check,sre_port,tests/cases/layout_area/port.def,checks/layout_area.tcl,$(layout_test_out),area_port.log,),\
+		layout area of a partition at 1%,FAIL utilization,$(layout_test_out)/area_port.log)
+	$(call expect_failure,$(call layout_check,sre_top,tests/cases/layout_area/top.def,checks/layout_area.tcl,$(layout_test_out),area_top.log,tests/cases/layout_area/sre_port.lef),\
+		layout area of a top with a 40 um channel,FAIL channel u_port0 to u_port1,$(layout_test_out)/area_top.log)
+	@grep -q "FAIL srams: 0," $(layout_test_out)/area_top.log || { echo "layout area: no SRAM count miss"; exit 1; }
+	$(call expect_failure,$(call current_check,test,tests/cases/layout_current/grid.def,tests/cases/layout_current/run,$(layout_test_out),current.log),\
+		current density of 1 mA on one rail,FAIL VDD Metal1: worst 2.273 mA/um,$(layout_test_out)/current.log)
+	@grep -q "FAIL VSS: .* line 3: 6 fields" $(layout_test_out)/current.log || { echo "current density: a short line was read"; exit 1; }
+	$(call expect_failure,$(call layout_check,sre_port,tests/cases/floorplan_bad/placed.def,checks/floorplan_check.tcl,$(layout_test_out),floorplan.log,),\
+		floorplan check of a placement with ring_clk over the SRAM stack,FAIL pins: .*ring_clk lies over the SRAM stack,$(layout_test_out)/floorplan.log)
