@@ -93,6 +93,94 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set start $end
 }
 
+# A synchronizer's first stage may feed its second stage alone, so the chain runs from one straight to the
+# other. A second stage in another chain trades places with a flop of the same clock from this one.
+proc first_stage {name} {
+  foreach pattern $::first_stage_patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc second_stage {block name} {
+  set net [[[$block findInst $name] findITerm Q] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach term [$net getITerms] {
+    if {[$term getMTerm] ne "NULL" && [[$term getMTerm] getName] eq "D"
+        && [[[$term getInst] getMaster] getName] eq $::scan_flop} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+
+proc find_flop {chains name} {
+  for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set position [lsearch -exact -index 0 [lindex $chains $chain] $name]
+    if {$position >= 0} {
+      return [list $chain $position]
+    }
+  }
+  return {}
+}
+
+set pinned {}
+set pairs {}
+foreach order $chains {
+  foreach flop $order {
+    set name [lindex $flop 0]
+    if {[first_stage [string map {\\ {}} $name]]} {
+      set second [second_stage $block $name]
+      if {$second ne ""} {
+        lappend pairs [list $name [$second getName]]
+        lappend pinned $name [$second getName]
+      }
+    }
+  }
+}
+foreach pair $pairs {
+  lassign $pair first second
+  lassign [find_flop $chains $first] chain position
+  lassign [find_flop $chains $second] other other_position
+  set order [lindex $chains $chain]
+  if {[lindex $order [expr {$position + 1}] 0] eq $second} {
+    continue
+  }
+  set second_flop [lindex $chains $other $other_position]
+  if {$other != $chain} {
+    set swap -1
+    for {set index 0} {$index < [llength $order] - 1} {incr index} {
+      set flop [lindex $order $index]
+      if {[lindex $flop 1] eq [lindex $second_flop 1] && [lindex $flop 0] ni $pinned} {
+        set swap $index
+        break
+      }
+    }
+    require {$swap >= 0} "chain $chain has no flop to trade for $second"
+    set other_order [lreplace [lindex $chains $other] $other_position $other_position [lindex $order $swap]]
+    set chains [lreplace $chains $other $other $other_order]
+    set order [lreplace $order $swap $swap]
+  } else {
+    set order [lreplace $order $other_position $other_position]
+  }
+  set position [lsearch -exact -index 0 $order $first]
+  set order [linsert $order [expr {$position + 1}] $second_flop]
+  set chains [lreplace $chains $chain $chain $order]
+}
+foreach pair $pairs {
+  lassign $pair first second
+  lassign [find_flop $chains $first] chain position
+  require {[lindex $chains $chain [expr {$position + 1}] 0] eq $second} "$first is not followed by $second"
+}
+foreach order $chains {
+  require {![bad_end [$block findInst [lindex $order end 0]]]} "a chain ends on [lindex $order end 0]"
+}
+puts "scan stitch: [llength $pairs] synchronizers, each first stage followed by its second"
+
 # A new net of a unique name
 proc new_net {name} {
   set block [ord::get_db_block]
