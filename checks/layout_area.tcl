@@ -1,6 +1,9 @@
 # Utilization, channels, cell and SRAM counts of a routed level
 set level $::env(FLOW_LEVEL)
 set figures_dir $::env(CHECK_OUT)
+if {$level eq "sre_port"} {
+  file delete $figures_dir/sre_port.figures
+}
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 source flow/macro_list.tcl
 source flow/$level/settings.tcl
