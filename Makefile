@@ -10,6 +10,9 @@ BUILD ?= build
 -include tools/bench.mk
 -include tools/equivalence.mk
 -include flow/ci.mk
+-include tools/checks.mk
+-include tools/layout.mk
+-include tools/flat_timing.mk
 
 .PHONY: help test elaborate signoff-function lock
 
