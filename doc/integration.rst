@@ -34,7 +34,8 @@ corners loaded, the fast view would carry the slow clock-to-output delay and
 hide hold misses at the chip. The views are written from an SDC without a
 driving cell on the clock ports, so that no arc counts a driver that the chip
 supplies. In a flat timing run, the partition's netlist and SPEF apply to each
-of ``u_port0`` to ``u_port3`` through its instance path.
+of ``u_port0`` to ``u_port3`` through its instance path, ``g_port[0].u_port``
+to ``g_port[3].u_port``.
 
 Pins
 ----

@@ -24,7 +24,9 @@ Partition   sre_port    ``u_port0`` to ``u_port3``,        16,000 each
 ==========  ==========  =================================  ====================
 
 Both cell counts are estimates from the requirements. Together they make about
-79,000 placed cells, with 18 SRAMs.
+79,000 placed cells, with 18 SRAMs. The netlists name the partitions
+``g_port[0].u_port`` to ``g_port[3].u_port``, from the generate loop of
+``sre_top``. These documents call them ``u_port0`` to ``u_port3``.
 
 The size is set by ``STREAMS_PER_PORT`` (S below), a localparam of the package
 ``sre_pkg`` that both levels read. It cannot be a module parameter, because a
@@ -499,16 +501,22 @@ at the pin, so the partition needs little of each cycle, and the top's wire
 gets the rest.
 
 =====================  ==========  ==============================================
-Partition ports        Delay (ns)  Derivation (estimate)
+Partition ports        Delay (ns)  Derivation
 =====================  ==========  ==============================================
-``mac_*``              4.2         3.9 at the die plus 0.3 for the top's wire of
-                                   about 25 um from the die pin
-to and from the top    6.9         the partition keeps 9.41 - 6.9 = 2.5 ns for a
-                                   pin register and a buffer, and the top's
-                                   register and corridor wire get 6.9 ns
-``ring_*``             30          the partition keeps 9.7 ns, and the hop of
-                                   about 1.4 mm between two partitions gets
-                                   40 - 0.3 - 2 x 9.7 = 20.3 ns
+``mac_*``              4.3         3.9 at the die plus 0.4 for the top's port
+                                   buffer, the wire across the south band and
+                                   the offset between the two levels' trees
+to and from the top    6.0         the partition keeps 9.41 - 6.0 = 3.4 ns for
+                                   a pin register and a buffer, and the top's
+                                   register and corridor wire, about 2.3 mm to
+                                   the far partition, get 6.0 ns
+``ring_*``             22          18 at the die plus up to 4 ns for the top's
+                                   wire from the west edge to ``u_port0`` or
+                                   from ``u_port3`` to the east edge, so a hop
+                                   between two partitions gets
+                                   40 - 0.3 - 2 x 17.7 = 4.3 ns
+``scan_*``             12.4        in shift, the die's 12 plus 0.4 for the wire
+                                   across the south band
 =====================  ==========  ==============================================
 
 Flat timing across the hierarchy in ``func`` checks these sums, because each
