@@ -1322,6 +1322,9 @@ package sre_test_pkg;
       header.destination_ip = env.port_ip[0] ^ 32'h0000_0100;
       send_faulty(good, block, 1, header);
       header = good.spec();
+      header.destination_ip = env.port_ip[0] ^ 32'h0100_0000;
+      send_faulty(good, block, 1, header);
+      header = good.spec();
       header.total_length_override = 20;
       header.udp_length_override = 0;
       send_faulty(good, block, 1, header);
@@ -1514,27 +1517,33 @@ package sre_test_pkg;
 
     task test_exhaustion();
       camera credited;
+      camera filler;
+      camera topping;
       camera heavy[$];
       block_t blocks[$];
       block_t refused;
       bit [31:0] value;
       int slot_register;
 
-      // Slot credit: a block opens only on a slot the driver returned
-      credited = env.add_camera(0, 512);
+      // Slot credit: a block opens only on a slot the driver returned. The payload size of 528 divides the block
+      // exactly, so that a size read with any of its bits lost gives a larger E.
+      credited = env.add_camera(0, 528);
+      filler = env.add_camera(0, 1456);
+      topping = env.add_camera(0, 1024);
       for (int k = 0; k < 4; k++) begin
         configure_port(k);
       end
+      choose_seed(0, 0, 2);
       configure_top(1, 10, 150, 3000, 0);
       configure_camera(credited, 2, 3);
       slot_register = 16'h0103 + 16 * credited.context_index;
-      blocks.push_back(credited.add_block(block_id(credited.index, 1), 512, 4, 8));
-      blocks.push_back(credited.add_block(block_id(credited.index, 2), 512, 4, 8));
+      blocks.push_back(credited.add_block(block_id(credited.index, 1), 528, 4, 8));
+      blocks.push_back(credited.add_block(block_id(credited.index, 2), 528, 4, 8));
       send_whole(credited, blocks[0]);
       send_whole(credited, blocks[1]);
       wait_released(blocks, 40000);
       reg_check(0, 16'(slot_register), 0);
-      refused = credited.add_block(block_id(credited.index, 3), 512, 4, 8);
+      refused = credited.add_block(block_id(credited.index, 3), 528, 4, 8);
       send_whole(credited, refused);
       wait_sent(20000);
       wait_quiet();
@@ -1552,22 +1561,60 @@ package sre_test_pkg;
       end
       reg_check(0, 16'(slot_register), 0);
 
-      // Pages: the host stops taking writes while every port streams payload faster than line rate.
-      // The resend timeout covers the stall, so that no request asks for packets still in the buffers.
+      // Every page of port 0 in use at once. While the host holds its writes, ten payloads of three pages and then
+      // one of two wait in the port, which takes the two highest pages last and has none left. The resend timeout
+      // covers this stall and the next, so that no request asks for packets still in the buffers.
       blocks.delete();
       reg_write(NODE_TOP, 16'h0004, 32'd5000);
+      configure_camera(filler, 1, 1);
+      configure_camera(topping, 1, 1);
+      blocks.push_back(filler.add_block(block_id(filler.index, 1), 1456, 10, 8));
+      blocks.push_back(topping.add_block(block_id(topping.index, 1), 1024, 1, 8));
+      env.send_packet(filler, blocks[0], 0);
+      env.send_packet(topping, blocks[1], 0);
+      while (!(blocks[0].leader_recorded && blocks[1].leader_recorded) && error_count < error_limit) begin
+        wait_cycles(16);
+      end
+      env.hold_aw = 1;
+      env.hold_w = 1;
+      for (int packet_id = 1; packet_id <= 10; packet_id++) begin
+        env.send_packet(filler, blocks[0], packet_id);
+      end
+      env.send_packet(topping, blocks[1], 1);
+      wait_sent(20000);
+      wait_cycles(200);
+      reg_check(0, 16'h0006, 0);
+      env.hold_aw = 0;
+      env.hold_w = 0;
+
+      // Trailers once the queue to the lookup has room again
+      wait_quiet();
+      env.send_packet(filler, blocks[0], 11);
+      env.send_packet(topping, blocks[1], 2);
+      wait_released(blocks, 40000);
+      filler.unplaced = 1;
+      topping.unplaced = 1;
+
+      // Pages: the host stops taking writes while every port streams payload faster than line rate.
+      blocks.delete();
       env.hold_aw = 1;
       env.hold_w = 1;
       // Port 3 starts first, so its buffer holds most of its pages, the high ones too, while the host waits.
-      // Each camera sits on context 2 of its port; other runs ask for resends on contexts 0, 1 and 3.
+      // Each camera sits on context 2 of its port; other runs ask for resends on contexts 0, 1 and 3. On port 0 it
+      // takes over the credited camera's context with a block ID below that camera's newest, which its TAG_PORT
+      // write has cleared. Its first frame is a payload ahead of the leader, which is dropped and still carries the
+      // clear, so that the leader opens the block.
       credited.unplaced = 1;
       for (int k = 0; k < 4; k++) begin
         heavy.push_back(env.add_camera(3 - k, 1452));
         choose_seed(3 - k, 0, 2);
         configure_camera(heavy[k], 1, 1);
-        blocks.push_back(heavy[k].add_block(block_id(heavy[k].index, 1), 1452, 14, 8));
+        blocks.push_back(heavy[k].add_block(block_id((k == 3) ? credited.index : heavy[k].index, 1), 1452, 14, 8));
         env.wire_timing[3 - k] = 0;
         env.model.ports[3 - k].pages_uncertain = 1;
+        if (k == 3) begin
+          env.send_packet(heavy[k], blocks[k], 1);
+        end
         for (int packet_id = 0; packet_id <= blocks[k].expected; packet_id++) begin
           env.send_packet(heavy[k], blocks[k], packet_id);
         end
@@ -1784,7 +1831,52 @@ package sre_test_pkg;
       current_blocks(sources, blocks);
       wait_released(blocks, 100000);
       check_all_counters();
+
+      // A configuration write that waits for the end of a long frame when a short reset comes gets status 1 and is
+      // not done later. Every reset restarts the node's toggles, so this write is the node's second access after the
+      // first reset below, and the second reset clears an acknowledge that then equals the request.
+      core_reset_assert();
+      wait_cycles(3);
+      core_reset_release();
+      wait_left_reset();
+      send_flush();
+      reg_read(0, 16'h0000, value);
+      env.queue_frame(0, long_frame());
+      while (!env.driver_busy[0]) begin
+        @(negedge pins.core_clk);
+      end
+      wait_cycles(20);
+      request = new(0, 1, 16'h0005, 32'h0001_2345);
+      env.ring_queue.push_back(request);
+      repeat (40) @(negedge pins.ring_clk);
+      core_reset_assert();
+      wait_cycles(3);
+      core_reset_release();
+      while (!request.done) begin
+        @(negedge pins.ring_clk);
+      end
+      if (request.status != STATUS_IN_RESET) begin
+        fail($sformatf("a configuration write waiting for a frame boundary at a core reset got status %0d", request.status));
+      end
+      wait_left_reset();
+      send_flush();
+      reg_check(0, 16'h0005, 0);
     endtask
+
+    // A frame of 1,400 bytes to no port's address
+    function frame long_frame();
+      frame_spec header;
+      u8 body[$];
+      frame result;
+      header = new();
+      for (int i = 0; i < 1400; i++) begin
+        body.push_back(8'(i));
+      end
+      result = header.assemble(body);
+      result.generation = env.generation;
+      result.label = "long frame";
+      return result;
+    endfunction
 
     task test_ring_reset();
       camera sources[$];
