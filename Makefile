@@ -14,7 +14,7 @@ BUILD ?= build
 -include tools/layout.mk
 -include tools/flat_timing.mk
 
-.PHONY: help test elaborate signoff-function lock
+.PHONY: help test elaborate signoff-function lock signoff
 
 test:
 	checks/ci.sh
@@ -27,6 +27,10 @@ help:
 
 lock:
 	signoff lock
+
+# Every level from the committed files to GDS, sign-off of each and our own checks
+signoff:
+	BUILD=$(BUILD) checks/signoff.sh
 
 elaborate:
 	checks/elaborate_sizes.sh $(BUILD)/elaborate

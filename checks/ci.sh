@@ -26,8 +26,8 @@ step() {
 }
 
 step lock signoff lock
-step function_top signoff run signoff/sre_top.toml --only lock,design,bench,mutants --out "$build/signoff/ci_top"
-step function_port signoff run signoff/sre_port.toml --only lock,design,bench --out "$build/signoff/ci_port"
+step function_top signoff run signoff/sre_top.toml --only lock,design,bench,coverage,mutants --out "$build/signoff/ci_top"
+step function_port signoff run signoff/sre_port.toml --only lock,design,bench,coverage --out "$build/signoff/ci_port"
 step elaborate checks/elaborate_sizes.sh "$build/elaborate"
 step port_placement make port-gpl
 step port_equivalence make port-eqcheck
@@ -35,6 +35,7 @@ step equivalence_refusal make test-eqcheck-fails
 step port_early make port-early
 step top_early make top-early
 step floorplan make floorplan-check
+step check_refusals make test-scan-shift-fails test-xprop-fails test-layout-checks
 
 [ -n "$failed_steps" ] && echo "failed steps:$failed_steps"
 echo "$passed passed, $failed failed"

@@ -1,0 +1,46 @@
+#!/bin/bash
+# Both levels from the committed files to GDS, then sign-off of each and our own checks of the results.
+# Every step runs, and the summary line counts them.
+set -u
+cd "$(dirname "$0")/.."
+build=${BUILD:-build}
+mkdir -p "$build/release"
+passed=0
+failed=0
+failed_steps=""
+
+step() {
+  local name=$1
+  shift
+  local log=$build/release/$name.log
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failed_steps="$failed_steps $name"
+    echo "   FAILED in $((SECONDS - start)) s; last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/   | /'
+  fi
+  grep -h "^SIGNOFF " "$log" | sed 's/^/   /'
+}
+
+# Layout of both levels; sign-off of the top needs the partition's run first
+step layout make BUILD="$build" port-final port-views top-final
+step signoff_port signoff run signoff/sre_port.toml --out "$build/signoff/sre_port"
+step signoff_top signoff run signoff/sre_top.toml --out "$build/signoff/sre_top"
+
+# Our own checks of the routed levels
+step scan_shift make BUILD="$build" scan-shift
+step reset_states make BUILD="$build" xprop
+step layout_checks make BUILD="$build" layout-checks
+step flat_timing make BUILD="$build" flat-timing
+
+# Each own check refuses its bad input
+step refusals make BUILD="$build" test-floorplan-check test-scan-shift-fails test-xprop-fails test-layout-checks test-flat-timing-corner
+
+[ -n "$failed_steps" ] && echo "failed steps:$failed_steps"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
