@@ -33,7 +33,7 @@ module ring_controller (
     // Response bytes at this edge
     if (env.ring_judge) begin
       if (!reset_n) begin
-        if (current != null) begin
+        if (current != null && !current.through_reset) begin
           current.done = 1;
           current = null;
         end
@@ -83,8 +83,8 @@ module ring_controller (
     reset_n <= !env.ring_reset_request;
     env.ring_in_reset = env.ring_reset_request;
 
-    // Next request byte
-    if (current == null && !env.ring_reset_request && env.ring_queue.size() > 0) begin
+    // Next request byte; a request sent through the reset starts and goes on while it is held
+    if (current == null && env.ring_queue.size() > 0 && (!env.ring_reset_request || env.ring_queue[0].through_reset)) begin
       current = env.ring_queue.pop_front();
       current.started_cycle = env.ring_cycle;
       request[0] = {current.write ? 2'd1 : 2'd0, 3'(current.hop), 3'd0};
@@ -97,11 +97,11 @@ module ring_controller (
       sent = 0;
       received = 0;
       waited = 0;
-      if (current.hop < 5) begin
+      if (current.hop < 5 && !current.through_reset) begin
         env.ring_accesses[current.hop]++;
       end
     end
-    if (current != null && sent < 7 && !env.ring_reset_request) begin
+    if (current != null && sent < 7 && (!env.ring_reset_request || current.through_reset)) begin
       if (current.cut_after >= 0 && sent == current.cut_after) begin
         current.done = 1;
         current = null;
@@ -111,6 +111,12 @@ module ring_controller (
         in_valid <= 1'b1;
         in_data <= request[sent];
         sent++;
+
+        // No node may answer a frame that was in flight at the release
+        if (sent == 7 && current.through_reset) begin
+          current.done = 1;
+          current = null;
+        end
       end
     end else begin
       in_valid <= 1'b0;

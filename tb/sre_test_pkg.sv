@@ -1418,6 +1418,7 @@ package sre_test_pkg;
         sender = env.add_camera(k, 512);
         sender.unplaced = 1;
         other = sender.add_block(block_id(sender.index, 1), 512, 8, 8);
+        env.queue_frame(k, short_frame(sender, 4));
         env.queue_frame(k, short_frame(sender, 10));
         env.queue_frame(k, short_frame(sender, 16));
         env.queue_frame(k, short_sum_frame(sender, other, 12));
@@ -1778,6 +1779,7 @@ package sre_test_pkg;
       env.stall_w_active = 0;
       reg_access(NODE_TOP, 0, 16'h0002, 0, value, STATUS_IN_RESET);
       reg_access(3, 0, 16'h0010, 0, value, STATUS_IN_RESET);
+      reg_access(1, 1, 16'h0003, 32'hC0A8_FFFF, value, STATUS_IN_RESET);
       for (int k = 0; k < 4; k++) begin
         env.mac_queue[k].delete();
       end
@@ -1940,6 +1942,19 @@ package sre_test_pkg;
       repeat (5) @(negedge pins.ring_clk);
       env.ring_reset_request = 0;
       repeat (2) @(negedge pins.ring_clk);
+
+      // A write that starts while the ring reset is held and goes on after its release is lost, and no node answers
+      env.ring_reset_request = 1;
+      repeat (4) @(negedge pins.ring_clk);
+      request = new(4, 1, 16'h0003, ~env.port_ip[3]);
+      request.through_reset = 1;
+      env.ring_queue.push_back(request);
+      repeat (2) @(negedge pins.ring_clk);
+      env.ring_reset_request = 0;
+      while (!request.done) begin
+        @(negedge pins.ring_clk);
+      end
+      repeat (40) @(negedge pins.ring_clk);
 
       // The core kept running on its configuration
       reg_check(NODE_TOP, 16'h0006, 101);
