@@ -110,9 +110,12 @@ Scan bits                                 Chains of
 ========================================  ============================
 
 Each bit is one chain from ``scan_in`` to the ``scan_out`` of the same index.
-Each level has 16 chains balanced to within one flop. A partition's chain is
-about 219 flops long (estimate), and the stitched netlist gives the real
-lengths. The chains shift at 25 MHz with ``test_mode`` and ``scan_en`` at 1.
+Each level has 16 chains balanced to within one flop. In the routed layouts
+of run routing_5 a partition's chains hold 339 or 340 flops and the top's own
+chains 822 or 823, as the scan shift check traced them. The chains shift at
+25 MHz with ``test_mode`` and ``scan_en`` at 1. ``core_clk`` and ``ring_clk``
+must then come from one tester clock, in phase within half a period, because
+the lockup latches hold data for half a cycle only.
 The chip's decompressor drives all 80 inputs and its XOR compactor takes all
 80 outputs.
 

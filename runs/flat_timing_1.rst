@@ -3,8 +3,7 @@ Flat timing, run 1
 
 The first timing of ``sre_top`` flat, with the partition's routed netlist and parasitics in each of the
 four copies ``g_port[0].u_port`` to ``g_port[3].u_port`` in place of its Liberty view. It ran with
-``make flat-timing`` on a rebuild of both levels from commit 7835301. The head has since changed
-only the scan stitch. Parasitics are our own extraction, with 12% more
+``make flat-timing`` on the layouts of run routing_4 (commit 5f866a5). Parasitics are our own extraction, with 12% more
 wire capacitance at slow and 12% less at fast. Each mode and corner took about 24 s on two threads, and
 the four took 1 min 36 s.
 
