@@ -83,7 +83,7 @@ module ring_controller (
     reset_n <= !env.ring_reset_request;
     env.ring_in_reset = env.ring_reset_request;
 
-    // Next request byte; a request sent through the reset starts and goes on while it is held
+    // Next request byte, also while the reset is held for a request sent through it
     if (current == null && env.ring_queue.size() > 0 && (!env.ring_reset_request || env.ring_queue[0].through_reset)) begin
       current = env.ring_queue.pop_front();
       current.started_cycle = env.ring_cycle;
