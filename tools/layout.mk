@@ -16,11 +16,11 @@ layout_check = mkdir -p $(4); FLOW_LEVEL=$(1) FLOW_DEF=$(2) CHECK_OUT=$(4) FLOW_
 current_check = mkdir -p $(4); python3 checks/current_density.py --lef $(layout_tech_lef) --def $(2) --level $(1) \
 	$(3)/ir/VDD.current.csv $(3)/ir/VSS.current.csv > $(4)/$(5) 2>&1; status=$$?; cat $(4)/$(5); exit $$status
 
-.PHONY: layout-checks layout-area layout-current layout-floorplan test-layout-checks
+.PHONY: layout-checks layout-area layout-current layout-floorplan test-layout-checks corridor-usage test-corridor-usage
 
 # Every check runs, and the target fails if one did
 layout-checks:
-	@status=0; for target in layout-area layout-current layout-floorplan; do \
+	@status=0; for target in layout-area layout-current layout-floorplan corridor-usage; do \
 		$(MAKE) --no-print-directory $$target || status=1; done; exit $$status
 
 # The top's totals take the partition's counts, so the partition goes first
@@ -41,6 +41,21 @@ layout-floorplan:
 	port=$$?; \
 	($(call layout_check,sre_top,$(BUILD)/sre_top/final/sre_top.def,checks/floorplan_check.tcl,$(LAYOUT_OUT),floorplan_sre_top.log,$(layout_block_lef))); \
 	top=$$?; exit $$((port | top))
+
+# Global-route demand across the corridor at the top region's west and east edges: $(call corridor_check,DB,LOG)
+corridor_check = mkdir -p $(LAYOUT_OUT); CORRIDOR_DB=$(1) FLOW_LEVEL=sre_top FLOW_BUILD=$(BUILD)/sre_top \
+	laypnr -exit -no_splash -threads $(LAYOUT_THREADS) checks/corridor_usage.tcl > $(LAYOUT_OUT)/$(2) 2>&1; \
+	status=$$?; grep "^corridor usage" $(LAYOUT_OUT)/$(2); exit $$status
+
+corridor-usage:
+	@$(call corridor_check,$(BUILD)/sre_top/10_grt.odb,corridor_usage.log)
+
+# Before global route the database has no guides, which the check must refuse
+test-corridor-usage:
+	@if ($(call corridor_check,$(BUILD)/sre_top/9_cts.odb,corridor_unrouted.log)) > /dev/null; then \
+		echo "corridor usage: passed a database without guides"; exit 1; fi
+	@grep -q "FAIL no guide crosses" $(LAYOUT_OUT)/corridor_unrouted.log
+	@echo "corridor usage: refused a database without guides, as it must"
 
 # Each check must refuse its small bad input with the expected line
 layout_test_out := $(LAYOUT_OUT)/tests
