@@ -554,6 +554,7 @@ package sre_test_pkg;
       camera holes;
       camera tail;
       camera disabled;
+      camera spread;
       block_t blocks[$];
       int lose[$];
       int none[$];
@@ -563,11 +564,14 @@ package sre_test_pkg;
       holes = env.add_camera(1, 256);
       tail = env.add_camera(2, 512);
       disabled = env.add_camera(3, 512);
+      spread = env.add_camera(3, 4);
       for (int k = 0; k < 4; k++) begin
         configure_port(k);
       end
+      choose_seed(3);
       configure_top(1, 10, 150, 3000);
       configure_camera(early_loss, 2, 2);
+      configure_camera(spread, 1, 1);
       configure_camera(holes, 3, 3);
       configure_camera(tail, 3, 3);
       configure_camera(disabled, 2, 2);
@@ -588,6 +592,25 @@ package sre_test_pkg;
       blocks.push_back(tail.add_block(block_id(tail.index, 1), 512, 6, 8));
       lose = '{5, 6, 7};
       send_block(tail, blocks[3], lose, none);
+
+      // Two holes in different rows of the bitmap. The camera answers nothing until it is asked for the second
+      // hole, which a round finds only by scanning on from the pointer past the first hole through a row with no
+      // clear bit.
+      spread.answer = 0;
+      blocks.push_back(spread.add_block(block_id(spread.index, 1), 4, 130, 8));
+      lose = '{5, 100};
+      send_block(spread, blocks[4], lose, none);
+      begin
+        longint deadline;
+        deadline = core_cycle + 40000;
+        while (!listed(100, spread.request_first) && core_cycle < deadline) begin
+          wait_cycles(8);
+        end
+        if (!listed(100, spread.request_first)) begin
+          fail("no request for packet 100 while packet 5 was missing");
+        end
+      end
+      spread.answer = 1;
 
       wait_released(blocks, 200000);
       first = '{9};
@@ -610,6 +633,12 @@ package sre_test_pkg;
       first = '{5};
       last = '{7};
       expect_requests(tail, first, last);
+      foreach (spread.request_first[i]) begin
+        if (spread.request_first[i] != spread.request_last[i] || spread.request_first[i] != 5 && spread.request_first[i] != 100) begin
+          fail($sformatf("camera %0d asked for packets %0d to %0d; only packets 5 and 100 are missing", spread.index,
+                         spread.request_first[i], spread.request_last[i]));
+        end
+      end
 
       // Timed-out releases: the window checks and sweeps right after the base jumps
       reg_write(NODE_TOP, 16'h0005, 32'd400);
