@@ -30,6 +30,11 @@ lef = "build/sre_port/views/sre_port.lef"
 gds = "build/sre_port/final/sre_port.gds"
 lib = { slow = "build/sre_port/views/sre_port_slow.lib", typical = "build/sre_port/views/sre_port_typ.lib", fast = "build/sre_port/views/sre_port_fast.lib" }
 
+# The kit's extra rules on a die of 13 mm2 take over an hour; they are left out as at a release, and the
+# partitions, which hold most of the logic, run them in their own sign-off
+[decks]
+extra_rules = false
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
