@@ -6,6 +6,7 @@ Each fault below comes with a concrete case, and the plan and the Interface
 were fixed as the table says. R1 to R14 come from the first review and S1 to
 S5 from a second review of the fixed plan. M1 to M3 come from the protocol
 models and T1 from the top's RTL work, and changed the plan in the same way.
+B1 and B2 are faults of the RTL that the bench found, fixed before the RTL freeze.
 Bench runs are named by their ``+test`` argument. The message
 model is one of the two Murphi models that ``make model`` runs (Protocol
 models).
@@ -189,3 +190,19 @@ models).
        is never requested and the block times out.
      - The timer runs per round and new packets do not restart it.
      - ``loss`` (hole at the end of a block while the next streams)
+   * - B1
+     - serious
+     - A copy of a packet reaches the top while a complete block's record
+       waits for its B responses. The packet processor was held for the
+       whole release, so the copy was decided after it and counted
+       NOT_OPEN instead of as a duplicate.
+     - The processor is held only in the cycle a release starts and while
+       a timed-out block's release runs (Interface, Release).
+     - ``duplicates``
+   * - B2
+     - moderate
+     - A frame of 14 to 16 bytes with a good MAC and EtherType was counted
+       as an Ethernet drop where the Interface gives an IPv4 drop, because
+       the parser judged the EtherType one edge before its beat.
+     - Frames that end on the EtherType's beat are judged on that beat.
+     - ``errors``
