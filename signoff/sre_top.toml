@@ -2,6 +2,9 @@
 include = "signoff/sre_top.limits.toml"
 design = "design.json"
 
+# The whole die of 13 mm2 and 157,000 cells, read flat, takes several times a block's tool time
+patience = 3
+
 [files]
 synth = "build/sre_top/synth/sre_top.v"
 def = "build/sre_top/final/sre_top.def"
