@@ -16,11 +16,12 @@ layout_check = mkdir -p $(4); FLOW_LEVEL=$(1) FLOW_DEF=$(2) CHECK_OUT=$(4) FLOW_
 current_check = mkdir -p $(4); python3 checks/current_density.py --lef $(layout_tech_lef) --def $(2) --level $(1) \
 	$(3)/ir/VDD.current.csv $(3)/ir/VSS.current.csv > $(4)/$(5) 2>&1; status=$$?; cat $(4)/$(5); exit $$status
 
-.PHONY: layout-checks layout-area layout-current layout-floorplan test-layout-checks corridor-usage test-corridor-usage
+.PHONY: layout-checks layout-area layout-current layout-floorplan test-layout-checks corridor-usage test-corridor-usage \
+	clock-report test-clock-report
 
 # Every check runs, and the target fails if one did
 layout-checks:
-	@status=0; for target in layout-area layout-current layout-floorplan corridor-usage; do \
+	@status=0; for target in layout-area layout-current layout-floorplan corridor-usage clock-report; do \
 		$(MAKE) --no-print-directory $$target || status=1; done; exit $$status
 
 # The top's totals take the partition's counts, so the partition goes first
@@ -56,6 +57,22 @@ test-corridor-usage:
 		echo "corridor usage: passed a database without guides"; exit 1; fi
 	@grep -q "FAIL no guide crosses" $(LAYOUT_OUT)/corridor_unrouted.log
 	@echo "corridor usage: refused a database without guides, as it must"
+
+# Insertion delay and skew of each clock, one session a corner: $(call clock_report,LEVEL,CORNER,DB,OUT)
+clock_report = mkdir -p $(4); FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) CLOCK_CORNER=$(2) CLOCK_DB=$(3) \
+	CLOCK_SPEF=$(BUILD)/$(1)/final/$(1)_$(2).spef CLOCK_OUT=$(4) \
+	laypnr -exit -no_splash -threads $(LAYOUT_THREADS) -log $(4)/$(1)_$(2).log checks/clock_report.tcl > /dev/null; \
+	status=$$?; grep "^clock report" $(4)/$(1)_$(2).log; exit $$status
+
+clock-report:
+	@status=0; for level in sre_port sre_top; do for corner in slow fast; do \
+		($(call clock_report,$${level},$${corner},$(BUILD)/$${level}/final/$${level}.odb,$(LAYOUT_OUT)/clocks)) || status=1; \
+		done; done; exit $$status
+
+# Before the tree each clock leaves its port on one net, which the report must refuse
+test-clock-report: $(BUILD)/sre_port/6_gpl.def
+	$(call expect_failure,$(call clock_report,sre_port,slow,$(BUILD)/sre_port/6_gpl.odb,$(layout_test_out)),\
+		clock report of a placement without a clock tree,FAIL core_clk drives,$(layout_test_out)/sre_port_slow.log)
 
 # Each check must refuse its small bad input with the expected line
 layout_test_out := $(LAYOUT_OUT)/tests
