@@ -39,7 +39,7 @@ step layout_checks make BUILD="$build" layout-checks
 step flat_timing make BUILD="$build" flat-timing
 
 # Each own check refuses its bad input
-step refusals make BUILD="$build" test-floorplan-check test-scan-shift-fails test-xprop-fails test-layout-checks test-flat-timing-corner test-corridor-usage
+step refusals make BUILD="$build" test-floorplan-check test-scan-shift-fails test-xprop-fails test-layout-checks test-flat-timing-corner test-corridor-usage test-clock-report
 
 [ -n "$failed_steps" ] && echo "failed steps:$failed_steps"
 echo "$passed passed, $failed failed"
