@@ -1,4 +1,4 @@
-# Testbench runs: make bench (Verilator, as the sign-off runs it) and make bench-poppy (the simulator Poppy)
+# Testbench runs: make bench (Verilator, as the sign-off runs it) and make bench-simulator (the simulator Poppy)
 
 BENCH_BUILD ?= $(BUILD)/bench
 BENCH_RUNS ?= workload loss duplicates sources boundaries errors exhaustion backpressure core_reset ring_reset
@@ -20,7 +20,7 @@ VERILATOR_BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-l
 	-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
 	--top-module sre_tb -o bench -j $(BENCH_JOBS)
 
-.PHONY: bench bench-build bench-poppy bench-lint
+.PHONY: bench bench-build bench-simulator bench-lint
 
 # The one kit cell in the RTL, a latch-based clock gate; sign-off models it from the Liberty itself
 $(BENCH_BUILD)/cells.sv:
@@ -62,7 +62,7 @@ bench: bench-build
 	done; \
 	[ $$failed -eq 0 ]
 
-bench-poppy: $(BENCH_BUILD)/files.f
+bench-simulator: $(BENCH_BUILD)/files.f
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 		log=$(BENCH_BUILD)/poppy_$$run.log; \

@@ -46,13 +46,13 @@ $(BUILD)/sre_port/equivalence/job.yaml: tools/equivalence.mk
 	printf '%s\n' "$$equivalence_job" > $@
 
 # Only exit 0 passes, because a real difference can also end as 2, no answer within the budget
-.PHONY: port-eqcheck test-eqcheck-fails
-port-eqcheck: $(equivalence_inputs)/ref.v $(equivalence_inputs)/sre_port.v $(BUILD)/sre_port/equivalence/job.yaml
+.PHONY: port-equivalence test-equivalence-fails
+port-equivalence: $(equivalence_inputs)/ref.v $(equivalence_inputs)/sre_port.v $(BUILD)/sre_port/equivalence/job.yaml
 	cd $(equivalence_dir) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
 	status=$$?; grep "Verdict" $(equivalence_dir)/eqcheck.out; exit $$status
 
 # The check must find a gate before rd_rsp_data[0] turned into its complement
-test-eqcheck-fails: $(equivalence_inputs)/ref.v $(equivalence_inputs)/sre_port.v $(BUILD)/sre_port/equivalence/job.yaml
+test-equivalence-fails: $(equivalence_inputs)/ref.v $(equivalence_inputs)/sre_port.v $(BUILD)/sre_port/equivalence/job.yaml
 	rm -rf $(equivalence_dir)/broken
 	mkdir -p $(equivalence_dir)/broken/in
 	cp $(equivalence_dir)/job.yaml $(equivalence_dir)/broken/
