@@ -30,8 +30,8 @@ step function_top signoff run signoff/sre_top.toml --only lock,design,bench,cove
 step function_port signoff run signoff/sre_port.toml --only lock,design,bench,coverage --out "$build/signoff/ci_port"
 step elaborate checks/elaborate_sizes.sh "$build/elaborate"
 step port_placement make port-gpl
-step port_equivalence make port-eqcheck
-step equivalence_refusal make test-eqcheck-fails
+step port_equivalence make port-equivalence
+step equivalence_refusal make test-equivalence-fails
 step port_early make port-early
 step top_early make top-early
 step floorplan make floorplan-check

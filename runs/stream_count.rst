@@ -4,7 +4,7 @@ Streams per port
 ``STREAMS_PER_PORT`` sets the number of stream contexts in each partition and
 the number of stream slots at the top. We synthesized both levels at the
 values below and chose the one that comes nearest the planned counts of
-16,000 cells per partition and 15,000 at the top. Counts are gatesyn's
+16,000 cells per partition and 15,000 at the top. Counts are the
 synthesized cells at the slow corner, before placement.
 
 =====  ==================  ==============  ==========================================
