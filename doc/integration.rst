@@ -84,6 +84,25 @@ for this block. The behaviour of a reset of one domain alone is in Interface,
 section Clocks and resets. The clock insertion delay into the block is in its
 Liberty views, and the chip's tree balances against it.
 
+The clock report (``make clock-report``) gives these arrivals from each
+clock pin of the block, on the routing_5 layouts with our extraction and
+without derates, in ns. The partition's registers are counted from its own
+clock pin.
+
+============================================  ==============  ==============
+Sinks                                         Slow            Fast
+============================================  ==============  ==============
+``core_clk``, top registers                   2.627 to 3.053  1.049 to 1.229
+``core_clk``, partition clock pins            1.109 to 1.189  0.427 to 0.481
+``core_clk``, partition registers             1.430 to 1.709  0.567 to 0.657
+``ring_clk``, top registers                   1.591 to 1.762  0.652 to 0.735
+``ring_clk``, partition clock pins            0.957 to 1.030  0.399 to 0.413
+============================================  ==============  ==============
+
+A partition register's arrival at the chip is its partition pin's arrival
+plus the partition's own figure, so at slow the partitions' registers see
+``core_clk`` from about 2.54 to 2.90 ns, within the span of the top's own.
+
 The port budgets are counted from the mean clock arrival at the block's port
 registers.
 

@@ -8,8 +8,10 @@ clock tree is not meaningful there. Routed runs are timed with the clock trees o
 Overflow counts tracks over the global route's adjusted capacity after repair, and DRC the detailed
 router's violations. Area is standard-cell area without the SRAMs, partitions or filler cells. The
 routing_1 run was timed on the extraction's nominal capacitance at both corners. The sign-off row gives
-the sign-off command's own figures on the routing_3 layout, with its extraction; DRC there is the
-router's checker run afresh (the kit's deck found nothing either).
+the sign-off command's own figures with its extraction, signoff_port_1 on the routing_3 layout,
+signoff_port_2 on routing_4 and signoff_port_3 and 4 on routing_5; DRC there is the router's checker run
+afresh (the kit's deck found nothing either). signoff_port_4 and signoff_top_1 ran on routing_5 as rebuilt
+on a new machine, which gave the same figures to the last digit. Each run has a record under its name.
 
 =====================  ========  ===========  ========  ========  =========  ========  ===  ========  ============
 Run                    Level     Stage        WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cells     Area (um2)
@@ -27,4 +29,11 @@ routing_2              sre_port  routed       +1.500    0.000     +0.073     3  
 routing_3              sre_port  routed       +1.112    0.000     +0.069     24        0    24,971    561,526
 routing_3              sre_top   routed       +0.153    0.000     +0.075     4         0    57,805    1,335,769
 signoff_port_1         sre_port  signed off   +1.351    0.000     +0.065               0    24,971    561,530
+routing_4              sre_port  routed       +1.483    0.000     +0.066     15        0    24,864    561,090
+routing_4              sre_top   routed       +0.245    0.000     +0.071     3         0    57,376    1,342,819
+signoff_port_2         sre_port  signed off   +1.457    0.000     +0.073               0
+routing_5              sre_port  routed       +1.161    0.000     +0.010     18        0    24,809    558,901
+routing_5              sre_top   routed       +0.054    0.000     +0.076     1         0    58,236    1,352,432
+signoff_port_3         sre_port  signed off   +1.144    0.000     +0.055               0    24,809    558,901
+signoff_port_4         sre_port  signed off   +1.144    0.000     +0.055               0    24,809    558,901
 =====================  ========  ===========  ========  ========  =========  ========  ===  ========  ============
