@@ -102,13 +102,18 @@ models).
        of the 284 tracks of a 60 um corridor.
      - Descriptor bus narrowed to 32 bits, about 260 nets. The corridor is
        about 100 um.
-     - The top's global route congestion at the corridor
+     - ``make corridor-usage`` on the global route of routing_5: 226 nets
+       on 228 of 486 tracks (47%) at the east cut, 188 nets on 204 tracks
+       (42%) at the west cut, in a corridor of 102.06 um. The whole top
+       kept 1 track of overflow after repair.
    * - R12
      - moderate
      - Clock, reset, test and ring pins in the middle of the partition's
        north edge fall over the SRAM stack, which blocks Metal1 to Metal4.
      - Every north-edge pin lies over the east column.
-     - ``make floorplan-check``, partition placement
+     - ``make floorplan-check`` on the placement, and ``make
+       layout-floorplan`` on the routed partition of routing_5: 147 north
+       pins, all east of x 799.6 um, the SRAM stack's east edge and its halo
    * - R13
      - moderate
      - TopMetal1 straps placed merely symmetric put VSS where the top has
@@ -122,7 +127,9 @@ models).
        budget while the hop between two partitions fails by 3.2 ns flat.
      - The ring is registered at the partition's pins like every other
        interface.
-     - Flat timing across the hierarchy in ``func``
+     - Flat timing across the hierarchy (flat_timing_2, on sign-off's
+       parasitics): the ring hops have +18.22 ns of setup at slow and
+       +0.393 ns of hold at fast in ``func``
    * - S1
      - serious
      - A second resend reply arrives after the window has moved 512 numbers
