@@ -66,7 +66,8 @@
       "+test=exhaustion",
       "+test=backpressure",
       "+test=core_reset",
-      "+test=ring_reset"
+      "+test=ring_reset",
+      "+test=release_race"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1727,6 +1727,146 @@ package sre_test_pkg;
       check_all_counters();
     endtask
 
+    // Release race: a late copy of a complete block's only payload packet, swept in time across the block's
+    // release. Packets of a released block are dropped at the partition, so the later the copy ends with
+    // respect to the release, the further along it is counted: a duplicate at the top (rank 0), NOT_OPEN at
+    // the top (rank 1) or DROP_NOT_OPEN at the partition (rank 2). Ranks must not fall as the copy comes later.
+    longint race_anchor;
+    longint race_lead[$];
+    int race_rank[$];
+    bit [31:0] race_counts[3];
+
+    // Counters read as they are, without the model
+    task read_raw(int node, bit [15:0] address, output bit [31:0] value);
+      ring_request request;
+      request = new(node, 0, address, 0);
+      ring_do(request);
+      value = request.read_data;
+      if (request.status != STATUS_DONE) begin
+        fail($sformatf("ring read of %h at node %0d: status %0d", address, node, request.status));
+      end
+    endtask
+
+    task race_trial(camera source, int number, int offset, output int rank);
+      block_t blocks[$];
+      frame copy;
+      bit [31:0] counts[3];
+      int moved;
+      context_model found;
+      configure_camera(source, 1, 1, 0);
+      while (core_cycle < race_anchor) begin
+        @(negedge pins.core_clk);
+      end
+      blocks.push_back(source.add_block(block_id(source.index, number), source.payload_size, 1, 8));
+      send_whole(source, blocks[0]);
+      copy = source.packet(blocks[0], 1);
+      copy.not_before = race_anchor + offset;
+      env.queue_frame(source.port, copy);
+      wait_released(blocks, 20000);
+      wait_quiet();
+
+      // Exactly one of the three counters moves for the copy
+      read_raw(node_of_port(source.port), 16'(16'h0010 + DROP_NOT_OPEN), counts[2]);
+      read_raw(NODE_TOP, 16'(16'h0010 + TOP_NOT_OPEN), counts[1]);
+      read_raw(NODE_TOP, 16'(16'h0010 + TOP_DUPLICATES), counts[0]);
+      rank = -1;
+      moved = 0;
+      foreach (counts[i]) begin
+        if (counts[i] != race_counts[i]) begin
+          moved += int'(counts[i] - race_counts[i]);
+          rank = i;
+        end
+        race_counts[i] = counts[i];
+      end
+      if (moved != 1) begin
+        fail($sformatf("block %0d: the copy moved the counters by %0d in all, expected 1", number, moved));
+      end
+
+      // The model follows the design's count, as for other packets that race a release
+      found = env.model.ports[source.port].contexts[source.context_index];
+      if (copy.outcome == ACCEPTED && rank == 2) begin
+        env.model.ports[source.port].good_packets--;
+        found.rx_packets--;
+      end else if (copy.outcome == DROP_NOT_OPEN && rank != 2) begin
+        env.model.ports[source.port].good_packets++;
+        found.rx_packets++;
+      end
+      env.model.ports[source.port].drops[DROP_NOT_OPEN] = int'(counts[2]);
+      env.model.top.counters[TOP_NOT_OPEN] = int'(counts[1]);
+      env.model.top.counters[TOP_DUPLICATES] = int'(counts[0]);
+      foreach (env.model.top.racing[i]) begin
+        env.model.top.racing[i] = 0;
+      end
+
+      // Lead of the completion record over the copy's last beat
+      race_lead.push_back(blocks[0].released_cycle - copy.taken_cycle);
+      race_rank.push_back(rank);
+      if (verbose) begin
+        note($sformatf("block %0d: copy at offset %0d, lead %0d, rank %0d", number, offset, race_lead[$], rank));
+      end
+      race_anchor = blocks[0].released_cycle + 2000;
+    endtask
+
+    task test_release_race();
+      camera source;
+      int number;
+      int early;
+      int late;
+      int middle;
+      int rank;
+      bit resolved;
+      source = env.add_camera(0, 8);
+      configure_port(0);
+      configure_top(0, 10, 1000, 60000, 0);
+      env.wire_timing[0] = 0;
+      env.beat_gap[0] = 1;
+      env.frame_gap[0] = 4;
+      foreach (race_counts[i]) begin
+        race_counts[i] = 0;
+      end
+      race_anchor = core_cycle + 200;
+      number = 1;
+
+      // The first block sets the pace of the others, which start a fixed time after each release
+      race_trial(source, number++, 1000, rank);
+
+      // Bisection for the first offset at which the partition drops the copy
+      early = 100;
+      late = 1000;
+      while (late - early > 1 && error_count < error_limit) begin
+        middle = (early + late) / 2;
+        race_trial(source, number++, middle, rank);
+        if (rank == 2) begin
+          late = middle;
+        end else begin
+          early = middle;
+        end
+      end
+
+      // Every offset close to the boundary
+      for (int offset = late - 6; offset <= late + 3; offset++) begin
+        race_trial(source, number++, offset, rank);
+      end
+
+      // Ranks against the lead, and a boundary found to one cycle
+      resolved = 0;
+      foreach (race_lead[a]) begin
+        foreach (race_lead[b]) begin
+          if (race_lead[a] > race_lead[b] && race_rank[a] > race_rank[b]) begin
+            fail($sformatf("a copy %0d cycles ahead of the completion record has rank %0d, one %0d cycles ahead rank %0d",
+                           race_lead[a], race_rank[a], race_lead[b], race_rank[b]));
+          end
+          if (race_lead[a] == race_lead[b] + 1 && race_rank[a] < 2 && race_rank[b] == 2) begin
+            resolved = 1;
+          end
+        end
+      end
+      if (!resolved) begin
+        fail("no two copies one cycle apart fall on both sides of the partition's release");
+      end
+      check_all_counters();
+    endtask
+
     // Traffic that keeps every port busy through a reset
     // Blocks on every camera in turn. Packet 2 is lost in each camera's block lossy, counted from 0.
     function void stream_blocks(camera sources[$], int count, int first_number, int lossy, int packets = 5);
@@ -2020,6 +2160,7 @@ package sre_test_pkg;
         "backpressure": test_backpressure();
         "core_reset": test_core_reset();
         "ring_reset": test_ring_reset();
+        "release_race": test_release_race();
         default: fail($sformatf("no run named %s", test));
       endcase
       wait_quiet();
