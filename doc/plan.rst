@@ -607,6 +607,8 @@ Run                 Traffic
                     in the first cycle after it
 ``ring_reset``      ring reset alone in mid-traffic, a ring access in the
                     first cycle after it
+``release_race``    a late copy of a block's only payload packet, moved one
+                    cycle at a time across the block's release on port 0
 ==================  ===========================================================
 
 The limits hold the line rate to at least 100% of what is offered on the
