@@ -1,7 +1,7 @@
 # Testbench runs: make bench (Verilator, as the sign-off runs it) and make bench-simulator (the simulator Poppy)
 
 BENCH_BUILD ?= $(BUILD)/bench
-BENCH_RUNS ?= workload loss duplicates sources boundaries errors exhaustion backpressure core_reset ring_reset
+BENCH_RUNS ?= workload loss duplicates sources boundaries errors exhaustion backpressure core_reset ring_reset release_race
 BENCH_PERIOD := 9.708
 BENCH_JOBS ?= 4
 
