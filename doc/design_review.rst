@@ -120,7 +120,11 @@ models).
        VDD in the MY copies, and continuing them shorts the rails.
      - VDD and VSS alternate at half the pitch, the pattern maps onto itself
        under MY, and partition origins lie on the pitch.
-     - The top's grid and LVS in sign-off, ``make floorplan-check``
+     - The top's grid and LVS in sign-off, ``make floorplan-check``. On
+       routing_5 the floorplan check finds 679 TopMetal1 straps on the
+       67.2 um pitch with VSS at half a pitch and the MY copies on the
+       pitch, and sign-off's grid check passes (signoff_top_1). The top's
+       LVS has no verdict yet.
    * - R14
      - moderate
      - With unregistered ring pins, each partition meets its 18 ns ring

@@ -36,4 +36,6 @@ routing_5              sre_port  routed       +1.161    0.000     +0.010     18 
 routing_5              sre_top   routed       +0.054    0.000     +0.076     1         0    58,236    1,352,432
 signoff_port_3         sre_port  signed off   +1.144    0.000     +0.055               0    24,809    558,901
 signoff_port_4         sre_port  signed off   +1.144    0.000     +0.055               0    24,809    558,901
+flat_timing_2          flat      routed       +0.143    0.000     +0.028
+signoff_top_1          sre_top   stopped      +0.056    0.000     +0.071
 =====================  ========  ===========  ========  ========  =========  ========  ===  ========  ============

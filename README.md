@@ -9,35 +9,71 @@ port partitions (`sre_port`) and a top level (`sre_top`), with 18 SRAMs. Each
 port's payload buffer is made of four 512x64 SRAMs, because the kit's release
 withdrew the 1024x64 macro.
 
-![Top level after routing](runs/pictures/routing_3_sre_top.png)
+![Top level after routing](runs/pictures/routing_5_sre_top.png)
 
-The routed top level of run routing_3: the partitions `u_port0` and
+The routed top level of run routing_5: the partitions `u_port0` and
 `u_port1` (named `g_port[0].u_port` and `g_port[1].u_port` in the netlist),
 the top region with its page table and bitmap, then `u_port2` and `u_port3`
 mirrored, under the north corridor.
 
-**Status: not signed off.** No level has a SIGNOFF PASS yet. The routed
-partition passed 24 of 29 checks in its first whole sign-off run, DRC and
-LVS among them; the top has been routed but not run through sign-off. What
-is open is listed in `signoff/pending`, in runs/runs.rst and below.
+**Status: not signed off.** The partition `sre_port` has a SIGNOFF PASS
+(run signoff_port_4). The top `sre_top` passed every check that its
+first whole run (signoff_top_1) judged, 23 of them with timing, crossings,
+gate-level simulation, grid, routing and power, and static IR in a run of
+its own, but that run was stopped after almost five hours without DRC, LVS,
+levels, mutants or the RTL proof. What is open is listed in `signoff/pending`, in runs/runs.rst and below.
+
+## RTL freeze
+
+The RTL is frozen at commit 5f866a5. Each later change to `rtl/` needs a
+reason from a sign-off report, a review finding or a failing test, named in
+its commit. runs/rtl_freeze.rst gives the counts and the outline in full.
+
+| Level | Synthesized cells | Placed cells | SRAMs |
+|---|---|---|---|
+| `sre_port` | 18,676 | 24,809 | 4 |
+| `sre_top` | 41,047 | 58,236 | 2 |
+| Whole block | 115,751 | 157,472 | 18 |
+
+| Outline | Width x height (um) | Area (um2) |
+|---|---|---|
+| Partition die (52% target, 51.25% routed) | 1,323.84 x 1,757.70 | 2,326,914 |
+| Top region, under the corridor | 1,767.36 x 1,787.94 | 3,159,970 |
+| North corridor | 7,103.04 x 102.06 | 724,936 |
+| Top die | 7,103.04 x 1,890.00 | 13,424,746 |
+
+The channels are 20.16 um within each pair of partitions and 10.08 um
+between a pair and the top region's rows.
 
 ## Open
 
-- Two bench runs fail and stay in as listed misses. In `duplicates` a copy
-  that reaches the top before its block's release is decided after it and
-  counted as NOT_OPEN, a fault of the top's RTL. In `errors` a 14- to 16-byte
-  frame with a good MAC and EtherType is counted as an Ethernet drop where
-  the specification gives an IPv4 drop, a fault of the parser. The top's mutants cannot run until every run passes.
-- Mutants at the partition level: 19 of 30 caught, against a bar of 26.
-- The fixes for structure, crossings and gate-level simulation of the
-  partition have not been through a whole sign-off run yet.
-- The top: no whole sign-off run, no flat timing across the hierarchy, no
-  IR drop with real feed points from the chip grid.
-- The partition's read select sits between the SRAM pairs, so 243 nets
-  cross the SRAM stack on TopMetal1 and its detailed route takes 20
-  minutes; a placement region in the east column is the next step.
-- CI takes about 30 minutes, above the 20-minute aim, because the top's
-  early check needs the routed partition's timing views.
+- The top's DRC, LVS, levels check, mutants and RTL-to-netlist proof have
+  no verdict yet (signoff_top_1, signoff/pending). The whole run was stopped
+  after 4 h 48 min, and runs of DRC and of LVS alone had not reached the
+  kit's decks after an hour of reading the layout.
+- The whole top run spends hours in the sign-off command's own process
+  (routing took 3 h, power 4 h, where power and IR alone took 8 minutes),
+  so `make signoff` from a clean checkout has not been run end to end in
+  one sitting. Its steps were run one by one on the same commit.
+- Four of the partition's mutants survive (90% and 95% against bars of
+  85% and 70%). runs/mutants_1.rst argues that the four, all in the
+  payload buffer's write entries, change nothing where the partition
+  stands, which only a test at the partition's own pins could settle.
+- Flat hold in `shift` at the fast corner is +0.028 ns on the ring node's
+  crossing inside `g_port[2].u_port`, where the partition alone has
+  +0.079 ns. It passes, with little margin.
+- Static IR drop is read with ideal supplies on every TopMetal1 pin. The
+  chip's TopMetal2 grid and its feed points are not modelled (Integration
+  notes, section Supply).
+- The top's DRC leaves out the kit's extra rules, which take over an hour
+  on a die of 13 mm2, and sign-off's DRC reports that density was not
+  checked at either level.
+- Skew at the port registers is judged by sign-off's clocks check. The
+  clock report of our own gives insertion delay and skew per clock and
+  level without a bar.
+- The cell count is twice the estimate (157,472 placed against about
+  79,000), and the outline is 3.76:1 against about 4:1, because the
+  partitions grew taller with their cells.
 - The partitions are instantiated as `g_port[k].u_port` rather than
   `u_port0` to `u_port3`.
 
@@ -45,20 +81,26 @@ is open is listed in `signoff/pending`, in runs/runs.rst and below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 9.708 ns (103 MHz) | partition +1.351 ns setup by sign-off; top +0.153 ns by our own extraction | signoff_port_1, routing_3 |
-| Hold, fast corner | 50 ps uncertainty | partition +0.065 ns by sign-off; top +0.075 ns by our own extraction | signoff_port_1, routing_3 |
-| Ring clock | 40 ns, asynchronous | crossings listed and bounded | constraints, signoff_port_1 |
-| Port budgets | MAC 3.9, AXI4 4.9, resend 4.4, ring 18 ns | early sign-off of both levels passes | `make port-early top-early` |
-| Line rate | 100% on all four ports | 100.00% | bench `+test=workload` (8 of 10 runs pass) |
-| Read latency | at most 7 cycles | 6 cycles | bench `+test=workload` |
-| Utilization | 52% in each partition | 51.4% routed | signoff_port_1 |
-| Channels | at most 30 um | 20.16 um | placement_3 |
-| Outline | about 4:1 | 4.20:1 | placement_3 |
-| Scan | 16 balanced chains per level | 16 chains of 268 or 269 (partition) and 798 (top) | placement_4 |
-| Layers | Metal1 to TopMetal1 | floorplan check and sign-off routing pass | placement_4, signoff_port_1 |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.04% fed over its own straps; top not measured | signoff_port_1 |
-| DRC and LVS | kit decks, no waiver | partition clean; top not run | signoff_port_1 |
-| Cells | about 79,000 placed, 18 SRAMs | 4 x 24,971 + 57,805 = 157,689 routed, 18 SRAMs | routing_3 |
+| Core clock, slow corner | 9.708 ns (103 MHz) | partition +1.144 ns setup by sign-off; top +0.056 ns by sign-off; flat +0.143 ns | signoff_port_4, signoff_top_1, flat_timing_2 |
+| Hold, fast corner | 50 ps uncertainty | partition +0.055 ns by sign-off; top +0.071 ns by sign-off; flat +0.071 ns in `func`, +0.028 ns in `shift` | signoff_port_4, signoff_top_1, flat_timing_2 |
+| Ring clock | 40 ns, asynchronous | 90 crossings in the partition by their listed schemes; ring hop flat +18.22 ns setup, +0.393 ns hold | signoff_port_4, flat_timing_2 |
+| Port budgets | MAC 3.9, AXI4 4.9, resend 4.4, ring 18 ns | partition and top timed against them by sign-off | signoff_port_4, signoff_top_1 |
+| Clock trees | balanced to the partitions' views | `core_clk` at slow: partition registers 1.430 to 1.709 ns; top registers 2.627 to 3.053 ns, partition pins 1.109 to 1.189 ns | `make clock-report` on routing_5 |
+| Line rate | 100% on all four ports | 100.00% | bench `+test=workload`, signoff_port_4 |
+| Read latency | at most 7 cycles | 6 cycles | bench `+test=workload`, signoff_port_4 |
+| Coverage | 90% of lines and branches | 98.0% of lines, 97.2% of branches (partition) | signoff_port_4 |
+| Mutants | sign-off's bars | partition 27 of 30 and 19 of 20 in control logic; top 96.7% and 90% in CI | mutants_1, CI |
+| Utilization | 52% in each partition | 51.25% routed | signoff_port_4, `make layout-area` |
+| Channels | at most 30 um | 20.16 and 10.08 um | `make layout-area` on routing_5 |
+| Outline | about 4:1 | 3.76:1 | routing_5 |
+| Scan | 16 balanced chains per level | 16 chains of 339 or 340 (partition) and 822 or 823 (top), 80 chains at the top's ports; every chain shifts | `make scan-shift` on routing_5 |
+| Reset | no control output unknown after reset | 5 partition and 16 top outputs known, RTL and routed netlists | `make xprop` on routing_5 |
+| Corridor | no overflow at its ends | 47% of the tracks at the east cut, 42% at the west, 102.06 um high | `make corridor-usage` on routing_5 |
+| Layers | Metal1 to TopMetal1 | floorplan check of both routed levels passes | `make layout-floorplan` on routing_5 |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.033%, fed over its TopMetal1 pins; top 0.054%, fed the same way | signoff_port_4, signoff_top_1 |
+| Current density | the technology LEF's limits | worst 21.3% of the limit at the top and 14.3% in the partition, both on Metal1 | `make layout-current` on signoff_port_4 and signoff_top_1 |
+| DRC and LVS | kit decks, no waiver | partition clean with the main and extra rules; top not judged yet | signoff_port_4, signoff_top_1 |
+| Cells | about 79,000 placed, 18 SRAMs | 4 x 24,809 + 58,236 = 157,472 placed, 18 SRAMs | `make layout-area` on routing_5 |
 
 The cell count is twice the estimate, mostly from the top's per-stream
 registers and the partition's leader queues; runs/stream_count.rst gives the
@@ -68,11 +110,14 @@ counts at each stream count tried and why four streams per port was chosen.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI steps: lock, bench and mutants, elaboration at 4, 8, 9 and 12 streams per port, the partition through placement, its equivalence check, early sign-off of both levels, the floorplan checks |
-| `make bench` | the ten bench runs in Verilator, `make bench-poppy` in the simulator |
+| `make test` | the CI steps: lock, bench, coverage and mutants, elaboration at 4, 8, 9 and 12 streams per port, the partition through global placement, its equivalence check, early sign-off of both levels, the floorplan checks and the refusals of the own checks |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then every own check below and their refusals |
+| `make port-final port-views top-final` | the partition to GDS, its abstract and per-corner timing views, then the top to GDS |
+| `make scan-shift xprop` | scan shift through every chain, and the four-state reset simulation, on the routed netlists of both levels |
+| `make flat-timing` | the top timed flat with the partition's netlist and parasitics in each copy, in both modes at slow and fast |
+| `make layout-checks` | utilization, channels, cell and SRAM counts, current density, the floorplan check of the routed layouts, the corridor's global-route demand and the clock report |
+| `make bench` | the eleven bench runs in Verilator, `make bench-simulator` in the simulator |
 | `make model` | the two Murphi models of the window, resend and release rules (installs rumur; not in CI) |
-| `make port-place top-place` | both levels through detailed placement |
-| `make port-final top-final` | both levels through routing and GDS |
 | `make elaborate` | elaboration at several values of `STREAMS_PER_PORT` |
 
 The build writes to `build/`. Everything in it is made again from committed
