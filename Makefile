@@ -14,7 +14,8 @@ BUILD ?= build
 -include tools/layout.mk
 -include tools/flat_timing.mk
 
-.PHONY: help test elaborate signoff-function lock signoff
+.PHONY: help test elaborate signoff-function lock signoff kit-drc-top test-kit-drc-fails \
+	partition-levels test-partition-levels-fails
 
 test:
 	checks/ci.sh
@@ -38,3 +39,32 @@ elaborate:
 signoff-function:
 	signoff run signoff/sre_top.toml --only lock,design,bench --out $(BUILD)/signoff/function_top
 	signoff run signoff/sre_port.toml --only lock,design,bench --out $(BUILD)/signoff/function_port
+
+# The kit's own DRC runner on the top's GDS, main rules without the extra ones and density, as
+# sign-off's DRC of the top is configured; it stands in while sign-off's DRC has no verdict there
+kit-drc-top:
+	checks/kit_drc.sh $(BUILD)/sre_top/final/sre_top.gds sre_top $(BUILD)/checks/kit_drc_top 8
+
+# The same script must refuse a GDS that breaks the kit's Metal1 width and spacing rules
+test-kit-drc-fails:
+	@mkdir -p $(BUILD)/checks/kit_drc_bad
+	@$${PYTHON_EXE:-python3} tests/cases/kit_drc/bad_metal1.py $(BUILD)/checks/kit_drc_bad/bad_metal1.gds
+	@if checks/kit_drc.sh $(BUILD)/checks/kit_drc_bad/bad_metal1.gds bad_metal1 $(BUILD)/checks/kit_drc_bad/run 2 \
+		> $(BUILD)/checks/kit_drc_bad/check.log 2>&1; then echo "kit DRC: passed a bad GDS"; exit 1; fi
+	@grep -q "^FAIL: 2 markers" $(BUILD)/checks/kit_drc_bad/check.log || { echo "kit DRC: no count of 2 markers"; cat $(BUILD)/checks/kit_drc_bad/check.log; exit 1; }
+	@grep -q "M1.b: 1" $(BUILD)/checks/kit_drc_bad/check.log || { echo "kit DRC: no Metal1 spacing marker"; exit 1; }
+	@echo "kit DRC of a GDS with Metal1 width and spacing faults: refused, as it must"
+
+# The partition's whole sign-off run must have passed on the GDS that the top merges and on this
+# RTL; it stands in while sign-off's levels check has no verdict at the top
+partition-levels:
+	python3 checks/partition_levels.py $(BUILD)/signoff/sre_port/report.json $(BUILD)/sre_port/final/sre_port.gds
+
+# The same script must refuse a partial run whose GDS and RTL differ from the files it names
+test-partition-levels-fails:
+	@mkdir -p $(BUILD)/checks
+	@if python3 checks/partition_levels.py tests/cases/partition_levels/report.json tests/cases/partition_levels/part.gds \
+		> $(BUILD)/checks/partition_levels_bad.log 2>&1; then echo "partition levels: passed a bad report"; exit 1; fi
+	@for line in "FAIL: verdict PARTIAL" "FAIL: checks not run: drc" "FAIL: rtl/sre_pkg.sv differs" "FAIL: tests/cases/partition_levels/part.gds differs"; do \
+		grep -q "^$$line" $(BUILD)/checks/partition_levels_bad.log || { echo "partition levels: no line '$$line'"; exit 1; }; done
+	@echo "partition levels of a partial run on other files: refused, as it must"
