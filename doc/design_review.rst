@@ -123,8 +123,9 @@ models).
      - The top's grid and LVS in sign-off, ``make floorplan-check``. On
        routing_5 the floorplan check finds 679 TopMetal1 straps on the
        67.2 um pitch with VSS at half a pitch and the MY copies on the
-       pitch, and sign-off's grid check passes (signoff_top_1). The top's
-       LVS has no verdict yet.
+       pitch, and sign-off's grid check passes (signoff_top_1 and
+       signoff_top_2). The top's LVS has no verdict: both whole top runs
+       were stopped before it, and it stands in the pending list.
    * - R14
      - moderate
      - With unregistered ring pins, each partition meets its 18 ns ring

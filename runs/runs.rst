@@ -11,7 +11,10 @@ routing_1 run was timed on the extraction's nominal capacitance at both corners.
 the sign-off command's own figures with its extraction, signoff_port_1 on the routing_3 layout,
 signoff_port_2 on routing_4 and signoff_port_3 and 4 on routing_5; DRC there is the router's checker run
 afresh (the kit's deck found nothing either). signoff_port_4 and signoff_top_1 ran on routing_5 as rebuilt
-on a new machine, which gave the same figures to the last digit. Each run has a record under its name.
+on a new machine, which gave the same figures to the last digit. signoff_top_2 ran on the same layout and
+wrote no figures, since it was stopped; its record gives the checks it passed. kit_drc_top_1, in the same
+record, is the kit's DRC runner on the top alone: 53,760 markers, and stopped before its filler tables ended. Each run has a record under
+its name.
 
 =====================  ========  ===========  ========  ========  =========  ========  ===  ========  ============
 Run                    Level     Stage        WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cells     Area (um2)
@@ -38,4 +41,6 @@ signoff_port_3         sre_port  signed off   +1.144    0.000     +0.055        
 signoff_port_4         sre_port  signed off   +1.144    0.000     +0.055               0    24,809    558,901
 flat_timing_2          flat      routed       +0.143    0.000     +0.028
 signoff_top_1          sre_top   stopped      +0.056    0.000     +0.071
+signoff_top_2          sre_top   stopped
+kit_drc_top_1          sre_top   stopped
 =====================  ========  ===========  ========  ========  =========  ========  ===  ========  ============

@@ -17,11 +17,18 @@ the top region with its page table and bitmap, then `u_port2` and `u_port3`
 mirrored, under the north corridor.
 
 **Status: not signed off.** The partition `sre_port` has a SIGNOFF PASS
-(run signoff_port_4). The top `sre_top` passed every check that its
-first whole run (signoff_top_1) judged, 23 of them with timing, crossings,
-gate-level simulation, grid, routing and power, and static IR in a run of
-its own, but that run was stopped after almost five hours without DRC, LVS,
-levels, mutants or the RTL proof. What is open is listed in `signoff/pending`, in runs/runs.rst and below.
+(run signoff_port_4). The top `sre_top` has passed every check that the
+sign-off command has judged there: 25 in its second whole run
+(signoff_top_2, with timing, crossings, gate-level simulation, grid,
+routing, power and mutants), and the RTL-to-netlist proof and static IR
+in runs of their own. No whole top run has ended: both were stopped, after
+4 h 48 min and 4 h 13 min, with DRC, LVS, levels and the record still
+unjudged, and the second had grown to 42 GB of the machine's 47. These
+four stand in `signoff/pending` with reasons that begin with `tool:`, and
+checks of our own stand in where we have one: the kit's own DRC runner on
+the top's GDS (`make kit-drc-top`) and a check that the partition's whole
+run passed on this GDS and RTL (`make partition-levels`). Nothing stands in
+for the top's LVS yet. What is open is listed in runs/runs.rst and below.
 
 ## RTL freeze
 
@@ -47,14 +54,24 @@ between a pair and the top region's rows.
 
 ## Open
 
-- The top's DRC, LVS, levels check, mutants and RTL-to-netlist proof have
-  no verdict yet (signoff_top_1, signoff/pending). The whole run was stopped
-  after 4 h 48 min, and runs of DRC and of LVS alone had not reached the
-  kit's decks after an hour of reading the layout.
-- The whole top run spends hours in the sign-off command's own process
-  (routing took 3 h, power 4 h, where power and IR alone took 8 minutes),
-  so `make signoff` from a clean checkout has not been run end to end in
-  one sitting. Its steps were run one by one on the same commit.
+- The top's DRC, LVS, levels check and record have no verdict from the
+  sign-off command (signoff_top_1, signoff_top_2, signoff/pending). A
+  whole top run spends hours in the command's own process: the RTL proof,
+  which passes alone in 174 s, had no verdict after 4 h 13 min in the whole
+  run, and power, 150 s alone, came after 3 h 9 min. Its DRC and LVS were
+  still reading the layout when the runs were stopped. The own stand-ins
+  are recorded in runs/signoff_top_2.rst: the kit's DRC runner found
+  53,760 Metal1 pin off-grid markers (4,608 in the kit's SRAM cells, the
+  rest not yet located) and did not finish its filler tables, so it fails;
+  the partition's whole run passes the levels stand-in; the top's LVS has
+  no stand-in.
+- Because of that, `make signoff` from a clean checkout has not been run
+  end to end in one sitting. Its steps were run one by one on the same
+  layout.
+- Three of the top's mutants survive in sign-off's whole run (29, 93 and
+  101 in runs/signoff_top_2.rst): the page table's test-mode read, the
+  GVSP length check in one partition copy, and bit 24 of a ring-node
+  counter. No test kills them yet.
 - Four of the partition's mutants survive (90% and 95% against bars of
   85% and 70%). runs/mutants_1.rst argues that the four, all in the
   payload buffer's write entries, change nothing where the partition
@@ -89,7 +106,7 @@ between a pair and the top region's rows.
 | Line rate | 100% on all four ports | 100.00% | bench `+test=workload`, signoff_port_4 |
 | Read latency | at most 7 cycles | 6 cycles | bench `+test=workload`, signoff_port_4 |
 | Coverage | 90% of lines and branches | 98.0% of lines, 97.2% of branches (partition) | signoff_port_4 |
-| Mutants | sign-off's bars | partition 27 of 30 and 19 of 20 in control logic; top 96.7% and 90% in CI | mutants_1, CI |
+| Mutants | sign-off's bars | partition 27 of 30 and 19 of 20 in control logic; top 29 of 30 and 18 of 20 | mutants_1, signoff_top_2 |
 | Utilization | 52% in each partition | 51.25% routed | signoff_port_4, `make layout-area` |
 | Channels | at most 30 um | 20.16 and 10.08 um | `make layout-area` on routing_5 |
 | Outline | about 4:1 | 3.76:1 | routing_5 |
@@ -97,9 +114,9 @@ between a pair and the top region's rows.
 | Reset | no control output unknown after reset | 5 partition and 16 top outputs known, RTL and routed netlists | `make xprop` on routing_5 |
 | Corridor | no overflow at its ends | 47% of the tracks at the east cut, 42% at the west, 102.06 um high | `make corridor-usage` on routing_5 |
 | Layers | Metal1 to TopMetal1 | floorplan check of both routed levels passes | `make layout-floorplan` on routing_5 |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.033%, fed over its TopMetal1 pins; top 0.054%, fed the same way | signoff_port_4, signoff_top_1 |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.033%, fed over its TopMetal1 pins; top 0.054% (0.644 mV), fed the same way | signoff_port_4, top_power_ir in signoff_top_2 |
 | Current density | the technology LEF's limits | worst 21.3% of the limit at the top and 14.3% in the partition, both on Metal1 | `make layout-current` on signoff_port_4 and signoff_top_1 |
-| DRC and LVS | kit decks, no waiver | partition clean with the main and extra rules; top not judged yet | signoff_port_4, signoff_top_1 |
+| DRC and LVS | kit decks, no waiver | partition clean with the main and extra rules; top not judged by sign-off; the kit's runner alone found 53,760 Metal1 pin off-grid markers, 4,608 of them in the kit's SRAM cells, and did not finish its filler tables | signoff_port_4, signoff_top_2, kit_drc_top_1 |
 | Cells | about 79,000 placed, 18 SRAMs | 4 x 24,809 + 58,236 = 157,472 placed, 18 SRAMs | `make layout-area` on routing_5 |
 
 The cell count is twice the estimate, mostly from the top's per-stream
@@ -115,6 +132,8 @@ counts at each stream count tried and why four streams per port was chosen.
 | `make port-final port-views top-final` | the partition to GDS, its abstract and per-corner timing views, then the top to GDS |
 | `make scan-shift xprop` | scan shift through every chain, and the four-state reset simulation, on the routed netlists of both levels |
 | `make flat-timing` | the top timed flat with the partition's netlist and parasitics in each copy, in both modes at slow and fast |
+| `make kit-drc-top` | the kit's own DRC runner on the top's GDS, main rules, standing in for sign-off's DRC there |
+| `make partition-levels` | whether the partition's whole sign-off run passed on the GDS that the top merges and on this RTL |
 | `make layout-checks` | utilization, channels, cell and SRAM counts, current density, the floorplan check of the routed layouts, the corridor's global-route demand and the clock report |
 | `make bench` | the eleven bench runs in Verilator, `make bench-simulator` in the simulator |
 | `make model` | the two Murphi models of the window, resend and release rules (installs rumur; not in CI) |
