@@ -43,7 +43,7 @@ signoff-function:
 # The kit's own DRC runner on the top's GDS, main rules without the extra ones and density, as
 # sign-off's DRC of the top is configured; it stands in while sign-off's DRC has no verdict there
 kit-drc-top:
-	checks/kit_drc.sh $(BUILD)/sre_top/final/sre_top.gds sre_top $(BUILD)/checks/kit_drc_top 8
+	checks/kit_drc.sh $(BUILD)/sre_top/final/sre_top.gds sre_top $(BUILD)/checks/kit_drc_top 7 4
 
 # The same script must refuse a GDS that breaks the kit's Metal1 width and spacing rules
 test-kit-drc-fails:

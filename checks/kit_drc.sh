@@ -5,27 +5,30 @@
 # is configured, then counts the markers in every report database that the runs wrote.
 #
 # The tables are the runner's own: one for each rule file under its rule_decks folders feol,
-# beol, geometry, pin and forbidden. On the top's 13 mm2 the Activ and GatPoly filler tables need
-# about 40 GB each, and two of them beside the rest ran the machine out of memory, so those two
-# run one at a time, beside the other tables, which run in parallel parts.
+# beol, geometry, pin and forbidden. Over 1 mm2 the kit's deck checks the filler tables in tiles,
+# one tile a thread. On the top's 13 mm2, the Activ filler table at the runner's default of one
+# thread a core held 23 GB and 63 GB of swap and had not ended after 13 minutes, and the Metal
+# filler table held 12 GB, so those tables run one at a time with HEAVY_THREADS threads, beside the
+# other tables, which run in PARTS parallel parts of two threads each.
 #
 # It passes only when every run ended with status 0, the log names every table as completed,
 # no log reports an exception, every report database can be read, and all of them hold zero
 # items. Anything else fails.
 #
-# usage: checks/kit_drc.sh GDS TOPCELL OUTDIR [PARTS]
+# usage: checks/kit_drc.sh GDS TOPCELL OUTDIR [PARTS [HEAVY_THREADS]]
 set -u
 if [ $# -lt 3 ]; then
-  echo "usage: $0 GDS TOPCELL OUTDIR [PARTS]" >&2
+  echo "usage: $0 GDS TOPCELL OUTDIR [PARTS [HEAVY_THREADS]]" >&2
   exit 2
 fi
 gds=$1
 top=$2
 out=$3
 parts=${4:-8}
+heavy_threads=${5:-4}
 decks=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.tech/klayout/tech/drc
 runner=$decks/run_drc.py
-heavy="activfiller gatpolyfiller"
+heavy="activfiller gatpolyfiller metalnfiller"
 
 [ -f "$gds" ] || { echo "FAIL: no GDS at $gds"; exit 1; }
 [ -f "$runner" ] || { echo "FAIL: the kit's DRC runner is missing at $runner"; exit 1; }
@@ -53,8 +56,8 @@ run() {  # run NAME PARTS TABLE-OPTIONS...
 }
 
 start=$SECONDS
-run parts "$parts" $light &
-(for t in $heavy; do run "$t" 1 --table="$t"; done) &
+run parts "$parts" --density_thr=2 $light &
+(for t in $heavy; do run "$t" 1 --density_thr="$heavy_threads" --table="$t"; done) &
 wait
 cat "$out/status.txt"
 
