@@ -84,8 +84,8 @@ While sign-off's DRC has no verdict at the top, ``make kit-drc-top`` runs the ki
 runner on the same GDS, with the main rules and without the extra rules and density, as sign-off's DRC
 of the top is configured (``[decks] extra_rules = false``). ``make test-kit-drc-fails`` shows the script
 refusing a GDS with one Metal1 width and one Metal1 spacing fault (two markers, M1.a and M1.b).
-Its result on the top, run kit_drc_top_1 from commit 40d0ffb with 7 parts of two threads and the
-filler tables at four threads, was stopped unfinished, so it is a FAIL:
+Its result on the top, run kit_drc_top_1 with the script of commit 94981af (7 parts of two threads and the
+filler tables at four threads), was stopped unfinished, so it is a FAIL:
 
 - 34 tables ran in parts and ended after 3,224 s with the runner's status 1. Their only markers are
   53,760 of ``metal1_pin_Offgrid`` (rule 3.1, a 5 nm drawing grid): 3,072 reported in the kit's cell
