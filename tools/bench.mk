@@ -1,7 +1,8 @@
 # Testbench runs: make bench (Verilator, as the sign-off runs it) and make bench-simulator (the simulator Poppy)
 
 BENCH_BUILD ?= $(BUILD)/bench
-BENCH_RUNS ?= workload loss duplicates sources boundaries errors exhaustion backpressure core_reset ring_reset release_race
+# The runs that design.json lists, in its order
+BENCH_RUNS ?= $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_PERIOD := 9.708
 BENCH_JOBS ?= 4
 

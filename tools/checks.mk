@@ -90,3 +90,33 @@ test-xprop-fails:
 	@grep -q 'XPROP desc_valid: unknown at core cycle [0-9]*, after power-up reset' $(CHECKS_BUILD)/tests/xprop_active_unreset/xprop.log
 	@grep -q '^XPROP FAIL 1 of 5 control outputs unknown' $(CHECKS_BUILD)/tests/xprop_active_unreset/xprop.log
 	@echo "four-state check refused the busy flag without reset, as it must"
+
+# Carry of the top ring node's event counters past bit 23, which no run of the sign-off bench reaches:
+# $(1) folder, $(2) sources
+counter_rtl := rtl/sre_pkg.sv $(sort $(wildcard rtl/common/*.sv)) rtl/top/top_ring_node.sv
+define counter_carry
+mkdir -p $(1) && \
+	printf '%s\n' $(2) checks/counter_carry_tb.sv > $(1)/files.f && \
+	{ $(call checks_simulate,$(1),counter_carry_tb,,counter); status=$$?; \
+	{ grep -E '^COUNTER (PASS|FAIL)|ERROR' $(1)/counter.log || tail -n 5 $(1)/counter.log; } | sed 's|^|$(notdir $(1)): |'; \
+	[ $$status -eq 0 ]; } && \
+	grep -q '^COUNTER PASS' $(1)/counter.log
+endef
+
+.PHONY: counter-carry test-counter-carry-fails
+
+counter-carry:
+	@$(call counter_carry,$(CHECKS_BUILD)/counter_carry,$(counter_rtl))
+
+# The check must fail on a copy of the ring node whose increment loses bit 24
+counter_case := $(CHECKS_BUILD)/tests/counter_bit24_stuck
+test-counter-carry-fails:
+	@mkdir -p $(counter_case)
+	@sed "s/counter\[index\] <= counter\[index\] + 1'b1;/counter[index] <= (counter[index] + 1'b1) \& ~32'h0100_0000;/" \
+		rtl/top/top_ring_node.sv > $(counter_case)/top_ring_node.sv
+	@grep -q "& ~32'h0100_0000;" $(counter_case)/top_ring_node.sv || { echo "the case's edit found no increment"; exit 1; }
+	@if ($(call counter_carry,$(counter_case),$(subst rtl/top/top_ring_node.sv,$(counter_case)/top_ring_node.sv,$(counter_rtl)))); then \
+		echo "counter check passed a counter that loses bit 24"; exit 1; fi
+	@grep -q 'ERROR: counter 0 reads 00000025 after 16777253 events, expected 01000025' $(counter_case)/counter.log
+	@grep -q '^COUNTER FAIL: 9 errors' $(counter_case)/counter.log
+	@echo "counter check refused the counter that loses bit 24, as it must"
