@@ -60,7 +60,8 @@
       "+test=backpressure",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=release_race"
+      "+test=release_race",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

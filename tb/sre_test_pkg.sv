@@ -2147,6 +2147,41 @@ package sre_test_pkg;
       void'(env.model.access(node, 1, request.address, request.data, value, known));
     endtask
 
+    // The test mode's memory path: with test_mode high and scan_en low, a read of a memory returns the
+    // last word written to it, and the macro still stores every write. The page table is the memory
+    // that the ring reads, so each pattern is written to one entry and read back from another.
+    task test_test_mode();
+      bit [31:0] patterns[$] = '{32'h8000_0001, 32'h7fff_fffe, 32'ha5a5_5a5a, 32'h5a5a_a5a5, 32'h0000_0000,
+                                 32'hffff_ffff};
+      bit [31:0] value;
+      foreach (patterns[k]) begin
+        reg_write(NODE_TOP, 16'h0006, 32'(k));
+        reg_write(NODE_TOP, 16'h0007, ~patterns[k]);
+      end
+      pins.test_mode = 1'b1;
+      wait_cycles(4);
+      foreach (patterns[k]) begin
+        reg_write(NODE_TOP, 16'h0006, 32'(100 + k));
+        reg_write(NODE_TOP, 16'h0007, patterns[k]);
+        // Entry k holds the complement; the read must give the word just written
+        reg_write(NODE_TOP, 16'h0006, 32'(k));
+        read_raw(NODE_TOP, 16'h0007, value);
+        if (value != patterns[k]) begin
+          fail($sformatf("test mode: page table entry %0d reads %h, expected the last write %h", k, value,
+                         patterns[k]));
+        end
+      end
+      pins.test_mode = 1'b0;
+      wait_cycles(4);
+      // Out of test mode the macro answers again, with what each write stored
+      foreach (patterns[k]) begin
+        reg_write(NODE_TOP, 16'h0006, 32'(k));
+        reg_check(NODE_TOP, 16'h0007, ~patterns[k]);
+        reg_write(NODE_TOP, 16'h0006, 32'(100 + k));
+        reg_check(NODE_TOP, 16'h0007, patterns[k]);
+      end
+    endtask
+
     task run(string test);
       startup(test == "core_reset");
       case (test)
@@ -2161,6 +2196,7 @@ package sre_test_pkg;
         "core_reset": test_core_reset();
         "ring_reset": test_ring_reset();
         "release_race": test_release_race();
+        "test_mode": test_test_mode();
         default: fail($sformatf("no run named %s", test));
       endcase
       wait_quiet();
