@@ -35,7 +35,8 @@ step equivalence_refusal make test-equivalence-fails
 step port_early make port-early
 step top_early make top-early
 step floorplan make floorplan-check
-step check_refusals make test-scan-shift-fails test-xprop-fails test-layout-checks test-clock-report test-kit-drc-fails test-partition-levels-fails
+step counter_carry make counter-carry
+step check_refusals make test-scan-shift-fails test-xprop-fails test-layout-checks test-clock-report test-kit-drc-fails test-partition-levels-fails test-counter-carry-fails
 
 [ -n "$failed_steps" ] && echo "failed steps:$failed_steps"
 echo "$passed passed, $failed failed"

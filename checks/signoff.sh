@@ -37,6 +37,7 @@ step scan_shift make BUILD="$build" scan-shift
 step reset_states make BUILD="$build" xprop
 step layout_checks make BUILD="$build" layout-checks
 step flat_timing make BUILD="$build" flat-timing
+step counter_carry make BUILD="$build" counter-carry
 
 # Own stand-ins for the top's DRC and levels checks, which the sign-off command has not judged
 step kit_drc_top make BUILD="$build" kit-drc-top
@@ -44,7 +45,7 @@ step partition_levels make BUILD="$build" partition-levels
 
 # Each own check refuses its bad input
 step refusals make BUILD="$build" test-floorplan-check test-scan-shift-fails test-xprop-fails test-layout-checks test-flat-timing-corner test-corridor-usage test-clock-report \
-  test-kit-drc-fails test-partition-levels-fails
+  test-kit-drc-fails test-partition-levels-fails test-counter-carry-fails
 
 [ -n "$failed_steps" ] && echo "failed steps:$failed_steps"
 echo "$passed passed, $failed failed"
