@@ -45,15 +45,17 @@ signoff-function:
 kit-drc-top:
 	checks/kit_drc.sh $(BUILD)/sre_top/final/sre_top.gds sre_top $(BUILD)/checks/kit_drc_top 7 4
 
-# The same script must refuse a GDS that breaks the kit's Metal1 width and spacing rules
+# The same script must refuse a GDS that breaks the kit's Metal1 width and spacing rules, and a Metal5
+# strip drawn inside a kit SRAM, while it keeps that SRAM's own markers apart
+kit_drc_sram := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 test-kit-drc-fails:
 	@mkdir -p $(BUILD)/checks/kit_drc_bad
-	@$${PYTHON_EXE:-python3} tests/cases/kit_drc/bad_metal1.py $(BUILD)/checks/kit_drc_bad/bad_metal1.gds
+	@$${PYTHON_EXE:-python3} tests/cases/kit_drc/bad_metal1.py $(BUILD)/checks/kit_drc_bad/bad_metal1.gds $(kit_drc_sram)
 	@if checks/kit_drc.sh $(BUILD)/checks/kit_drc_bad/bad_metal1.gds bad_metal1 $(BUILD)/checks/kit_drc_bad/run 2 \
 		> $(BUILD)/checks/kit_drc_bad/check.log 2>&1; then echo "kit DRC: passed a bad GDS"; exit 1; fi
-	@grep -q "^FAIL: 2 markers" $(BUILD)/checks/kit_drc_bad/check.log || { echo "kit DRC: no count of 2 markers"; cat $(BUILD)/checks/kit_drc_bad/check.log; exit 1; }
-	@grep -q "M1.b: 1" $(BUILD)/checks/kit_drc_bad/check.log || { echo "kit DRC: no Metal1 spacing marker"; exit 1; }
-	@echo "kit DRC of a GDS with Metal1 width and spacing faults: refused, as it must"
+	@for line in "FAIL: 3 markers" "  M1.a: 1" "  M1.b: 1" "  M5.a: 1" "markers of the kit SRAMs' own, inside their instances: 1024"; do \
+		grep -qx "$$line" $(BUILD)/checks/kit_drc_bad/check.log || { echo "kit DRC: no line '$$line'"; cat $(BUILD)/checks/kit_drc_bad/check.log; exit 1; }; done
+	@echo "kit DRC of a GDS with Metal1 faults and a Metal5 fault inside a kit SRAM: refused, as it must"
 
 # The partition's whole sign-off run must have passed on the GDS that the top merges and on this
 # RTL; it stands in while sign-off's levels check has no verdict at the top
