@@ -609,11 +609,15 @@ Run                 Traffic
                     first cycle after it
 ``release_race``    a late copy of a block's only payload packet, moved one
                     cycle at a time across the block's release on port 0
+``test_mode``       page table writes and reads over the ring with
+                    ``test_mode`` high, where a read gives the last word
+                    written, and low again, where every entry reads back
 ==================  ===========================================================
 
 The limits hold the line rate to at least 100% of what is offered on the
 slowest port and the read latency to at most 7 cycles. Short scripts of the
 project cover a scan shift through every chain, a four-state simulation in
-which no control output is unknown after reset, and flat timing across the
-hierarchy. Design review lists what covers each fault that the reviews of
+which no control output is unknown after reset, flat timing across the
+hierarchy, and the carry of the ring node's event counters past bit 23,
+which needs 2^24 events. Design review lists what covers each fault that the reviews of
 this plan found.
