@@ -68,10 +68,12 @@ between a pair and the top region's rows.
 - Because of that, `make signoff` from a clean checkout has not been run
   end to end in one sitting. Its steps were run one by one on the same
   layout.
-- Three of the top's mutants survive in sign-off's whole run (29, 93 and
-  101 in runs/signoff_top_2.rst): the page table's test-mode read, the
-  GVSP length check in one partition copy, and bit 24 of a ring-node
-  counter. No test kills them yet.
+- Two of the top's mutants survive (runs/mutants_2.rst). Mutant 93, in the
+  GVSP length check of one partition copy, is argued there to change no
+  output under any input. Mutant 101, bit 24 of a ring-node counter, needs
+  2^24 events: our own bench `make counter-carry` catches it, but sign-off
+  does not run that bench. The third survivor of signoff_top_2, the page
+  table's test-mode read, is caught by the bench run `test_mode`.
 - Four of the partition's mutants survive (90% and 95% against bars of
   85% and 70%). runs/mutants_1.rst argues that the four, all in the
   payload buffer's write entries, change nothing where the partition
@@ -105,8 +107,8 @@ between a pair and the top region's rows.
 | Clock trees | balanced to the partitions' views | `core_clk` at slow: partition registers 1.430 to 1.709 ns; top registers 2.627 to 3.053 ns, partition pins 1.109 to 1.189 ns | `make clock-report` on routing_5 |
 | Line rate | 100% on all four ports | 100.00% | bench `+test=workload`, signoff_port_4 |
 | Read latency | at most 7 cycles | 6 cycles | bench `+test=workload`, signoff_port_4 |
-| Coverage | 90% of lines and branches | 98.0% of lines, 97.2% of branches (partition) | signoff_port_4 |
-| Mutants | sign-off's bars | partition 27 of 30 and 19 of 20 in control logic; top 29 of 30 and 18 of 20 | mutants_1, signoff_top_2 |
+| Coverage | 90% of lines and branches | partition 98.0% of lines and 97.2% of branches; top 98.7% and 97.8% | signoff_port_4, top_mutants in mutants_2 |
+| Mutants | sign-off's bars | partition 27 of 30 and 19 of 20 in control logic; top 30 of 30 and 18 of 20 | mutants_1, top_mutants in mutants_2 |
 | Utilization | 52% in each partition | 51.25% routed | signoff_port_4, `make layout-area` |
 | Channels | at most 30 um | 20.16 and 10.08 um | `make layout-area` on routing_5 |
 | Outline | about 4:1 | 3.76:1 | routing_5 |
@@ -135,7 +137,8 @@ counts at each stream count tried and why four streams per port was chosen.
 | `make kit-drc-top` | the kit's own DRC runner on the top's GDS, main rules, standing in for sign-off's DRC there |
 | `make partition-levels` | whether the partition's whole sign-off run passed on the GDS that the top merges and on this RTL |
 | `make layout-checks` | utilization, channels, cell and SRAM counts, current density, the floorplan check of the routed layouts, the corridor's global-route demand and the clock report |
-| `make bench` | the eleven bench runs in Verilator, `make bench-simulator` in the simulator |
+| `make bench` | the twelve bench runs in Verilator, `make bench-simulator` in the simulator |
+| `make counter-carry` | the ring node's event counters carried past bit 23, which the bench cannot reach |
 | `make model` | the two Murphi models of the window, resend and release rules (installs rumur; not in CI) |
 | `make elaborate` | elaboration at several values of `STREAMS_PER_PORT` |
 
