@@ -1,5 +1,5 @@
 #!/bin/bash
-# Stand-in for the top's DRC while the sign-off command cannot judge it (see signoff/pending):
+# A DRC of our own beside sign-off's, which needs 4.5 hours on the top on its own:
 # runs the kit's own KLayout DRC runner (libs.tech/klayout/tech/drc/run_drc.py) on a GDS with
 # the main rule set, without the extra rules and without density, as sign-off's DRC of the top
 # is configured, then reads the markers in every report database that the runs wrote.

@@ -39,7 +39,8 @@ step layout_checks make BUILD="$build" layout-checks
 step flat_timing make BUILD="$build" flat-timing
 step counter_carry make BUILD="$build" counter-carry
 
-# Own stand-ins for the top's DRC and levels checks, which the sign-off command has not judged
+# The kit's DRC runner on the top, and an own stand-in for the top's levels check, which the sign-off
+# command has not judged
 step kit_drc_top make BUILD="$build" kit-drc-top
 step partition_levels make BUILD="$build" partition-levels
 
