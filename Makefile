@@ -15,7 +15,7 @@ BUILD ?= build
 -include tools/flat_timing.mk
 
 .PHONY: help test elaborate signoff-function lock signoff kit-drc-top test-kit-drc-fails \
-	partition-levels test-partition-levels-fails
+	kit-lvs-top test-kit-lvs-fails partition-levels test-partition-levels-fails
 
 test:
 	checks/ci.sh
@@ -54,6 +54,27 @@ test-kit-drc-fails:
 	@grep -q "^FAIL: 2 markers" $(BUILD)/checks/kit_drc_bad/check.log || { echo "kit DRC: no count of 2 markers"; cat $(BUILD)/checks/kit_drc_bad/check.log; exit 1; }
 	@grep -q "M1.b: 1" $(BUILD)/checks/kit_drc_bad/check.log || { echo "kit DRC: no Metal1 spacing marker"; exit 1; }
 	@echo "kit DRC of a GDS with Metal1 width and spacing faults: refused, as it must"
+
+# The kit's own LVS runner on the top's GDS against netlists written from the top's and the partition's
+# DEF, with the SRAMs as black boxes; it stands in while sign-off's LVS has no verdict there
+kit-lvs-top:
+	checks/kit_lvs.sh $(BUILD)/sre_top/final/sre_top.gds sre_top $(BUILD)/sre_top/final/sre_top.def $(BUILD)/checks/kit_lvs_top \
+		$(BUILD)/sre_port/views/sre_port.lef $(BUILD)/sre_port/final/sre_port.def
+
+# The same script must pass a chain of two inverters and a diode, and refuse it with its middle wire cut
+kit_lvs_chain := $(BUILD)/checks/kit_lvs_chain
+kit_cells_gds = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+test-kit-lvs-fails:
+	@mkdir -p $(kit_lvs_chain)
+	@$${PYTHON_EXE:-python3} tests/cases/kit_lvs/chain.py $(kit_cells_gds) $(kit_lvs_chain)/chain.gds
+	@$${PYTHON_EXE:-python3} tests/cases/kit_lvs/chain.py $(kit_cells_gds) $(kit_lvs_chain)/chain_cut.gds --cut
+	@checks/kit_lvs.sh $(kit_lvs_chain)/chain.gds chain tests/cases/kit_lvs/chain.def $(kit_lvs_chain)/intact \
+		> $(kit_lvs_chain)/intact.log 2>&1 || { echo "kit LVS: refused the intact chain"; cat $(kit_lvs_chain)/intact.log; exit 1; }
+	@if checks/kit_lvs.sh $(kit_lvs_chain)/chain_cut.gds chain tests/cases/kit_lvs/chain.def $(kit_lvs_chain)/cut \
+		> $(kit_lvs_chain)/cut.log 2>&1; then echo "kit LVS: passed a chain with a cut wire"; exit 1; fi
+	@grep -q "^circuit chain (both sides): NoMatch, unmatched: 2 nets" $(kit_lvs_chain)/cut.log || \
+		{ echo "kit LVS: no unmatched nets in the chain"; cat $(kit_lvs_chain)/cut.log; exit 1; }
+	@echo "kit LVS of a chain with its middle wire cut: refused, as it must"
 
 # The partition's whole sign-off run must have passed on the GDS that the top merges and on this
 # RTL; it stands in while sign-off's levels check has no verdict at the top

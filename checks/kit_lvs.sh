@@ -1,0 +1,187 @@
+#!/bin/bash
+# Stand-in for the top's LVS while the sign-off command cannot judge it (see signoff/pending): the
+# kit's own KLayout LVS runner (libs.tech/klayout/tech/lvs/run_lvs.py) on a GDS against a schematic
+# that OpenROAD writes from the level's DEF and from the DEF of each hardened block it places.
+#
+# The kit's SRAM layouts do not match their own CDL under the kit's deck, so the SRAMs are black
+# boxes, compared at their pins: the schematic holds only their pin lists, and a run-time copy of
+# the deck blanks them on both sides before the comparison.
+#
+# It passes only when the runner ends with status 0 inside the time, memory and progress limits,
+# its log says the netlists match, and the report database can be read and pairs every circuit.
+#
+# usage: checks/kit_lvs.sh GDS TOPCELL DEF OUTDIR [BLOCK_LEF BLOCK_DEF]...
+set -u
+if [ $# -lt 4 ] || [ $(($# % 2)) -ne 0 ]; then
+  echo "usage: $0 GDS TOPCELL DEF OUTDIR [BLOCK_LEF BLOCK_DEF]..." >&2
+  exit 2
+fi
+gds=$1
+top=$2
+def=$3
+out=$4
+shift 4
+hours=${LVS_HOURS:-6}
+memory_gb=${LVS_MEMORY_GB:-20}
+stall_minutes=${LVS_STALL_MINUTES:-60}
+kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2
+runner_dir=$kit/libs.tech/klayout/tech/lvs
+cell_cdl=$kit/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl
+sram_cdl_dir=$kit/libs.ref/sg13g2_sram/cdl
+
+# Inputs and tools
+for file in "$gds" "$def" "$runner_dir/run_lvs.py" "$runner_dir/sg13g2.lvs" "$cell_cdl" "$@"; do
+  [ -f "$file" ] || { echo "FAIL: no file at $file"; exit 1; }
+done
+for tool in openroad klayout python3; do
+  command -v $tool > /dev/null || { echo "FAIL: $tool is not on the PATH"; exit 1; }
+done
+rm -rf "$out"
+mkdir -p "$out"
+gds=$(realpath "$gds")
+def=$(realpath "$def")
+out=$(realpath "$out")
+cd "$(dirname "$0")/.."
+
+# Schematic netlists: each block first, since the level instantiates it
+write_cdl() {  # write_cdl DEF CDL BLOCK_LEFS BLOCK_CDLS
+  LVS_DEF=$1 LVS_CDL=$2 LVS_BLOCK_LEFS=$3 LVS_BLOCK_CDLS=$4 \
+    openroad -exit -no_splash -no_init -threads 1 checks/lvs_netlist.tcl > "$2.log" 2>&1
+  if [ $? -ne 0 ] || [ ! -s "$2" ]; then
+    echo "FAIL: OpenROAD wrote no netlist from $1"
+    grep -E "^\[ERROR|^Error" "$2.log"
+    exit 1
+  fi
+}
+block_lefs=""
+block_cdls=""
+while [ $# -gt 0 ]; do
+  block_cdl=$out/$(basename "$2" .def).cdl
+  write_cdl "$(realpath "$2")" "$block_cdl" "" ""
+  block_lefs="$block_lefs $(realpath "$1")"
+  block_cdls="$block_cdls $block_cdl"
+  shift 2
+done
+write_cdl "$def" "$out/$top.cdl" "$block_lefs" "$block_cdls"
+
+# One file for the runner: the cells, each SRAM's pin list and the design
+srams=$(cat $block_cdls "$out/$top.cdl" | grep -o '\bRM_IHPSG13_[0-9A-Za-z_]*' | sort -u)
+{
+  cat "$cell_cdl"
+  for sram in $srams; do
+    awk -v name=$sram '$1 == ".SUBCKT" && $2 == name {keep = 1; print; next}
+      keep && /^\+/ {print; next}
+      keep {print ".ENDS"; exit}' "$sram_cdl_dir/$sram.cdl"
+  done
+  cat $block_cdls "$out/$top.cdl"
+} > "$out/schematic.cdl"
+for sram in $srams; do
+  grep -q "^\.SUBCKT $sram " "$out/schematic.cdl" || { echo "FAIL: no pin list for $sram in $sram_cdl_dir"; exit 1; }
+done
+echo "schematic: $(grep -c '^X' "$out/$top.cdl") instances at $top, blocks:${block_cdls:- none}, SRAMs: $(echo $srams)"
+
+# The deck's copy blanks the SRAMs just before it aligns the two netlists
+cp -r "$runner_dir" "$out/deck"
+sed -i 's/^  align$/  blank_circuit("RM_IHPSG13_*")\n  align/' "$out/deck/sg13g2.lvs"
+if [ "$(grep -c '^  blank_circuit("RM_IHPSG13_\*")$' "$out/deck/sg13g2.lvs")" != 1 ]; then
+  echo "FAIL: the kit's deck has no single align step to put the SRAM black boxes before"
+  exit 1
+fi
+
+# The runner in its own process group, so that a limit stops KLayout too
+setsid /usr/bin/time -v -o "$out/time.txt" python3 "$out/deck/run_lvs.py" --layout="$gds" \
+  --netlist="$out/schematic.cdl" --topcell="$top" --run_dir="$out/run" --run_mode=deep \
+  > "$out/runner.log" 2>&1 &
+group=$!
+start=$SECONDS
+peak_mb=0
+stopped=""
+while kill -0 $group 2> /dev/null; do
+  sleep 10
+  rss_mb=$(ps -eo pgid=,rss= | awk -v group=$group '$1 == group {sum += $2} END {print int(sum / 1024)}')
+  [ "$rss_mb" -gt "$peak_mb" ] && peak_mb=$rss_mb
+  log=$(ls -t "$out"/run/*.log "$out/runner.log" 2> /dev/null | head -1)
+  idle=$(( $(date +%s) - $(stat -c %Y "$log") ))
+  if [ "$rss_mb" -gt $((memory_gb * 1024)) ]; then
+    stopped="at $rss_mb MB, over the limit of $memory_gb GB"
+  elif [ $((SECONDS - start)) -gt $((hours * 3600)) ]; then
+    stopped="after $((SECONDS - start)) s, over the limit of $hours h"
+  elif [ $idle -gt $((stall_minutes * 60)) ]; then
+    stopped="with no log line for $((idle / 60)) minutes"
+  fi
+  if [ -n "$stopped" ]; then
+    kill -TERM -- -$group
+    sleep 10
+    kill -KILL -- -$group 2> /dev/null
+    break
+  fi
+done
+wait $group
+status=$?
+seconds=$((SECONDS - start))
+time_peak=$(awk -F': ' '/Maximum resident set size/ {print int($2 / 1024) " MB"}' "$out/time.txt" 2> /dev/null)
+echo "runner: status $status after $seconds s, peak ${time_peak:-of $peak_mb MB in samples every 10 s}"
+if [ -n "$stopped" ]; then
+  echo "FAIL: the runner was stopped $stopped"
+  exit 1
+fi
+
+python3 - "$out/run" "$gds" "$status" <<'EOF'
+import glob, os, sys
+import klayout.db as db
+
+run, gds, status = sys.argv[1], sys.argv[2], int(sys.argv[3])
+base = os.path.basename(gds).split(".")[0]
+failed = []
+if status != 0:
+    failed.append(f"the runner ended with status {status}")
+log_path = os.path.join(run, base + ".log")
+text = open(log_path, errors="replace").read() if os.path.exists(log_path) else ""
+match = "Congratulations! Netlists match." in text
+mismatch = "Netlists don't match" in text
+if not text:
+    failed.append(f"no KLayout log at {log_path}")
+elif match == mismatch:
+    failed.append(f"{log_path} gives no verdict")
+elif mismatch:
+    failed.append("the log says the netlists do not match")
+
+report = os.path.join(run, base + ".lvsdb")
+pairs = None
+try:
+    lvs = db.LayoutVsSchematic()
+    lvs.read(report)
+    xref = lvs.xref()
+    pairs = list(xref.each_circuit_pair())
+except Exception as error:
+    failed.append(f"{report} cannot be read: {error}")
+
+match_states = (db.NetlistCrossReference.Match, db.NetlistCrossReference.MatchWithWarning)
+if pairs is not None:
+    if not pairs:
+        failed.append(f"{report} pairs no circuits")
+    unpaired = 0
+    for pair in pairs:
+        if pair.status() in match_states:
+            continue
+        unpaired += 1
+        layout, schematic = pair.first(), pair.second()
+        name = (layout or schematic).name
+        counts = []
+        for kind, items in (("pins", xref.each_pin_pair), ("nets", xref.each_net_pair),
+                            ("devices", xref.each_device_pair), ("subcircuits", xref.each_subcircuit_pair)):
+            count = sum(1 for item in items(pair) if item.status() not in match_states)
+            if count:
+                counts.append(f"{count} {kind}")
+        sides = "both sides" if layout and schematic else ("layout only" if layout else "schematic only")
+        print(f"circuit {name} ({sides}): {pair.status()}, unmatched: {', '.join(counts) or 'none listed'}")
+    print(f"circuits paired: {len(pairs) - unpaired} of {len(pairs)}")
+    if unpaired:
+        failed.append(f"{unpaired} of {len(pairs)} circuits do not match")
+
+for reason in failed:
+    print("FAIL: " + reason)
+if failed:
+    sys.exit(1)
+print(f"PASS: netlists match, {len(pairs)} circuits paired")
+EOF
