@@ -78,17 +78,48 @@ srams=$(cat $block_cdls "$out/$top.cdl" | grep -o '\bRM_IHPSG13_[0-9A-Za-z_]*' |
 for sram in $srams; do
   grep -q "^\.SUBCKT $sram " "$out/schematic.cdl" || { echo "FAIL: no pin list for $sram in $sram_cdl_dir"; exit 1; }
 done
-echo "schematic: $(grep -c '^X' "$out/$top.cdl") instances at $top, blocks:${block_cdls:- none}, SRAMs: $(echo $srams)"
+blocks=$(for cdl in $block_cdls; do basename "$cdl" .cdl; done | xargs)
+echo "schematic: $(grep -c '^X' "$out/$top.cdl") instances at $top, blocks: ${blocks:-none}, SRAMs: $(echo $srams)"
 
-# The deck's copy blanks the SRAMs just before it aligns the two netlists
+# The deck's copy flattens every circuit of the layout with no device at any depth (fill cells, vias)
+# as soon as the netlist is extracted. Left in, the deck's first purge removes their pins one instance
+# at a time, and each removal searches the whole net it was on: on the partition that purge had not
+# ended after an hour. The schematic's fill cells are flattened and the SRAMs become black boxes
+# just before the two netlists are aligned.
 cp -r "$runner_dir" "$out/deck"
-sed -i 's/^  align$/  blank_circuit("RM_IHPSG13_*")\n  align/' "$out/deck/sg13g2.lvs"
-if [ "$(grep -c '^  blank_circuit("RM_IHPSG13_\*")$' "$out/deck/sg13g2.lvs")" != 1 ]; then
-  echo "FAIL: the kit's deck has no single align step to put the SRAM black boxes before"
+cat > "$out/deck/rule_decks/empty_circuits.lvs" <<'EOF'
+empty = {}
+netlist.each_circuit_bottom_up do |circuit|
+  content = false
+  circuit.each_device { content = true }
+  circuit.each_subcircuit { |subcircuit| content ||= !empty[subcircuit.circuit_ref.name] }
+  empty[circuit.name] = !content
+end
+flat = []
+netlist.each_circuit { |circuit| flat << circuit if empty[circuit.name] && circuit.has_refs? }
+logger.info("Flattening #{flat.size} layout circuits without devices")
+netlist.flatten_circuits(flat)
+EOF
+fills=$(awk '$1 == ".SUBCKT" {name = $2; devices = 0; next}
+  $1 == ".ENDS" {if (!devices) print name; next}
+  /^[CDMQRX]/ {devices++}' "$cell_cdl")
+[ -n "$fills" ] || { echo "FAIL: no cell without devices in $cell_cdl"; exit 1; }
+flatten_schematic=""
+for fill in $fills; do
+  flatten_schematic="${flatten_schematic}  schematic.flatten_circuit(\"$fill\")\n"
+done
+sed -i -e "s|^# %include rule_decks/rfmos_model_mapping.lvs$|# %include rule_decks/empty_circuits.lvs\n&|" \
+  -e "s|^  align$|$flatten_schematic  blank_circuit(\"RM_IHPSG13_*\")\n&|" "$out/deck/sg13g2.lvs"
+edits=$(grep -c -e '^# %include rule_decks/empty_circuits.lvs$' -e '^  schematic.flatten_circuit' \
+  -e '^  blank_circuit("RM_IHPSG13_\*")$' "$out/deck/sg13g2.lvs")
+if [ "$edits" != $(($(echo $fills | wc -w) + 2)) ]; then
+  echo "FAIL: the kit's deck no longer has one RF MOS mapping and one align step to edit before ($edits edits)"
   exit 1
 fi
+echo "deck: empty layout circuits and the schematic's $(echo $fills) flattened, SRAMs blanked"
 
-# The runner in its own process group, so that a limit stops KLayout too
+# The runner in its own process group, so that a limit or a stop of this script stops KLayout too
+trap 'kill -KILL -- -$group 2> /dev/null; echo "FAIL: stopped by a signal"; exit 1' INT TERM
 setsid /usr/bin/time -v -o "$out/time.txt" python3 "$out/deck/run_lvs.py" --layout="$gds" \
   --netlist="$out/schematic.cdl" --topcell="$top" --run_dir="$out/run" --run_mode=deep \
   > "$out/runner.log" 2>&1 &

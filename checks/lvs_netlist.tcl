@@ -19,5 +19,5 @@ foreach name $macro_names {
 }
 lappend masters {*}$::env(LVS_BLOCK_CDLS)
 
-# Fill cells hold no devices and are left out; antenna diodes are written
-write_cdl -masters $masters $::env(LVS_CDL)
+# Physical-only cells too: decaps and antenna diodes are devices, and the deck flattens the empty fill cells
+write_cdl -include_fillers -masters $masters $::env(LVS_CDL)

@@ -3,12 +3,13 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN chain ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 4320 3780 ) ;
+DIEAREA ( 0 0 ) ( 5280 3780 ) ;
 
-COMPONENTS 3 ;
+COMPONENTS 4 ;
     - u_first sg13g2_inv_1 + PLACED ( 0 0 ) N ;
     - u_second sg13g2_inv_1 + PLACED ( 1440 0 ) N ;
     - u_diode sg13g2_antennanp + PLACED ( 2880 0 ) N ;
+    - u_fill sg13g2_fill_2 + PLACED ( 4320 0 ) N ;
 END COMPONENTS
 
 PINS 4 ;

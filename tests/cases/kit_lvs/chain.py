@@ -1,4 +1,4 @@
-# Layout of chain.def from the kit's cells: two inverters and an antenna diode in one row, the
+# Layout of chain.def from the kit's cells: two inverters, an antenna diode and a fill cell in one row, the
 # middle net on Metal2 through Via1 onto their Metal1 pins, and top-level labels on Metal1 (8/25).
 # With --cut the Metal2 wire stops short of the second inverter, which opens the middle net.
 # usage: python3 tests/cases/kit_lvs/chain.py KIT_CELLS.gds OUT.gds [--cut]
@@ -11,7 +11,7 @@ cut = "--cut" in sys.argv[3:]
 layout = db.Layout()
 layout.read(cells)
 top = layout.create_cell("chain")
-for name, x in (("sg13g2_inv_1", 0.0), ("sg13g2_inv_1", 1.44), ("sg13g2_antennanp", 2.88)):
+for name, x in (("sg13g2_inv_1", 0.0), ("sg13g2_inv_1", 1.44), ("sg13g2_antennanp", 2.88), ("sg13g2_fill_2", 4.32)):
     master = layout.cell(name)
     top.insert(db.DCellInstArray(master.cell_index(), db.DTrans(db.DVector(x, 0.0))))
 
