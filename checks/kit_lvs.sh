@@ -22,6 +22,7 @@ def=$3
 out=$4
 shift 4
 hours=${LVS_HOURS:-6}
+threads=${LVS_THREADS:-4}
 memory_gb=${LVS_MEMORY_GB:-20}
 stall_minutes=${LVS_STALL_MINUTES:-60}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2
@@ -85,7 +86,7 @@ echo "schematic: $(grep -c '^X' "$out/$top.cdl") instances at $top, blocks: ${bl
 # as soon as the netlist is extracted. Left in, the deck's first purge removes their pins one instance
 # at a time, and each removal searches the whole net it was on: on the partition that purge had not
 # ended after an hour. The schematic's fill cells are flattened and the SRAMs become black boxes
-# just before the two netlists are aligned.
+# just before the two netlists are aligned. The deck leaves hierarchical processing on one thread.
 cp -r "$runner_dir" "$out/deck"
 cat > "$out/deck/rule_decks/empty_circuits.lvs" <<'EOF'
 empty = {}
@@ -108,15 +109,16 @@ flatten_schematic=""
 for fill in $fills; do
   flatten_schematic="${flatten_schematic}  schematic.flatten_circuit(\"$fill\")\n"
 done
-sed -i -e "s|^# %include rule_decks/rfmos_model_mapping.lvs$|# %include rule_decks/empty_circuits.lvs\n&|" \
+sed -i -e "s|^  deep$|&\n  threads($threads)|" \
+  -e "s|^# %include rule_decks/rfmos_model_mapping.lvs$|# %include rule_decks/empty_circuits.lvs\n&|" \
   -e "s|^  align$|$flatten_schematic  blank_circuit(\"RM_IHPSG13_*\")\n&|" "$out/deck/sg13g2.lvs"
-edits=$(grep -c -e '^# %include rule_decks/empty_circuits.lvs$' -e '^  schematic.flatten_circuit' \
-  -e '^  blank_circuit("RM_IHPSG13_\*")$' "$out/deck/sg13g2.lvs")
-if [ "$edits" != $(($(echo $fills | wc -w) + 2)) ]; then
-  echo "FAIL: the kit's deck no longer has one RF MOS mapping and one align step to edit before ($edits edits)"
+edits=$(grep -c -e "^  threads($threads)$" -e '^# %include rule_decks/empty_circuits.lvs$' \
+  -e '^  schematic.flatten_circuit' -e '^  blank_circuit("RM_IHPSG13_\*")$' "$out/deck/sg13g2.lvs")
+if [ "$edits" != $(($(echo $fills | wc -w) + 3)) ]; then
+  echo "FAIL: the kit's deck no longer has one deep mode, RF MOS mapping and align step to edit ($edits edits)"
   exit 1
 fi
-echo "deck: empty layout circuits and the schematic's $(echo $fills) flattened, SRAMs blanked"
+echo "deck: $threads threads, empty layout circuits and the schematic's $(echo $fills) flattened, SRAMs blanked"
 
 # The runner in its own process group, so that a limit or a stop of this script stops KLayout too
 trap 'kill -KILL -- -$group 2> /dev/null; echo "FAIL: stopped by a signal"; exit 1' INT TERM
@@ -126,19 +128,29 @@ setsid /usr/bin/time -v -o "$out/time.txt" python3 "$out/deck/run_lvs.py" --layo
 group=$!
 start=$SECONDS
 peak_mb=0
+log_time=0
 stopped=""
 while kill -0 $group 2> /dev/null; do
   sleep 10
+
+  # Progress is a new log line or a new peak of memory
   rss_mb=$(ps -eo pgid=,rss= | awk -v group=$group '$1 == group {sum += $2} END {print int(sum / 1024)}')
-  [ "$rss_mb" -gt "$peak_mb" ] && peak_mb=$rss_mb
+  if [ "$rss_mb" -gt "$peak_mb" ]; then
+    peak_mb=$rss_mb
+    progress=$SECONDS
+  fi
   log=$(ls -t "$out"/run/*.log "$out/runner.log" 2> /dev/null | head -1)
-  idle=$(( $(date +%s) - $(stat -c %Y "$log") ))
+  if [ "$(stat -c %Y "$log")" != "$log_time" ]; then
+    log_time=$(stat -c %Y "$log")
+    progress=$SECONDS
+  fi
+
   if [ "$rss_mb" -gt $((memory_gb * 1024)) ]; then
     stopped="at $rss_mb MB, over the limit of $memory_gb GB"
   elif [ $((SECONDS - start)) -gt $((hours * 3600)) ]; then
     stopped="after $((SECONDS - start)) s, over the limit of $hours h"
-  elif [ $idle -gt $((stall_minutes * 60)) ]; then
-    stopped="with no log line for $((idle / 60)) minutes"
+  elif [ $((SECONDS - progress)) -gt $((stall_minutes * 60)) ]; then
+    stopped="with no log line and no new peak of memory for $(((SECONDS - progress) / 60)) minutes"
   fi
   if [ -n "$stopped" ]; then
     kill -TERM -- -$group
