@@ -55,11 +55,14 @@ test-kit-drc-fails:
 	@grep -q "M1.b: 1" $(BUILD)/checks/kit_drc_bad/check.log || { echo "kit DRC: no Metal1 spacing marker"; exit 1; }
 	@echo "kit DRC of a GDS with Metal1 width and spacing faults: refused, as it must"
 
-# The kit's own LVS runner on the top's GDS against netlists written from the top's and the partition's
-# DEF, with the SRAMs as black boxes; it stands in while sign-off's LVS has no verdict there
+# The kit's own LVS runner on the partition's GDS, then on the top's with the partition as a black box,
+# each against a netlist written from its DEF; it stands in while sign-off's LVS has no verdict there
 kit-lvs-top:
-	checks/kit_lvs.sh $(BUILD)/sre_top/final/sre_top.gds sre_top $(BUILD)/sre_top/final/sre_top.def $(BUILD)/checks/kit_lvs_top \
-		$(BUILD)/sre_port/views/sre_port.lef $(BUILD)/sre_port/final/sre_port.def
+	@checks/kit_lvs.sh $(BUILD)/sre_port/final/sre_port.gds sre_port $(BUILD)/sre_port/final/sre_port.def \
+		$(BUILD)/checks/kit_lvs_top/sre_port; port=$$?; \
+	checks/kit_lvs.sh $(BUILD)/sre_top/final/sre_top.gds sre_top $(BUILD)/sre_top/final/sre_top.def \
+		$(BUILD)/checks/kit_lvs_top/sre_top $(BUILD)/sre_port/views/sre_port.lef $(BUILD)/sre_port/final/sre_port.def; \
+	top=$$?; exit $$((port | top))
 
 # The same script must pass a chain of two inverters and a diode, and refuse it with its middle wire cut
 kit_lvs_chain := $(BUILD)/checks/kit_lvs_chain

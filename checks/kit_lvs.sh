@@ -1,11 +1,13 @@
 #!/bin/bash
 # Stand-in for the top's LVS while the sign-off command cannot judge it (see signoff/pending): the
-# kit's own KLayout LVS runner (libs.tech/klayout/tech/lvs/run_lvs.py) on a GDS against a schematic
-# that OpenROAD writes from the level's DEF and from the DEF of each hardened block it places.
+# kit's own KLayout LVS runner (libs.tech/klayout/tech/lvs/run_lvs.py) on a level's GDS against a
+# schematic that OpenROAD writes from the level's DEF.
 #
-# The kit's SRAM layouts do not match their own CDL under the kit's deck, so the SRAMs are black
-# boxes, compared at their pins: the schematic holds only their pin lists, and a run-time copy of
-# the deck blanks them on both sides before the comparison.
+# SRAMs and hardened blocks are black boxes, compared at their pins: the schematic holds only their
+# pin lists, and a run-time copy of the deck blanks them on both sides before the comparison. The
+# kit's SRAM layouts do not match their own CDL under the kit's deck. A block is checked by its own
+# run of this script, and here its cell is cut down to its pin shapes (checks/lvs_abstract.py),
+# because with four whole partitions the top's netlist extraction had not ended after an hour.
 #
 # It passes only when the runner ends with status 0 inside the time, memory and progress limits,
 # its log says the netlists match, and the report database can be read and pairs every circuit.
@@ -44,7 +46,7 @@ def=$(realpath "$def")
 out=$(realpath "$out")
 cd "$(dirname "$0")/.."
 
-# Schematic netlists: each block first, since the level instantiates it
+# Schematic netlists, each block first, since the level instantiates it
 write_cdl() {  # write_cdl DEF CDL BLOCK_LEFS BLOCK_CDLS
   LVS_DEF=$1 LVS_CDL=$2 LVS_BLOCK_LEFS=$3 LVS_BLOCK_CDLS=$4 \
     openroad -exit -no_splash -no_init -threads 1 checks/lvs_netlist.tcl > "$2.log" 2>&1
@@ -54,41 +56,53 @@ write_cdl() {  # write_cdl DEF CDL BLOCK_LEFS BLOCK_CDLS
     exit 1
   fi
 }
+blocks=""
 block_lefs=""
 block_cdls=""
+layout=$gds
 while [ $# -gt 0 ]; do
-  block_cdl=$out/$(basename "$2" .def).cdl
-  write_cdl "$(realpath "$2")" "$block_cdl" "" ""
+  block=$(awk '$1 == "DESIGN" {print $2; exit}' "$2")
+  write_cdl "$(realpath "$2")" "$out/$block.cdl" "" ""
+  python3 checks/lvs_abstract.py "$layout" "$out/$top.gds" $block "$1" || exit 1
+  layout=$out/$top.gds
+  blocks="$blocks $block"
   block_lefs="$block_lefs $(realpath "$1")"
-  block_cdls="$block_cdls $block_cdl"
+  block_cdls="$block_cdls $out/$block.cdl"
   shift 2
 done
 write_cdl "$def" "$out/$top.cdl" "$block_lefs" "$block_cdls"
 
-# One file for the runner: the cells, each SRAM's pin list and the design
-srams=$(cat $block_cdls "$out/$top.cdl" | grep -o '\bRM_IHPSG13_[0-9A-Za-z_]*' | sort -u)
+# One file for the runner: the cells, the pin list of each SRAM and block, and the level
+pin_list() {  # pin_list NAME CDL
+  awk -v name=$1 '$1 == ".SUBCKT" && $2 == name {keep = 1; print; next}
+    keep && /^\+/ {print; next}
+    keep {print ".ENDS"; exit}' "$2"
+}
+srams=$(grep -o '\bRM_IHPSG13_[0-9A-Za-z_]*' "$out/$top.cdl" | sort -u)
 {
   cat "$cell_cdl"
   for sram in $srams; do
-    awk -v name=$sram '$1 == ".SUBCKT" && $2 == name {keep = 1; print; next}
-      keep && /^\+/ {print; next}
-      keep {print ".ENDS"; exit}' "$sram_cdl_dir/$sram.cdl"
+    pin_list $sram "$sram_cdl_dir/$sram.cdl"
   done
-  cat $block_cdls "$out/$top.cdl"
+  for block in $blocks; do
+    pin_list $block "$out/$block.cdl"
+  done
+  cat "$out/$top.cdl"
 } > "$out/schematic.cdl"
-for sram in $srams; do
-  grep -q "^\.SUBCKT $sram " "$out/schematic.cdl" || { echo "FAIL: no pin list for $sram in $sram_cdl_dir"; exit 1; }
+for name in $srams $blocks; do
+  grep -q "^\.SUBCKT $name " "$out/schematic.cdl" || { echo "FAIL: no pin list for $name"; exit 1; }
 done
-blocks=$(for cdl in $block_cdls; do basename "$cdl" .cdl; done | xargs)
-echo "schematic: $(grep -c '^X' "$out/$top.cdl") instances at $top, blocks: ${blocks:-none}, SRAMs: $(echo $srams)"
+echo "schematic: $(grep -c '^X' "$out/$top.cdl") instances at $top, black boxes: $(echo $srams $blocks)"
 
 # The deck's copy flattens every circuit of the layout with no device at any depth (fill cells, vias)
 # as soon as the netlist is extracted. Left in, the deck's first purge removes their pins one instance
 # at a time, and each removal searches the whole net it was on: on the partition that purge had not
-# ended after an hour. The schematic's fill cells are flattened and the SRAMs become black boxes
-# just before the two netlists are aligned. The deck leaves hierarchical processing on one thread.
+# ended after an hour. The schematic's fill cells are flattened and the black boxes blanked just
+# before the two netlists are aligned. The pieces of a block's pin join by their labels. The deck
+# leaves hierarchical processing on one thread.
 cp -r "$runner_dir" "$out/deck"
-cat > "$out/deck/rule_decks/empty_circuits.lvs" <<'EOF'
+echo "black_boxes = %w[$blocks]" > "$out/deck/rule_decks/empty_circuits.lvs"
+cat >> "$out/deck/rule_decks/empty_circuits.lvs" <<'EOF'
 empty = {}
 netlist.each_circuit_bottom_up do |circuit|
   content = false
@@ -97,7 +111,9 @@ netlist.each_circuit_bottom_up do |circuit|
   empty[circuit.name] = !content
 end
 flat = []
-netlist.each_circuit { |circuit| flat << circuit if empty[circuit.name] && circuit.has_refs? }
+netlist.each_circuit do |circuit|
+  flat << circuit if empty[circuit.name] && circuit.has_refs? && !black_boxes.include?(circuit.name)
+end
 logger.info("Flattening #{flat.size} layout circuits without devices")
 netlist.flatten_circuits(flat)
 EOF
@@ -105,24 +121,32 @@ fills=$(awk '$1 == ".SUBCKT" {name = $2; devices = 0; next}
   $1 == ".ENDS" {if (!devices) print name; next}
   /^[CDMQRX]/ {devices++}' "$cell_cdl")
 [ -n "$fills" ] || { echo "FAIL: no cell without devices in $cell_cdl"; exit 1; }
-flatten_schematic=""
+before_align=""
 for fill in $fills; do
-  flatten_schematic="${flatten_schematic}  schematic.flatten_circuit(\"$fill\")\n"
+  before_align="${before_align}  schematic.flatten_circuit(\"$fill\")\n"
+done
+joins=""
+for name in "RM_IHPSG13_*" $blocks; do
+  before_align="${before_align}  blank_circuit(\"$name\")\n"
+done
+for block in $blocks; do
+  joins="${joins}\nconnect_implicit(\"$block\", \"*\")"
 done
 sed -i -e "s|^  deep$|&\n  threads($threads)|" \
+  -e "s|^apply_sram_integration$|&$joins|" \
   -e "s|^# %include rule_decks/rfmos_model_mapping.lvs$|# %include rule_decks/empty_circuits.lvs\n&|" \
-  -e "s|^  align$|$flatten_schematic  blank_circuit(\"RM_IHPSG13_*\")\n&|" "$out/deck/sg13g2.lvs"
-edits=$(grep -c -e "^  threads($threads)$" -e '^# %include rule_decks/empty_circuits.lvs$' \
-  -e '^  schematic.flatten_circuit' -e '^  blank_circuit("RM_IHPSG13_\*")$' "$out/deck/sg13g2.lvs")
-if [ "$edits" != $(($(echo $fills | wc -w) + 3)) ]; then
-  echo "FAIL: the kit's deck no longer has one deep mode, RF MOS mapping and align step to edit ($edits edits)"
+  -e "s|^  align$|$before_align&|" "$out/deck/sg13g2.lvs"
+edits=$(grep -c -e "^  threads($threads)$" -e '^connect_implicit(' -e '^# %include rule_decks/empty_circuits.lvs$' \
+  -e '^  schematic.flatten_circuit(' -e '^  blank_circuit(' "$out/deck/sg13g2.lvs")
+if [ "$edits" != $(($(echo $fills | wc -w) + 2 * $(echo $blocks | wc -w) + 3)) ]; then
+  echo "FAIL: the kit's deck no longer has one deep mode, SRAM step, RF MOS mapping and align step to edit ($edits edits)"
   exit 1
 fi
-echo "deck: $threads threads, empty layout circuits and the schematic's $(echo $fills) flattened, SRAMs blanked"
+echo "deck: $threads threads, empty layout circuits and the schematic's $(echo $fills) flattened, black boxes blanked"
 
 # The runner in its own process group, so that a limit or a stop of this script stops KLayout too
 trap 'kill -KILL -- -$group 2> /dev/null; echo "FAIL: stopped by a signal"; exit 1' INT TERM
-setsid /usr/bin/time -v -o "$out/time.txt" python3 "$out/deck/run_lvs.py" --layout="$gds" \
+setsid /usr/bin/time -v -o "$out/time.txt" python3 "$out/deck/run_lvs.py" --layout="$layout" \
   --netlist="$out/schematic.cdl" --topcell="$top" --run_dir="$out/run" --run_mode=deep \
   > "$out/runner.log" 2>&1 &
 group=$!
@@ -169,7 +193,7 @@ if [ -n "$stopped" ]; then
   exit 1
 fi
 
-python3 - "$out/run" "$gds" "$status" <<'EOF'
+python3 - "$out/run" "$layout" "$status" <<'EOF'
 import glob, os, sys
 import klayout.db as db
 
