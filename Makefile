@@ -64,7 +64,8 @@ kit-lvs-top:
 		$(BUILD)/checks/kit_lvs_top/sre_top $(BUILD)/sre_port/views/sre_port.lef $(BUILD)/sre_port/final/sre_port.def; \
 	top=$$?; exit $$((port | top))
 
-# The same script must pass a chain of two inverters and a diode, and refuse it with its middle wire cut
+# The same script must pass a chain of two inverters, a diode and a fill cell, and refuse it with its middle
+# wire cut
 kit_lvs_chain := $(BUILD)/checks/kit_lvs_chain
 kit_cells_gds = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 test-kit-lvs-fails:

@@ -39,13 +39,14 @@ step layout_checks make BUILD="$build" layout-checks
 step flat_timing make BUILD="$build" flat-timing
 step counter_carry make BUILD="$build" counter-carry
 
-# Own stand-ins for the top's DRC and levels checks, which the sign-off command has not judged
+# Own stand-ins for the top's DRC, LVS and levels checks, which the sign-off command has not judged
 step kit_drc_top make BUILD="$build" kit-drc-top
+step kit_lvs_top make BUILD="$build" kit-lvs-top
 step partition_levels make BUILD="$build" partition-levels
 
 # Each own check refuses its bad input
 step refusals make BUILD="$build" test-floorplan-check test-scan-shift-fails test-xprop-fails test-layout-checks test-flat-timing-corner test-corridor-usage test-clock-report \
-  test-kit-drc-fails test-partition-levels-fails test-counter-carry-fails
+  test-kit-drc-fails test-kit-lvs-fails test-partition-levels-fails test-counter-carry-fails
 
 [ -n "$failed_steps" ] && echo "failed steps:$failed_steps"
 echo "$passed passed, $failed failed"

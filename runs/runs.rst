@@ -13,8 +13,9 @@ signoff_port_2 on routing_4 and signoff_port_3 and 4 on routing_5; DRC there is 
 afresh (the kit's deck found nothing either). signoff_port_4 and signoff_top_1 ran on routing_5 as rebuilt
 on a new machine, which gave the same figures to the last digit. signoff_top_2 ran on the same layout and
 wrote no figures, since it was stopped; its record gives the checks it passed. kit_drc_top_1, in the same
-record, is the kit's DRC runner on the top alone: 53,760 markers, and stopped before its filler tables ended. Each run has a record under
-its name.
+record, is the kit's DRC runner on the top alone: 53,760 markers, and stopped before its filler tables ended. kit_lvs_1 is
+the kit's LVS runner: the partition matches, and the top was stopped before its netlist was extracted. Each run has a
+record under its name.
 
 =====================  ========  ===========  ========  ========  =========  ========  ===  ========  ============
 Run                    Level     Stage        WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cells     Area (um2)
@@ -43,4 +44,6 @@ flat_timing_2          flat      routed       +0.143    0.000     +0.028
 signoff_top_1          sre_top   stopped      +0.056    0.000     +0.071
 signoff_top_2          sre_top   stopped
 kit_drc_top_1          sre_top   stopped
+kit_lvs_1              sre_port  matched
+kit_lvs_1              sre_top   stopped
 =====================  ========  ===========  ========  ========  =========  ========  ===  ========  ============
