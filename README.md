@@ -20,17 +20,16 @@ mirrored, under the north corridor.
 (run signoff_port_4). The top `sre_top` has passed every check that the
 sign-off command has judged there: 25 in its second whole run
 (signoff_top_2, with timing, crossings, gate-level simulation, grid,
-routing, power and mutants), and the RTL-to-netlist proof and static IR
-in runs of their own. No whole top run has ended: both were stopped, after
-4 h 48 min and 4 h 13 min, with DRC, LVS, levels and the record still
-unjudged, and the second had grown to 42 GB of the machine's 47. These
-four stand in `signoff/pending` with reasons that begin with `tool:`, and
-checks of our own stand in where we have one: the kit's own DRC runner on
-the top's GDS (`make kit-drc-top`) and a check that the partition's whole
-run passed on this GDS and RTL (`make partition-levels`). The kit's own LVS
-runner stands in for the top's LVS (`make kit-lvs-top`): it matches the
-partition, and has no verdict on the top yet. What is open is listed in
-runs/runs.rst and below.
+routing, power and mutants), and the RTL-to-netlist proof, static IR and
+DRC in runs of their own (DRC took 4 h 27 min alone, top_drc in
+signoff_top_3). No whole top run has ended: both were stopped, after
+4 h 48 min and 4 h 13 min. LVS, levels and the record are still unjudged
+and stand in `signoff/pending` with reasons that begin with `tool:`.
+Checks of our own stand in for two of them: the kit's own LVS runner
+(`make kit-lvs-top`), which matches the partition and has no verdict on
+the top yet, and a check that the partition's whole run passed on this
+GDS and RTL (`make partition-levels`), which passes. What is open is
+listed in runs/runs.rst and below.
 
 ## RTL freeze
 
@@ -56,19 +55,20 @@ between a pair and the top region's rows.
 
 ## Open
 
-- The top's DRC, LVS, levels check and record have no verdict from the
-  sign-off command (signoff_top_1, signoff_top_2, signoff/pending). A
-  whole top run spends hours in the command's own process: the RTL proof,
-  which passes alone in 174 s, had no verdict after 4 h 13 min in the whole
-  run, and power, 150 s alone, came after 3 h 9 min. Its DRC and LVS were
-  still reading the layout when the runs were stopped. The own stand-ins
-  are recorded in runs/signoff_top_2.rst: the kit's DRC runner found
-  53,760 Metal1 pin off-grid markers (4,608 in the kit's SRAM cells, the
-  rest not yet located) and did not finish its filler tables, so it fails;
-  the partition's whole run passes the levels stand-in; the kit's LVS runner
-  matches the partition, and its run on the top, with the partition as a
-  black box, was stopped in the netlist extraction to free memory for a
-  sign-off run (runs/kit_lvs_1.rst), so it fails.
+- The top's LVS, levels check and record have no verdict from the
+  sign-off command (signoff_top_1, signoff_top_2, signoff_top_3,
+  signoff/pending). A whole top run spends hours in the command's own
+  process: the RTL proof, which passes alone in 174 s, had no verdict after
+  4 h 13 min in the whole run, and DRC alone read the layout for 4 h 20 min
+  before its deck ran. The kit's LVS runner matches the partition, and its
+  runs on the top, with the partitions whole and with the partition as a
+  black box, were stopped in the netlist extraction (runs/kit_lvs_1.rst),
+  so it fails. The partition's whole run passes the levels stand-in.
+- The kit's DRC runner, which we keep beside sign-off's DRC, finds no
+  marker of the design in 34 of its 37 tables on the top. All its 53,760
+  markers are Metal1 pin off-grid markers inside the kit's SRAMs, which the
+  kit's SRAM layouts give alone too. Its three filler tables have not ended
+  on the top, at 26 GB for the Activ one, so it fails (signoff_top_3).
 - Because of that, `make signoff` from a clean checkout has not been run
   end to end in one sitting. Its steps were run one by one on the same
   layout.
@@ -122,7 +122,7 @@ between a pair and the top region's rows.
 | Layers | Metal1 to TopMetal1 | floorplan check of both routed levels passes | `make layout-floorplan` on routing_5 |
 | Static IR drop | 2.0% partition, 1.0% top | partition 0.033%, fed over its TopMetal1 pins; top 0.054% (0.644 mV), fed the same way | signoff_port_4, top_power_ir in signoff_top_2 |
 | Current density | the technology LEF's limits | worst 21.3% of the limit at the top and 14.3% in the partition, both on Metal1 | `make layout-current` on signoff_port_4 and signoff_top_1 |
-| DRC and LVS | kit decks, no waiver | partition clean with the main and extra rules; top not judged by sign-off; the kit's runner alone found 53,760 Metal1 pin off-grid markers, 4,608 of them in the kit's SRAM cells, and did not finish its filler tables; the kit's LVS runner matches the partition and has no verdict on the top | signoff_port_4, signoff_top_2, kit_drc_top_1, kit_lvs_1 |
+| DRC and LVS | kit decks, no waiver | partition clean with the main and extra rules; top DRC clean with the main rules (590 rules, 0 markers); top LVS not judged by sign-off, and the kit's LVS runner matches the partition and has no verdict on the top | signoff_port_4, top_drc in signoff_top_3, kit_lvs_1 |
 | Cells | about 79,000 placed, 18 SRAMs | 4 x 24,809 + 58,236 = 157,472 placed, 18 SRAMs | `make layout-area` on routing_5 |
 
 The cell count is twice the estimate, mostly from the top's per-stream
@@ -138,7 +138,7 @@ counts at each stream count tried and why four streams per port was chosen.
 | `make port-final port-views top-final` | the partition to GDS, its abstract and per-corner timing views, then the top to GDS |
 | `make scan-shift xprop` | scan shift through every chain, and the four-state reset simulation, on the routed netlists of both levels |
 | `make flat-timing` | the top timed flat with the partition's netlist and parasitics in each copy, in both modes at slow and fast |
-| `make kit-drc-top` | the kit's own DRC runner on the top's GDS, main rules, standing in for sign-off's DRC there |
+| `make kit-drc-top` | the kit's own DRC runner on the top's GDS, main rules, with the kit SRAMs' own markers set apart |
 | `make kit-lvs-top` | the kit's own LVS runner on the partition, then on the top with the partition as a black box, standing in for sign-off's LVS there |
 | `make partition-levels` | whether the partition's whole sign-off run passed on the GDS that the top merges and on this RTL |
 | `make layout-checks` | utilization, channels, cell and SRAM counts, current density, the floorplan check of the routed layouts, the corridor's global-route demand and the clock report |
