@@ -124,8 +124,10 @@ models).
        routing_5 the floorplan check finds 679 TopMetal1 straps on the
        67.2 um pitch with VSS at half a pitch and the MY copies on the
        pitch, and sign-off's grid check passes (signoff_top_1 and
-       signoff_top_2). The top's LVS has no verdict: both whole top runs
-       were stopped before it, and it stands in the pending list.
+       signoff_top_2). Sign-off's LVS of the top has no verdict: both whole
+       top runs were stopped before it, and it stands in the pending list.
+       The kit's LVS runner matches the top with the partition as a black
+       box (kit_lvs_1).
    * - R14
      - moderate
      - With unregistered ring pins, each partition meets its 18 ns ring

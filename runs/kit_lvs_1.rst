@@ -25,6 +25,7 @@ Top, whole partitions, four threads     90 min     7,021      stopped in the net
                                                               without a log line
 Top, partition as a black box           22 min     3,724      stopped in the netlist extraction to free
                                                               memory for another run
+Top, partition as a black box, again    68 min     5,995      PASS, 59 circuits paired
 ======================================  =========  =========  ============================================
 
 The SRAM and partition runs and the first top run used one thread, the other two four. A sign-off run
@@ -80,6 +81,12 @@ against 29 with the partitions whole. That run was stopped after 22 minutes, whe
 memory had fallen to 2 GB: a sign-off run of the top's DRC alone held 39 GB of the machine's 47, and
 43 GB a quarter of an hour later.
 
-The top's LVS therefore has no verdict from this check either, and ``make kit-lvs-top`` fails. Not
-checked here: the top's copy of the partition's cell against the partition's own GDS, and shorts
-between the top's wires and the partition's inside, which the black box hides.
+With the machine free again, the same top run (``checks/kit_lvs.sh`` of commit c090487 with one
+assignment moved two lines up, which changes no command) matched: the runner ended with status 0 after
+4,010 s at a peak of 5,995 MB, 1 h 8 min in all, with 59 circuits paired. So the stand-in passes on the
+top, with the partition and the kit SRAMs compared at their pins, and on the partition whole (712 s).
+This run was the top's step alone, not ``make kit-lvs-top``, which runs the partition first.
+
+Not checked here: the top's copy of the partition's cell against the partition's own GDS, shorts
+between the top's wires and the partition's inside, which the black box hides, and the inside of the
+kit's SRAMs, which do not match their own CDL under the kit's deck.

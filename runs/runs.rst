@@ -16,8 +16,8 @@ wrote no figures, since it was stopped; its record gives the checks it passed. k
 record, is the kit's DRC runner on the top alone: 53,760 markers, all of them the kit SRAMs' own as
 signoff_top_3 shows, and stopped before its filler tables ended. top_drc is sign-off's DRC of the top in
 a run of its own, which passed, and kit_drc_top_2 the kit's runner again, stopped to leave top_drc the
-memory; both are in signoff_top_3. kit_lvs_1 is the kit's LVS runner: the partition matches, and the top
-was stopped before its netlist was extracted. Each run has a record under its name.
+memory; both are in signoff_top_3. kit_lvs_1 is the kit's LVS runner: the partition matches, and so does the
+top with the partition as a black box. Each run has a record under its name.
 
 =====================  ========  ===========  ========  ========  =========  ========  ===  ========  ============
 Run                    Level     Stage        WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cells     Area (um2)
@@ -49,5 +49,5 @@ kit_drc_top_1          sre_top   stopped
 top_drc                sre_top   DRC alone                                             0
 kit_drc_top_2          sre_top   stopped
 kit_lvs_1              sre_port  matched
-kit_lvs_1              sre_top   stopped
+kit_lvs_1              sre_top   matched
 =====================  ========  ===========  ========  ========  =========  ========  ===  ========  ============

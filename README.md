@@ -26,8 +26,8 @@ signoff_top_3). No whole top run has ended: both were stopped, after
 4 h 48 min and 4 h 13 min. LVS, levels and the record are still unjudged
 and stand in `signoff/pending` with reasons that begin with `tool:`.
 Checks of our own stand in for two of them: the kit's own LVS runner
-(`make kit-lvs-top`), which matches the partition and has no verdict on
-the top yet, and a check that the partition's whole run passed on this
+(`make kit-lvs-top`), which matches the partition, and the top with the
+partition and the kit SRAMs as black boxes, and a check that the partition's whole run passed on this
 GDS and RTL (`make partition-levels`), which passes. What is open is
 listed in runs/runs.rst and below.
 
@@ -60,10 +60,11 @@ between a pair and the top region's rows.
   signoff/pending). A whole top run spends hours in the command's own
   process: the RTL proof, which passes alone in 174 s, had no verdict after
   4 h 13 min in the whole run, and DRC alone read the layout for 4 h 20 min
-  before its deck ran. The kit's LVS runner matches the partition, and its
-  runs on the top, with the partitions whole and with the partition as a
-  black box, were stopped in the netlist extraction (runs/kit_lvs_1.rst),
-  so it fails. The partition's whole run passes the levels stand-in.
+  before its deck ran. The kit's LVS runner matches the partition, and the
+  top with the partition and the kit SRAMs as black boxes, after runs with
+  the partitions whole were stopped in the netlist extraction
+  (runs/kit_lvs_1.rst). The partition's whole run passes the levels
+  stand-in.
 - The kit's DRC runner, which we keep beside sign-off's DRC, finds no
   marker of the design in 34 of its 37 tables on the top. All its 53,760
   markers are Metal1 pin off-grid markers inside the kit's SRAMs, which the
@@ -122,7 +123,7 @@ between a pair and the top region's rows.
 | Layers | Metal1 to TopMetal1 | floorplan check of both routed levels passes | `make layout-floorplan` on routing_5 |
 | Static IR drop | 2.0% partition, 1.0% top | partition 0.033%, fed over its TopMetal1 pins; top 0.054% (0.644 mV), fed the same way | signoff_port_4, top_power_ir in signoff_top_2 |
 | Current density | the technology LEF's limits | worst 21.3% of the limit at the top and 14.3% in the partition, both on Metal1 | `make layout-current` on signoff_port_4 and signoff_top_1 |
-| DRC and LVS | kit decks, no waiver | partition clean with the main and extra rules; top DRC clean with the main rules (590 rules, 0 markers); top LVS not judged by sign-off, and the kit's LVS runner matches the partition and has no verdict on the top | signoff_port_4, top_drc in signoff_top_3, kit_lvs_1 |
+| DRC and LVS | kit decks, no waiver | partition clean with the main and extra rules; top DRC clean with the main rules (590 rules, 0 markers); top LVS not judged by sign-off, and the kit's LVS runner matches the partition, and the top with the partition as a black box | signoff_port_4, top_drc in signoff_top_3, kit_lvs_1 |
 | Cells | about 79,000 placed, 18 SRAMs | 4 x 24,809 + 58,236 = 157,472 placed, 18 SRAMs | `make layout-area` on routing_5 |
 
 The cell count is twice the estimate, mostly from the top's per-stream
