@@ -65,20 +65,31 @@ kit-lvs-top:
 	top=$$?; exit $$((port | top))
 
 # The same script must pass a chain of two inverters, a diode and a fill cell, and refuse it with its middle
-# wire cut
-kit_lvs_chain := $(BUILD)/checks/kit_lvs_chain
+# wire cut; and pass a pair of such chains as black boxes, and refuse it with one chain's in and out traded
+kit_lvs_case := $(BUILD)/checks/kit_lvs_case
 kit_cells_gds = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+kit_lvs_chain_block := tests/cases/kit_lvs/chain.lef tests/cases/kit_lvs/chain.def
 test-kit-lvs-fails:
-	@mkdir -p $(kit_lvs_chain)
-	@$${PYTHON_EXE:-python3} tests/cases/kit_lvs/chain.py $(kit_cells_gds) $(kit_lvs_chain)/chain.gds
-	@$${PYTHON_EXE:-python3} tests/cases/kit_lvs/chain.py $(kit_cells_gds) $(kit_lvs_chain)/chain_cut.gds --cut
-	@checks/kit_lvs.sh $(kit_lvs_chain)/chain.gds chain tests/cases/kit_lvs/chain.def $(kit_lvs_chain)/intact \
-		> $(kit_lvs_chain)/intact.log 2>&1 || { echo "kit LVS: refused the intact chain"; cat $(kit_lvs_chain)/intact.log; exit 1; }
-	@if checks/kit_lvs.sh $(kit_lvs_chain)/chain_cut.gds chain tests/cases/kit_lvs/chain.def $(kit_lvs_chain)/cut \
-		> $(kit_lvs_chain)/cut.log 2>&1; then echo "kit LVS: passed a chain with a cut wire"; exit 1; fi
-	@grep -q "^circuit chain (both sides): NoMatch, unmatched: 2 nets" $(kit_lvs_chain)/cut.log || \
-		{ echo "kit LVS: no unmatched nets in the chain"; cat $(kit_lvs_chain)/cut.log; exit 1; }
+	@mkdir -p $(kit_lvs_case)
+	@$${PYTHON_EXE:-python3} tests/cases/kit_lvs/chain.py $(kit_cells_gds) $(kit_lvs_case)/chain.gds
+	@$${PYTHON_EXE:-python3} tests/cases/kit_lvs/chain.py $(kit_cells_gds) $(kit_lvs_case)/chain_cut.gds --cut
+	@$${PYTHON_EXE:-python3} tests/cases/kit_lvs/pair.py $(kit_cells_gds) $(kit_lvs_case)/chain.gds $(kit_lvs_case)/pair.gds
+	@sed 's/( u_right in )/( u_right @ )/; s/( u_right out )/( u_right in )/; s/( u_right @ )/( u_right out )/' \
+		tests/cases/kit_lvs/pair.def > $(kit_lvs_case)/pair_traded.def
+	@checks/kit_lvs.sh $(kit_lvs_case)/chain.gds chain tests/cases/kit_lvs/chain.def $(kit_lvs_case)/chain \
+		> $(kit_lvs_case)/chain.log 2>&1 || { echo "kit LVS: refused the intact chain"; cat $(kit_lvs_case)/chain.log; exit 1; }
+	@if checks/kit_lvs.sh $(kit_lvs_case)/chain_cut.gds chain tests/cases/kit_lvs/chain.def $(kit_lvs_case)/cut \
+		> $(kit_lvs_case)/cut.log 2>&1; then echo "kit LVS: passed a chain with a cut wire"; exit 1; fi
+	@grep -q "^circuit chain (both sides): NoMatch, unmatched: 2 nets" $(kit_lvs_case)/cut.log || \
+		{ echo "kit LVS: no unmatched nets in the chain"; cat $(kit_lvs_case)/cut.log; exit 1; }
 	@echo "kit LVS of a chain with its middle wire cut: refused, as it must"
+	@checks/kit_lvs.sh $(kit_lvs_case)/pair.gds pair tests/cases/kit_lvs/pair.def $(kit_lvs_case)/pair $(kit_lvs_chain_block) \
+		> $(kit_lvs_case)/pair.log 2>&1 || { echo "kit LVS: refused the intact pair"; cat $(kit_lvs_case)/pair.log; exit 1; }
+	@if checks/kit_lvs.sh $(kit_lvs_case)/pair.gds pair $(kit_lvs_case)/pair_traded.def $(kit_lvs_case)/traded \
+		$(kit_lvs_chain_block) > $(kit_lvs_case)/traded.log 2>&1; then echo "kit LVS: passed a pair with traded pins"; exit 1; fi
+	@grep -q "^circuit pair (both sides): NoMatch, unmatched: 2 nets" $(kit_lvs_case)/traded.log || \
+		{ echo "kit LVS: no unmatched nets in the pair"; cat $(kit_lvs_case)/traded.log; exit 1; }
+	@echo "kit LVS of a pair of black boxes with one's in and out traded: refused, as it must"
 
 # The partition's whole sign-off run must have passed on the GDS that the top merges and on this
 # RTL; it stands in while sign-off's levels check has no verdict at the top

@@ -97,12 +97,29 @@ echo "schematic: $(grep -c '^X' "$out/$top.cdl") instances at $top, black boxes:
 # The deck's copy flattens every circuit of the layout with no device at any depth (fill cells, vias)
 # as soon as the netlist is extracted. Left in, the deck's first purge removes their pins one instance
 # at a time, and each removal searches the whole net it was on: on the partition that purge had not
-# ended after an hour. The schematic's fill cells are flattened and the black boxes blanked just
-# before the two netlists are aligned. The pieces of a block's pin join by their labels. The deck
-# leaves hierarchical processing on one thread.
+# ended after an hour. The black boxes are blanked first, because a block's pin shapes hold no device
+# and that purge would drop it with every connection to it. The schematic's fill cells are flattened
+# and its black boxes blanked just before the two netlists are aligned, a block under its name in
+# capitals too, since the reader capitalizes the schematic's names and blanking matches case. The
+# pieces of a block's pin join by their labels. The deck leaves hierarchical processing on one thread.
 cp -r "$runner_dir" "$out/deck"
-echo "black_boxes = %w[$blocks]" > "$out/deck/rule_decks/empty_circuits.lvs"
+echo "blocks = %w[$blocks]" > "$out/deck/rule_decks/empty_circuits.lvs"
+echo "black_boxes = %w[$(echo $srams $blocks)]" >> "$out/deck/rule_decks/empty_circuits.lvs"
 cat >> "$out/deck/rule_decks/empty_circuits.lvs" <<'EOF'
+# Every pin shape of a block has a label, so its unnamed pins are the substrate under it
+blocks.each do |name|
+  circuit = netlist.circuit_by_name(name)
+  next unless circuit
+  unnamed = []
+  circuit.each_pin { |pin| unnamed << pin.id if circuit.net_for_pin(pin.id).nil? || circuit.net_for_pin(pin.id).name.to_s.empty? }
+  unnamed.reverse_each do |id|
+    circuit.each_ref { |subcircuit| subcircuit.disconnect_pin(id) }
+    circuit.disconnect_pin(id)
+    circuit.remove_pin(id)
+  end
+  logger.info("Block #{name}: #{unnamed.size} unnamed pins removed")
+end
+black_boxes.each { |name| netlist.blank_circuit(name) }
 empty = {}
 netlist.each_circuit_bottom_up do |circuit|
   content = false
@@ -125,10 +142,13 @@ before_align=""
 for fill in $fills; do
   before_align="${before_align}  schematic.flatten_circuit(\"$fill\")\n"
 done
-joins=""
 for name in "RM_IHPSG13_*" $blocks; do
   before_align="${before_align}  blank_circuit(\"$name\")\n"
 done
+for block in $blocks; do
+  before_align="${before_align}  blank_circuit(\"${block^^}\")\n"
+done
+joins=""
 for block in $blocks; do
   joins="${joins}\nconnect_implicit(\"$block\", \"*\")"
 done
@@ -138,7 +158,7 @@ sed -i -e "s|^  deep$|&\n  threads($threads)|" \
   -e "s|^  align$|$before_align&|" "$out/deck/sg13g2.lvs"
 edits=$(grep -c -e "^  threads($threads)$" -e '^connect_implicit(' -e '^# %include rule_decks/empty_circuits.lvs$' \
   -e '^  schematic.flatten_circuit(' -e '^  blank_circuit(' "$out/deck/sg13g2.lvs")
-if [ "$edits" != $(($(echo $fills | wc -w) + 2 * $(echo $blocks | wc -w) + 3)) ]; then
+if [ "$edits" != $(($(echo $fills | wc -w) + 3 * $(echo $blocks | wc -w) + 3)) ]; then
   echo "FAIL: the kit's deck no longer has one deep mode, SRAM step, RF MOS mapping and align step to edit ($edits edits)"
   exit 1
 fi
@@ -193,11 +213,12 @@ if [ -n "$stopped" ]; then
   exit 1
 fi
 
-python3 - "$out/run" "$layout" "$status" <<'EOF'
-import glob, os, sys
+python3 - "$out/run" "$layout" "$status" $srams $blocks <<'EOF'
+import os, sys
 import klayout.db as db
 
 run, gds, status = sys.argv[1], sys.argv[2], int(sys.argv[3])
+black_boxes = sys.argv[4:]
 base = os.path.basename(gds).split(".")[0]
 failed = []
 if status != 0:
@@ -245,6 +266,12 @@ if pairs is not None:
     print(f"circuits paired: {len(pairs) - unpaired} of {len(pairs)}")
     if unpaired:
         failed.append(f"{unpaired} of {len(pairs)} circuits do not match")
+
+    # A black box that neither side still holds was never compared at its pins
+    matched = {pair.first().name.lower() for pair in pairs if pair.status() in match_states}
+    for name in black_boxes:
+        if name.lower() not in matched:
+            failed.append(f"black box {name} is not among the matched circuits")
 
 for reason in failed:
     print("FAIL: " + reason)
