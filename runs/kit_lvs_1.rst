@@ -25,11 +25,18 @@ Top, whole partitions, four threads     90 min     7,021      stopped in the net
                                                               without a log line
 Top, partition as a black box           22 min     3,724      stopped in the netlist extraction to free
                                                               memory for another run
-Top, partition as a black box, again    68 min     5,995      PASS, 59 circuits paired
+Top, partition as a black box, again    68 min     5,995      "PASS", 59 circuits paired, but void: the
+                                                              partition had dropped out of both netlists
+Pair of black-box chains, pins traded   under 1    412        "PASS" with the script of c090487: void
+                                        min
+Partition, ``kit_lvs.sh`` of 1eb55ca    742 s      1,768      PASS, 51 circuits paired
+Top, ``kit_lvs.sh`` of 1eb55ca          69 min     6,122      PASS, 60 circuits paired
 ======================================  =========  =========  ============================================
 
-The SRAM and partition runs and the first top run used one thread, the other two four. A sign-off run
-of the top's DRC was on the machine throughout.
+The SRAM runs, the first three partition runs and the first top run used one thread, the last
+partition run three, and the other top runs four. A sign-off run of the top's DRC was on the machine
+for the runs above the void top match. The last partition and top runs ran one after the other, not
+as ``make kit-lvs-top``.
 
 The kit's SRAMs
 ---------------
@@ -82,10 +89,24 @@ memory had fallen to 2 GB: a sign-off run of the top's DRC alone held 39 GB of t
 43 GB a quarter of an hour later.
 
 With the machine free again, the same top run (``checks/kit_lvs.sh`` of commit c090487 with one
-assignment moved two lines up, which changes no command) matched: the runner ended with status 0 after
-4,010 s at a peak of 5,995 MB, 1 h 8 min in all, with 59 circuits paired. So the stand-in passes on the
-top, with the partition and the kit SRAMs compared at their pins, and on the partition whole (712 s).
-This run was the top's step alone, not ``make kit-lvs-top``, which runs the partition first.
+assignment moved two lines up, which changes no command) ended with status 0 after 4,010 s at a peak
+of 5,995 MB and said that the netlists match, with 59 circuits paired. That match was void: the report
+paired no ``sre_port``. The partition's cut-down cell holds no device, so the deck's first purge had
+dropped it from the layout's netlist with every connection to it, and the schematic's copy was not
+blanked either, because the SPICE reader capitalizes names and ``blank_circuit`` matches case. A small
+case of two inverter chains as black boxes showed it: with one chain's in and out traded in the DEF,
+the script of c090487 still said PASS with 2 circuits paired. It also showed that the black box had an
+unnamed pin for the substrate under it.
+
+The script now blanks its black boxes in the layout's netlist before that purge, blanks a block in the
+schematic under its name in capitals too, drops a block's unnamed pins, and fails when a black box is
+not among the matched circuits. With the early blanking taken out of a copy of the script, the intact
+pair fails with ``black box chain is not among the matched circuits``. ``make test-kit-lvs-fails`` runs
+the pair in CI: it matches, and the traded pair fails with 2 nets of ``pair`` unmatched.
+
+With the script of commit 1eb55ca the top matches: status 0 after 4,080 s in the runner, 1 h 9 min in
+all, a peak of 6,122 MB, and 60 of 60 circuits paired, ``sre_port`` among them (its one unnamed pin
+removed). The partition matches again with the same script in 742 s, 51 of 51 circuits paired.
 
 Not checked here: the top's copy of the partition's cell against the partition's own GDS, shorts
 between the top's wires and the partition's inside, which the black box hides, and the inside of the

@@ -17,7 +17,7 @@ record, is the kit's DRC runner on the top alone: 53,760 markers, all of them th
 signoff_top_3 shows, and stopped before its filler tables ended. top_drc is sign-off's DRC of the top in
 a run of its own, which passed, and kit_drc_top_2 the kit's runner again, stopped to leave top_drc the
 memory; both are in signoff_top_3. kit_lvs_1 is the kit's LVS runner: the partition matches, and so does the
-top with the partition as a black box. Each run has a record under its name.
+top with the partition as a black box (with the script of 1eb55ca; an earlier top match was void). Each run has a record under its name.
 
 =====================  ========  ===========  ========  ========  =========  ========  ===  ========  ============
 Run                    Level     Stage        WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cells     Area (um2)
