@@ -17,7 +17,10 @@ record, is the kit's DRC runner on the top alone: 53,760 markers, all of them th
 signoff_top_3 shows, and stopped before its filler tables ended. top_drc is sign-off's DRC of the top in
 a run of its own, which passed, and kit_drc_top_2 the kit's runner again, stopped to leave top_drc the
 memory; both are in signoff_top_3. kit_lvs_1 is the kit's LVS runner: the partition matches, and so does the
-top with the partition as a black box (with the script of 1eb55ca; an earlier top match was void). Each run has a record under its name.
+top with the partition as a black box (with the script of 1eb55ca; an earlier top match was void). top_lvs is sign-off's LVS and levels of the top in a run of their own on an otherwise idle machine: the command
+exported the layout and the routing shapes in its first 25 minutes, then ran in its own process on one core, at
+4.2 GB, with no further file, until it was stopped after 2 h 33 min to end the working session between runs; it
+has no verdict. Each run has a record under its name.
 
 =====================  ========  ===========  ========  ========  =========  ========  ===  ========  ============
 Run                    Level     Stage        WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cells     Area (um2)

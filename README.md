@@ -60,7 +60,8 @@ between a pair and the top region's rows.
   signoff/pending). A whole top run spends hours in the command's own
   process: the RTL proof, which passes alone in 174 s, had no verdict after
   4 h 13 min in the whole run, and DRC alone read the layout for 4 h 20 min
-  before its deck ran. The kit's LVS runner matches the partition, and the
+  before its deck ran. A run of LVS and levels alone (top_lvs) was stopped
+  after 2 h 33 min, still in that reading. The kit's LVS runner matches the partition, and the
   top with the partition and the kit SRAMs as black boxes, after runs with
   the partitions whole were stopped in the netlist extraction
   (runs/kit_lvs_1.rst). The partition's whole run passes the levels
