@@ -17,6 +17,9 @@
 # such an instance, and matches one of that lone run's markers to 1 nm in the instance's own
 # coordinates, is listed as the kit cell's own and does not fail the check. Every other marker does.
 #
+# KIT_DRC_TABLES, a list of table names, runs those tables alone, for a run of the filler tables beside
+# another job. Such a run can end PARTIAL (exit 3) at best, never PASS.
+#
 # It passes only when every run ended (with status 1 only where the runner names broken rules),
 # the log names every table as completed, no log reports an
 # exception, every report database can be read, and no marker is left. Anything else fails.
@@ -49,9 +52,20 @@ out=$(realpath "$out")
 tables=$(for f in "$decks"/rule_decks/{feol,beol,geometry,pin,forbidden}/*.drc; do
   basename "$f" .drc | cut -d_ -f3-; done | sort -u)
 [ -n "$tables" ] || { echo "FAIL: no rule tables found under $decks/rule_decks"; exit 1; }
+all_tables=$tables
+if [ -n "${KIT_DRC_TABLES:-}" ]; then
+  for t in $KIT_DRC_TABLES; do
+    echo "$all_tables" | grep -qx "$t" || { echo "FAIL: no table $t among the kit's"; exit 1; }
+  done
+  tables=$(echo $KIT_DRC_TABLES | tr ' ' '\n' | sort -u)
+  echo "tables named: $(echo $tables | wc -w) of $(echo $all_tables | wc -w), the rest not run"
+fi
+subset=""
+[ "$tables" = "$all_tables" ] || subset=$(for t in $tables; do echo -n " --table=$t"; done)
 light=""
+heavy_named=""
 for t in $tables; do
-  case " $heavy " in *" $t "*) ;; *) light="$light --table=$t" ;; esac
+  case " $heavy " in *" $t "*) heavy_named="$heavy_named $t" ;; *) light="$light --table=$t" ;; esac
 done
 echo "tables: $(echo $tables | wc -w), of which one at a time: $heavy"
 
@@ -76,20 +90,21 @@ print(" ".join(sorted(c.name for c in layout.each_cell() if c.name in names)))' 
 echo "kit SRAMs placed: ${kit_cells:-none}"
 touch "$out/kit/status.txt"
 for cell in $kit_cells; do
-  run "$out/kit" "$cell" 2 --path="$kit_gds/$cell.gds" --topcell="$cell"
+  run "$out/kit" "$cell" 2 --path="$kit_gds/$cell.gds" --topcell="$cell" $subset
 done
 
-run "$out/design" parts "$parts" --path="$gds" --topcell="$top" --density_thr=2 $light &
-(for t in $heavy; do run "$out/design" "$t" 1 --path="$gds" --topcell="$top" --density_thr="$heavy_threads" --table="$t"; done) &
+# An empty table list would make the runner run every table
+[ -z "$light" ] || run "$out/design" parts "$parts" --path="$gds" --topcell="$top" --density_thr=2 $light &
+(for t in $heavy_named; do run "$out/design" "$t" 1 --path="$gds" --topcell="$top" --density_thr="$heavy_threads" --table="$t"; done) &
 wait
 cat "$out/kit/status.txt" "$out/design/status.txt"
 
-"$python" - "$out" "$gds" "$kit_cells" $tables <<'PYTHON'
+"$python" - "$out" "$gds" "$kit_cells" "$(echo $all_tables | wc -w)" $tables <<'PYTHON'
 import glob, re, sys
 import klayout.db as db
 import klayout.rdb as rdb
 
-out, gds, kit_cells, tables = sys.argv[1], sys.argv[2], sys.argv[3].split(), sys.argv[4:]
+out, gds, kit_cells, all_count, tables = sys.argv[1], sys.argv[2], sys.argv[3].split(), int(sys.argv[4]), sys.argv[5:]
 failed = []
 
 # Runs end with status 0, or 1 where the runner names the rules that it found broken
@@ -239,5 +254,8 @@ if design:
     print(f"FAIL: {len(design)} markers")
 if failed or design:
     sys.exit(1)
+if len(tables) < all_count:
+    print(f"PARTIAL: 0 markers of the design in the {len(tables)} tables named, of {all_count}; the rest were not run")
+    sys.exit(3)
 print(f"PASS: 0 markers of the design, every table completed")
 PYTHON
