@@ -11,6 +11,7 @@ BUILD ?= build
 -include tools/equivalence.mk
 -include flow/ci.mk
 -include tools/checks.mk
+-include checks/mutants.mk
 -include tools/layout.mk
 -include tools/flat_timing.mk
 
