@@ -38,6 +38,7 @@ step reset_states make BUILD="$build" xprop
 step layout_checks make BUILD="$build" layout-checks
 step flat_timing make BUILD="$build" flat-timing
 step counter_carry make BUILD="$build" counter-carry
+step mutant_93_proof make BUILD="$build" mutant-93-proof
 
 # The kit's DRC runner on the top, and own stand-ins for the top's LVS and levels checks, which the
 # sign-off command has not judged
@@ -47,7 +48,7 @@ step partition_levels make BUILD="$build" partition-levels
 
 # Each own check refuses its bad input
 step refusals make BUILD="$build" test-floorplan-check test-scan-shift-fails test-xprop-fails test-layout-checks test-flat-timing-corner test-corridor-usage test-clock-report \
-  test-kit-drc-fails test-kit-lvs-fails test-partition-levels-fails test-counter-carry-fails
+  test-kit-drc-fails test-kit-lvs-fails test-partition-levels-fails test-counter-carry-fails test-mutant-93-proof-fails
 
 [ -n "$failed_steps" ] && echo "failed steps:$failed_steps"
 echo "$passed passed, $failed failed"
