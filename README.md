@@ -75,11 +75,13 @@ between a pair and the top region's rows.
   end to end in one sitting. Its steps were run one by one on the same
   layout.
 - Two of the top's mutants survive (runs/mutants_2.rst). Mutant 93, in the
-  GVSP length check of one partition copy, is argued there to change no
-  output under any input. Mutant 101, bit 24 of a ring-node counter, needs
-  2^24 events: our own bench `make counter-carry` catches it, but sign-off
-  does not run that bench. The third survivor of signoff_top_2, the page
-  table's test-mode read, is caught by the bench run `test_mode`.
+  GVSP length check of one partition copy, changes the parser's `drop_cause`
+  only while `drop_valid` is low, where the port does not read it. Every
+  other output, and `drop_cause` under `drop_valid`, is proved equal by
+  k-induction (`make mutant-93-proof`). Mutant 101, bit 24 of a ring-node
+  counter, needs 2^24 events: our own bench `make counter-carry` catches it,
+  but sign-off does not run that bench. The third survivor of signoff_top_2,
+  the page table's test-mode read, is caught by the bench run `test_mode`.
 - Four of the partition's mutants survive (90% and 95% against bars of
   85% and 70%). runs/mutants_1.rst argues that the four, all in the
   payload buffer's write entries, change nothing where the partition
@@ -135,7 +137,7 @@ counts at each stream count tried and why four streams per port was chosen.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI steps: lock, bench, coverage and mutants, elaboration at 4, 8, 9 and 12 streams per port, the partition through global placement, its equivalence check, early sign-off of both levels, the floorplan checks and the refusals of the own checks |
+| `make test` | the CI steps: lock, bench, coverage and mutants, elaboration at 4, 8, 9 and 12 streams per port, the partition through global placement, its equivalence check, early sign-off of both levels, the floorplan checks, the mutant 93 proof and the refusals of the own checks |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then every own check below and their refusals |
 | `make port-final port-views top-final` | the partition to GDS, its abstract and per-corner timing views, then the top to GDS |
 | `make scan-shift xprop` | scan shift through every chain, and the four-state reset simulation, on the routed netlists of both levels |
@@ -146,6 +148,7 @@ counts at each stream count tried and why four streams per port was chosen.
 | `make layout-checks` | utilization, channels, cell and SRAM counts, current density, the floorplan check of the routed layouts, the corridor's global-route demand and the clock report |
 | `make bench` | the twelve bench runs in Verilator, `make bench-simulator` in the simulator |
 | `make counter-carry` | the ring node's event counters carried past bit 23, which the bench cannot reach |
+| `make mutant-93-proof` | the parser proved equal to the top's surviving mutant 93 at its outputs as the port reads them |
 | `make model` | the two Murphi models of the window, resend and release rules (installs rumur; not in CI) |
 | `make elaborate` | elaboration at several values of `STREAMS_PER_PORT` |
 
@@ -160,7 +163,8 @@ files.
 - The synthesis, layout, simulation and equivalence tools that `tools/`
   names, with their versions and the step each one runs in
   `tools/README.rst`.
-- OpenROAD, Verilator, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
+- OpenROAD, Verilator, KLayout, SymbiYosys with Yices, and the IHP SG13G2
+  kit in `$PDK_ROOT`.
 
 ## Documents
 
