@@ -20,7 +20,10 @@ memory; both are in signoff_top_3. kit_lvs_1 is the kit's LVS runner: the partit
 top with the partition as a black box (with the script of 1eb55ca; an earlier top match was void). top_lvs is sign-off's LVS and levels of the top in a run of their own on an otherwise idle machine: the command
 exported the layout and the routing shapes in its first 25 minutes, then ran in its own process on one core, at
 4.2 GB, with no further file, until it was stopped after 2 h 33 min to end the working session between runs; it
-has no verdict. Each run has a record under its name.
+has no verdict. signoff_port_5, top_lvs2 and kit_drc_top_3 are in signoff_top_4: the partition's whole run
+again on the rebuilt layout, with the same figures, sign-off's LVS and levels of the top again, stopped after
+4 h 53 min with no verdict, and the kit's DRC runner with its three filler tables alone, stopped by our memory
+guard at 30.6 GB. Each run has a record under its name.
 
 =====================  ========  ===========  ========  ========  =========  ========  ===  ========  ============
 Run                    Level     Stage        WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cells     Area (um2)
@@ -53,4 +56,7 @@ top_drc                sre_top   DRC alone                                      
 kit_drc_top_2          sre_top   stopped
 kit_lvs_1              sre_port  matched
 kit_lvs_1              sre_top   matched
+signoff_port_5         sre_port  signed off   +1.144    0.000     +0.055               0    24,809    558,901
+top_lvs2               sre_top   stopped
+kit_drc_top_3          sre_top   stopped
 =====================  ========  ===========  ========  ========  =========  ========  ===  ========  ============

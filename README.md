@@ -60,8 +60,9 @@ between a pair and the top region's rows.
   signoff/pending). A whole top run spends hours in the command's own
   process: the RTL proof, which passes alone in 174 s, had no verdict after
   4 h 13 min in the whole run, and DRC alone read the layout for 4 h 20 min
-  before its deck ran. A run of LVS and levels alone (top_lvs) was stopped
-  after 2 h 33 min, still in that reading. The kit's LVS runner matches the partition, and the
+  before its deck ran. Runs of LVS and levels alone were stopped after
+  2 h 33 min (top_lvs) and 4 h 53 min (top_lvs2, runs/signoff_top_4.rst),
+  still in that reading. The kit's LVS runner matches the partition, and the
   top with the partition and the kit SRAMs as black boxes, after runs with
   the partitions whole were stopped in the netlist extraction
   (runs/kit_lvs_1.rst). The partition's whole run passes the levels
@@ -70,7 +71,9 @@ between a pair and the top region's rows.
   marker of the design in 34 of its 37 tables on the top. All its 53,760
   markers are Metal1 pin off-grid markers inside the kit's SRAMs, which the
   kit's SRAM layouts give alone too. Its three filler tables have not ended
-  on the top, at 26 GB for the Activ one, so it fails (signoff_top_3).
+  on the top, so it fails (signoff_top_3). Run alone beside top_lvs2, the
+  Activ filler table's first rule reached 30.6 GB in 47 minutes and was
+  stopped (signoff_top_4).
 - Because of that, `make signoff` from a clean checkout has not been run
   end to end in one sitting. Its steps were run one by one on the same
   layout.
