@@ -15,7 +15,7 @@ BUILD ?= build
 -include tools/layout.mk
 -include tools/flat_timing.mk
 
-.PHONY: help test elaborate signoff-function lock signoff kit-drc-top test-kit-drc-fails \
+.PHONY: help test elaborate signoff-function lock signoff kit-drc-top test-kit-drc-fails antenna-strict test-antenna-strict-fails \
 	kit-lvs-top test-kit-lvs-fails partition-levels test-partition-levels-fails
 
 test:
@@ -93,6 +93,29 @@ test-kit-lvs-fails:
 	@grep -q "^circuit pair (both sides): NoMatch, unmatched: 2 nets" $(kit_lvs_case)/traded.log || \
 		{ echo "kit LVS: no unmatched nets in the pair"; cat $(kit_lvs_case)/traded.log; exit 1; }
 	@echo "kit LVS of a pair of black boxes with one's in and out traded: refused, as it must"
+
+# The kit's antenna deck, made stricter, on both levels' GDS. The router's antenna check and sign-off's
+# read the partition's abstract, which has no antenna data, so a gate that a partition drives at the top
+# is judged only here.
+antenna-strict:
+	@checks/antenna_strict.sh $(BUILD)/sre_port/final/sre_port.gds sre_port $(BUILD)/checks/antenna_strict/sre_port; port=$$?; \
+	checks/antenna_strict.sh $(BUILD)/sre_top/final/sre_top.gds sre_top $(BUILD)/checks/antenna_strict/sre_top; \
+	top=$$?; exit $$((port | top))
+
+# The same script must pass a long wire that joins its driver on Metal2, and refuse it when it joins
+# the driver only through Metal3, which the kit's own deck passes
+antenna_case := $(BUILD)/checks/antenna_case
+test-antenna-strict-fails:
+	@mkdir -p $(antenna_case)
+	@$${PYTHON_EXE:-python3} tests/cases/antenna_strict/long_wire.py $(kit_cells_gds) $(antenna_case)/direct.gds
+	@$${PYTHON_EXE:-python3} tests/cases/antenna_strict/long_wire.py $(kit_cells_gds) $(antenna_case)/hop.gds --hop
+	@checks/antenna_strict.sh $(antenna_case)/direct.gds long_wire $(antenna_case)/direct > $(antenna_case)/direct.log 2>&1 || \
+		{ echo "strict antenna: refused a wire that joins its driver on Metal2"; cat $(antenna_case)/direct.log; exit 1; }
+	@if checks/antenna_strict.sh $(antenna_case)/hop.gds long_wire $(antenna_case)/hop > $(antenna_case)/hop.log 2>&1; then \
+		echo "strict antenna: passed a gate whose driver joins its net only on Metal3"; exit 1; fi
+	@grep -q "^  Ant.b_Metal2: 2 markers, worst cumulative ratio 494.2$$" $(antenna_case)/hop.log || \
+		{ echo "strict antenna: no Metal2 markers on the receiving gate"; cat $(antenna_case)/hop.log; exit 1; }
+	@echo "strict antenna check of a long Metal2 wire whose driver joins on Metal3: refused, as it must"
 
 # The partition's whole sign-off run must have passed on the GDS that the top merges and on this
 # RTL; it stands in while sign-off's levels check has no verdict at the top

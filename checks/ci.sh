@@ -37,7 +37,7 @@ step top_early make top-early
 step floorplan make floorplan-check
 step counter_carry make counter-carry
 step mutant_93_proof make mutant-93-proof
-step check_refusals make test-scan-shift-fails test-xprop-fails test-layout-checks test-clock-report test-kit-drc-fails test-kit-lvs-fails test-partition-levels-fails test-counter-carry-fails
+step check_refusals make test-scan-shift-fails test-xprop-fails test-layout-checks test-clock-report test-kit-drc-fails test-kit-lvs-fails test-partition-levels-fails test-counter-carry-fails test-antenna-strict-fails
 
 [ -n "$failed_steps" ] && echo "failed steps:$failed_steps"
 echo "$passed passed, $failed failed"
