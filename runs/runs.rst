@@ -23,7 +23,8 @@ exported the layout and the routing shapes in its first 25 minutes, then ran in 
 has no verdict. signoff_port_5, top_lvs2 and kit_drc_top_3 are in signoff_top_4: the partition's whole run
 again on the rebuilt layout, with the same figures, sign-off's LVS and levels of the top again, stopped after
 4 h 53 min with no verdict, and the kit's DRC runner with its three filler tables alone, stopped by our memory
-guard at 30.6 GB. Each run has a record under its name.
+guard at 30.6 GB. antenna_strict_1 is our stricter copy of the kit's antenna deck on both levels' GDS, where the
+DRC column counts its markers. Each run has a record under its name.
 
 =====================  ========  ===========  ========  ========  =========  ========  ===  ========  ============
 Run                    Level     Stage        WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cells     Area (um2)
@@ -59,4 +60,6 @@ kit_lvs_1              sre_top   matched
 signoff_port_5         sre_port  signed off   +1.144    0.000     +0.055               0    24,809    558,901
 top_lvs2               sre_top   stopped
 kit_drc_top_3          sre_top   stopped
+antenna_strict_1       sre_port  antenna                                               0
+antenna_strict_1       sre_top   antenna                                               0
 =====================  ========  ===========  ========  ========  =========  ========  ===  ========  ============

@@ -128,6 +128,7 @@ between a pair and the top region's rows.
 | Corridor | no overflow at its ends | 47% of the tracks at the east cut, 42% at the west, 102.06 um high | `make corridor-usage` on routing_5 |
 | Layers | Metal1 to TopMetal1 | floorplan check of both routed levels passes | `make layout-floorplan` on routing_5 |
 | Static IR drop | 2.0% partition, 1.0% top | partition 0.033%, fed over its TopMetal1 pins; top 0.054% (0.644 mV), fed the same way | signoff_port_4, top_power_ir in signoff_top_2 |
+| Antennas | the kit's limits | no marker in either level's GDS with the kit's antenna deck made stricter where a driver joins a net only on a higher metal; 891 diodes at the partitions' pins | `make antenna-strict`, antenna_strict_1 |
 | Current density | the technology LEF's limits | worst 21.3% of the limit at the top and 14.3% in the partition, both on Metal1 | `make layout-current` on signoff_port_4 and signoff_top_1 |
 | DRC and LVS | kit decks, no waiver | partition clean with the main and extra rules; top DRC clean with the main rules (590 rules, 0 markers); top LVS not judged by sign-off, and the kit's LVS runner matches the partition, and the top with the partition as a black box | signoff_port_4, top_drc in signoff_top_3, kit_lvs_1 |
 | Cells | about 79,000 placed, 18 SRAMs | 4 x 24,809 + 58,236 = 157,472 placed, 18 SRAMs | `make layout-area` on routing_5 |
@@ -147,6 +148,7 @@ counts at each stream count tried and why four streams per port was chosen.
 | `make flat-timing` | the top timed flat with the partition's netlist and parasitics in each copy, in both modes at slow and fast |
 | `make kit-drc-top` | the kit's own DRC runner on the top's GDS, main rules, with the kit SRAMs' own markers set apart |
 | `make kit-lvs-top` | the kit's own LVS runner on the partition, then on the top with the partition as a black box, standing in for sign-off's LVS there |
+| `make antenna-strict` | the kit's antenna deck, made stricter for gates that a partition drives, on both levels' GDS |
 | `make partition-levels` | whether the partition's whole sign-off run passed on the GDS that the top merges and on this RTL |
 | `make layout-checks` | utilization, channels, cell and SRAM counts, current density, the floorplan check of the routed layouts, the corridor's global-route demand and the clock report |
 | `make bench` | the twelve bench runs in Verilator, `make bench-simulator` in the simulator |
