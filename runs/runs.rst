@@ -23,7 +23,9 @@ exported the layout and the routing shapes in its first 25 minutes, then ran in 
 has no verdict. signoff_port_5, top_lvs2 and kit_drc_top_3 are in signoff_top_4: the partition's whole run
 again on the rebuilt layout, with the same figures, sign-off's LVS and levels of the top again, stopped after
 4 h 53 min with no verdict, and the kit's DRC runner with its three filler tables alone, stopped by our memory
-guard at 30.6 GB. antenna_strict_1 is our stricter copy of the kit's antenna deck on both levels' GDS, where the
+guard at 30.6 GB. top_lvs3 and kit_drc_top_4 are in signoff_top_5: sign-off's LVS and levels of the top alone once more, stopped after
+5 h 28 min with no verdict, and the kit's DRC filler tables at one thread, stopped after 3 h 51 min in their first
+rule. antenna_strict_1 is our stricter copy of the kit's antenna deck on both levels' GDS, where the
 DRC column counts its markers. Each run has a record under its name.
 
 =====================  ========  ===========  ========  ========  =========  ========  ===  ========  ============
@@ -62,4 +64,6 @@ top_lvs2               sre_top   stopped
 kit_drc_top_3          sre_top   stopped
 antenna_strict_1       sre_port  antenna                                               0
 antenna_strict_1       sre_top   antenna                                               0
+top_lvs3               sre_top   stopped
+kit_drc_top_4          sre_top   stopped
 =====================  ========  ===========  ========  ========  =========  ========  ===  ========  ============

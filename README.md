@@ -61,7 +61,8 @@ between a pair and the top region's rows.
   process: the RTL proof, which passes alone in 174 s, had no verdict after
   4 h 13 min in the whole run, and DRC alone read the layout for 4 h 20 min
   before its deck ran. Runs of LVS and levels alone were stopped after
-  2 h 33 min (top_lvs) and 4 h 53 min (top_lvs2, runs/signoff_top_4.rst),
+  2 h 33 min (top_lvs), 4 h 53 min (top_lvs2, runs/signoff_top_4.rst) and
+  5 h 28 min (top_lvs3, alone from a session's start, runs/signoff_top_5.rst),
   still in that reading. The kit's LVS runner matches the partition, and the
   top with the partition and the kit SRAMs as black boxes, after runs with
   the partitions whole were stopped in the netlist extraction
@@ -73,7 +74,8 @@ between a pair and the top region's rows.
   kit's SRAM layouts give alone too. Its three filler tables have not ended
   on the top, so it fails (signoff_top_3). Run alone beside top_lvs2, the
   Activ filler table's first rule reached 30.6 GB in 47 minutes and was
-  stopped (signoff_top_4).
+  stopped (signoff_top_4). At one thread it stayed under 18 GB, but was
+  still in that rule after 3 h 51 min (kit_drc_top_4, signoff_top_5).
 - Because of that, `make signoff` from a clean checkout has not been run
   end to end in one sitting. Its steps were run one by one on the same
   layout.
