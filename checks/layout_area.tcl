@@ -43,6 +43,19 @@ proc short_name {inst} {
   return [$inst getName]
 }
 
+proc sequential {inst} {
+  set master [$inst getMaster]
+  expr {[$master isBlock] || [regexp {^sg13g2_(s?df|dl[lh]|s?lgcp)} [$master getName]]}
+}
+proc instance_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  return $area
+}
+
 # Limits and estimates of the requirements
 set utilization_target 52.0
 set channel_limit 30.0
@@ -116,6 +129,51 @@ if {$level eq "sre_port"} {
   }
   figure "cell utilization" [format "%.2f%% (cells over the core less %.0f um2 of SRAMs with %.2f x %.2f um halos)" \
     [expr {100 * $cell_area / ($core_area - $blocked)}] $blocked $macro_halo_x $macro_halo_y]
+
+  # Cell area of the rebanking: the four bank data registers, and the read select in the fan-in of the
+  # response register back to the bank registers and the forwarding register
+  set bank_registers {}
+  set response_registers {}
+  foreach inst [$block getInsts] {
+    if {![sequential $inst]} {
+      continue
+    }
+    if {[string match {u_buffer.g_bank*.data_register*} [$inst getName]]} {
+      lappend bank_registers $inst
+    } elseif {[string match {u_buffer.rd_rsp_data*} [$inst getName]]} {
+      lappend response_registers $inst
+    }
+  }
+  if {[llength $bank_registers] != 256 || [llength $response_registers] != 64} {
+    fail rebanking "[llength $bank_registers] bank register flops and [llength $response_registers] response register flops, not 256 and 64"
+  } else {
+    set select [dict create]
+    set pending {}
+    foreach register $response_registers {
+      lappend pending [$register findITerm D]
+    }
+    while {[llength $pending] > 0} {
+      set net [[lindex $pending end] getNet]
+      set pending [lrange $pending 0 end-1]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set inst [$driver getInst]
+        if {![$driver isOutputSignal] || [sequential $inst] || [dict exists $select [$inst getName]]} {
+          continue
+        }
+        dict set select [$inst getName] $inst
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} {
+            lappend pending $input
+          }
+        }
+      }
+    }
+    figure "bank registers" [format "%d flops, %.0f um2" [llength $bank_registers] [instance_area $bank_registers]]
+    figure "read select" [format "%d cells, %.0f um2" [dict size $select] [instance_area [dict values $select]]]
+  }
 
   set summary [open $figures_dir/sre_port.figures w]
   puts $summary "cells $cells"

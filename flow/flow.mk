@@ -78,15 +78,25 @@ $(1)-stitch: $(BUILD)/$(2)/7_stitch.def
 $(1)-dpl: $(BUILD)/$(2)/8_dpl.def
 endef
 
-# The partition's abstract and Liberty views from its routed database, one session for each corner
-$(BUILD)/sre_port/views/views.hash: flow/sre_port/views.tcl flow/extract.tcl $(flow_shared) flow/sre_port/settings.tcl constraints/sre_port.sdc $(BUILD)/sre_port/12_finish.def FORCE
-	$(sum_inputs)
-$(BUILD)/sre_port/views/sre_port.lef $(BUILD)/sre_port/views/sre_port_slow.lib &: $(BUILD)/sre_port/views/views.hash
+# A level's abstract, pin order and Liberty views from its routed database, one session for each corner,
+# and its constraints of each mode: $(1) short name, $(2) module
+define view_rules
+$(BUILD)/$(2)/views/views.hash: flow/views.tcl flow/mode_constraints.tcl flow/extract.tcl $(flow_shared) flow/$(2)/settings.tcl constraints/$(2).sdc $($(2)_views) $(BUILD)/$(2)/12_finish.def FORCE
+	$$(sum_inputs)
+$(BUILD)/$(2)/views/$(2).lef $(BUILD)/$(2)/views/$(2)_slow.lib &: $(BUILD)/$(2)/views/views.hash
 	for corner in slow typical fast; do \
-		FLOW_CORNER=$$corner $(call run_stage,sre_port,$(BUILD)/sre_port,flow/sre_port/views.tcl,views_$$corner) || exit 1; \
+		FLOW_CORNER=$$$$corner $$(call run_stage,$(2),$(BUILD)/$(2),flow/views.tcl,views_$$$$corner) || exit 1; \
 	done
-.PHONY: port-views
-port-views: $(BUILD)/sre_port/views/sre_port.lef
+	for mode in func shift; do \
+		FLOW_MODE=$$$$mode $$(call run_stage,$(2),$(BUILD)/$(2),flow/mode_constraints.tcl,constraints_$$$$mode) || exit 1; \
+	done
+
+.PHONY: $(1)-views
+$(1)-views: $(BUILD)/$(2)/views/$(2).lef
+endef
+
+$(eval $(call view_rules,port,sre_port))
+$(eval $(call view_rules,top,sre_top))
 
 $(eval $(call level_rules,port,sre_port))
 $(eval $(call level_rules,top,sre_top))
@@ -148,3 +158,16 @@ $(eval $(call final_rules,port,sre_port,))
 $(eval $(call final_rules,top,sre_top,$(BUILD)/sre_port/final/sre_port.gds))
 $(eval $(call eco_rules,port,sre_port))
 $(eval $(call eco_rules,top,sre_top))
+
+# Hand-off: each level's database, GDS, abstract, Liberty, netlist, parasitics, constraints of each mode and
+# pin order, with their checksums
+handoff_views = $(addprefix $(BUILD)/$(1)/final/$(1),.odb .def .gds .v _slow.spef _typical.spef _fast.spef) \
+	$(addprefix $(BUILD)/$(1)/views/$(1),.lef _slow.lib _typ.lib _fast.lib _func.sdc _shift.sdc _pins.txt)
+
+.PHONY: handoff
+handoff: port-final port-views top-final top-views
+	rm -rf $(BUILD)/handoff
+	mkdir -p $(BUILD)/handoff/sre_port $(BUILD)/handoff/sre_top
+	cp $(call handoff_views,sre_port) $(BUILD)/handoff/sre_port/
+	cp $(call handoff_views,sre_top) $(BUILD)/handoff/sre_top/
+	cd $(BUILD)/handoff && sha256sum sre_port/* sre_top/* > SHA256SUMS
