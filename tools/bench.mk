@@ -79,3 +79,40 @@ bench-simulator: $(BENCH_BUILD)/files.f
 bench-lint:
 	verilator --lint-only --timing -Wall -Wno-DECLFILENAME -Wno-TIMESCALEMOD -Wno-UNUSEDSIGNAL \
 		rtl/sre_pkg.sv tb/sre_frame_pkg.sv tb/sre_model_pkg.sv tb/sre_env_pkg.sv
+
+# Gate-level runs of the top's synthesized and routed netlists in the simulator, four-state from X, with the
+# kit's cell models and the partitions as RTL. They stand in where sign-off's own gate simulation fails
+# (GATE_RUNS, see signoff/pending).
+GATE_RUNS ?= test_mode
+GATE_BUILD ?= $(BUILD)/gate_bench
+gate_cell_models := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+gate_files = printf '%s\n' $(gate_cell_models)/sg13g2_udp.v $(gate_cell_models)/sg13g2_stdcell.v $(BENCH_MODELS) \
+	rtl/sre_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/port/*.sv)) $(1) $(BENCH_TB) > $(2)
+
+# $(call gate_runs,NAME,NETLIST): each of GATE_RUNS on one netlist, failing unless every log ends in BENCH PASS
+gate_runs = mkdir -p $(GATE_BUILD); $(call gate_files,$(2),$(GATE_BUILD)/$(1).f); failed=0; \
+	for run in $(GATE_RUNS); do \
+		log=$(GATE_BUILD)/$(1).$$run.log; \
+		poppy sim -f $(GATE_BUILD)/$(1).f --top sre_tb --timescale 1ns/1ps -DFUNCTIONAL \
+			+test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+		verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+		printf 'gate bench %-6s %-14s %s\n' $(1) $$run "$${verdict:-no verdict}"; \
+		[ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done; [ $$failed -eq 0 ]
+
+.PHONY: gate-bench test-gate-bench-fails
+gate-bench:
+	@status=0; \
+	($(call gate_runs,synth,$(BUILD)/sre_top/synth/sre_top.v)) || status=1; \
+	($(call gate_runs,final,$(BUILD)/sre_top/final/sre_top.v)) || status=1; \
+	exit $$status
+
+# A copy of the synthesized netlist with test_mode held at 0 inside must fail the test_mode run
+test-gate-bench-fails:
+	@mkdir -p $(GATE_BUILD)
+	@sed "s/(test_mode)/(1'b0)/" $(BUILD)/sre_top/synth/sre_top.v > $(GATE_BUILD)/stuck_test_mode.v
+	@if ($(call gate_runs,stuck,$(GATE_BUILD)/stuck_test_mode.v)) > /dev/null; then \
+		echo "gate bench: passed a netlist with test_mode stuck at 0"; exit 1; fi
+	@grep -q "test mode: page table entry 0 reads" $(GATE_BUILD)/stuck.test_mode.log || \
+		{ echo "gate bench: no test mode read miss in $(GATE_BUILD)/stuck.test_mode.log"; exit 1; }
+	@echo "gate bench of a netlist with test_mode stuck at 0: refused, as it must"
