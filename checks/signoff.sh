@@ -28,7 +28,7 @@ step() {
 }
 
 # Layout of both levels; sign-off of the top needs the partition's run first
-step layout make BUILD="$build" port-final port-views top-final
+step layout make BUILD="$build" handoff
 step signoff_port signoff run signoff/sre_port.toml --out "$build/signoff/sre_port"
 step signoff_top signoff run signoff/sre_top.toml --out "$build/signoff/sre_top"
 
@@ -40,9 +40,10 @@ step antenna_strict make BUILD="$build" antenna-strict
 step flat_timing make BUILD="$build" flat-timing
 step counter_carry make BUILD="$build" counter-carry
 step mutant_93_proof make BUILD="$build" mutant-93-proof
+step gate_bench make BUILD="$build" gate-bench
 
-# The kit's DRC runner on the top, and own stand-ins for the top's LVS and levels checks, which the
-# sign-off command has not judged
+# The kit's DRC runner on the top, the kit's LVS runner in place of sign-off's LVS there, which has not
+# ended, and whether the partition's whole run passed on the GDS that the top merges
 step kit_drc_top make BUILD="$build" kit-drc-top
 step kit_lvs_top make BUILD="$build" kit-lvs-top
 step partition_levels make BUILD="$build" partition-levels
@@ -50,7 +51,7 @@ step partition_levels make BUILD="$build" partition-levels
 # Each own check refuses its bad input
 step refusals make BUILD="$build" test-floorplan-check test-scan-shift-fails test-xprop-fails test-layout-checks test-flat-timing-corner test-corridor-usage test-clock-report \
   test-kit-drc-fails test-kit-lvs-fails test-partition-levels-fails test-counter-carry-fails test-mutant-93-proof-fails \
-  test-antenna-strict-fails
+  test-antenna-strict-fails test-gate-bench-fails
 
 [ -n "$failed_steps" ] && echo "failed steps:$failed_steps"
 echo "$passed passed, $failed failed"

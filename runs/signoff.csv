@@ -14,3 +14,18 @@ sre_port,setup_slack_ns,1.14375
 sre_port,synth_cells,18672
 sre_port,timed_endpoints,25408
 sre_port,wire_length_um,1.87468e+06
+sre_top,bench_line_rate_pct,100
+sre_top,bench_read_latency_cycles,6
+sre_top,cell_area_um2,1.35243e+06
+sre_top,core_area_um2,1.32905e+07
+sre_top,die_area_um2,1.34247e+07
+sre_top,excepted_endpoints,12004
+sre_top,exceptions,10
+sre_top,hold_slack_ns,0.071409
+sre_top,max_delays_ns,49.708
+sre_top,period_ns,9.708
+sre_top,power_mw,70.0975
+sre_top,setup_slack_ns,0.055738
+sre_top,synth_cells,41041
+sre_top,timed_endpoints,66049
+sre_top,wire_length_um,5.0966e+06
