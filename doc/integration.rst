@@ -4,45 +4,55 @@ Integration notes
 Hessonite-SRE is handed to the chip as one hard block, ``sre_top``, which
 holds four placed copies of the hardened partition ``sre_port`` and 18 SRAMs
 of the IHP SG13G2 kit. It sits between the MAC cluster to the south and the
-PCIe controller to the north, in an outline of about 6.4 mm by 1.6 mm. That
-outline is the plan's estimate (Plan, section Floorplan), and the outline
-frozen at RTL freeze replaces it. What the block does at its ports is in
-Interface.
+PCIe controller to the north. Its frozen outline is 7,103.04 um by
+1,890.00 um (runs/rtl_freeze.rst), against the plan's estimate of about
+6.4 mm by 1.6 mm. What the block does at its ports is in Interface.
 
 Views
 -----
 
-The Makefile builds every view of both levels from a clean checkout. Nothing
-under the build folder is kept in the repository.
+``make handoff`` builds every view of both levels from a clean checkout and
+gathers them in ``build/handoff/sre_top/`` and ``build/handoff/sre_port/``,
+with a ``SHA256SUMS`` file. Nothing under the build folder is kept in the
+repository. Each file is named after its level (``sre_top.gds`` and so on).
 
-=========  ==========================================================
-View       Content
-=========  ==========================================================
-GDS        ``sre_top`` with the four partitions and all SRAMs merged
-           in, and ``sre_port`` alone
-LEF        Abstract of each level: outline, signal pins, TopMetal1
-           supply pins and obstructions on Metal1 to TopMetal1
-Liberty    Timing view of each level at slow (1.08 V, 125 C), typical
-           (1.20 V, 25 C) and fast (1.32 V, -40 C)
-Netlist    Routed Verilog of each level, with the scan chains stitched
-SPEF       Parasitics of each level at each corner
-SDC        Constraints of each level for ``func`` and ``shift``
-=========  ==========================================================
+======================  ==============================================================
+File                    Content
+======================  ==============================================================
+``.odb``, ``.def``      Routed database of the level
+``.gds``                ``sre_top`` with the four partitions and all SRAMs merged in,
+                        and ``sre_port`` alone
+``.lef``                Abstract: outline, signal pins, TopMetal1 supply pins and
+                        obstructions on Metal1 to TopMetal1
+``_slow.lib``,          Timing view at slow (1.08 V, 125 C), typical (1.20 V, 25 C)
+``_typ.lib``,           and fast (1.32 V, -40 C)
+``_fast.lib``
+``.v``                  Routed netlist, with the scan chains stitched
+``_slow.spef``,         Parasitics at each corner
+``_typical.spef``,
+``_fast.spef``
+``_func.sdc``,          Constraints of each mode, with the port budgets resolved to
+``_shift.sdc``          numbers against the routed clock tree
+``_pins.txt``           Pin order (section Pins)
+======================  ==============================================================
 
 Each Liberty view is written with its own corner alone loaded. With several
 corners loaded, the fast view would carry the slow clock-to-output delay and
-hide hold misses at the chip. The views are written from an SDC without a
-driving cell on the clock ports, so that no arc counts a driver that the chip
-supplies. In a flat timing run, the partition's netlist and SPEF apply to each
+hide hold misses at the chip. The views are written from an SDC without its
+driving cells, so that no arc counts a driver that the chip supplies. They
+leave out the exceptions that name a ``-through`` or ``-to`` point, so they
+can be tighter than the block on those paths. In a flat timing run, the partition's netlist and SPEF apply to each
 of ``u_port0`` to ``u_port3`` through its instance path, ``g_port[0].u_port``
 to ``g_port[3].u_port``.
 
 Pins
 ----
 
-The flow writes the order of the pins on each edge, for each level, as the
-Pin order. It is the reference for the chip's routing to the block. The sides
-are as follows.
+The pin order of each level, ``sre_top_pins.txt`` and ``sre_port_pins.txt``,
+is written from the routed database. It lists every signal pin by edge, with
+its place along the edge from west to east or from south to north, its layer
+and its centre in um. It is the reference for the chip's routing to the
+block. The sides are as follows.
 
 =====  ===========================================================  =====
 Edge   Ports                                                        Count
@@ -58,7 +68,7 @@ east   ``ring_out_*``                                               9
 =====  ===========================================================  =====
 
 The block is placed R0, with the south edge towards the MACs. The views and
-the Pin order are written for R0. An orientation that flips north and south
+the pin order are written for R0. An orientation that flips north and south
 would put the AXI4 master next to the MACs.
 
 Clocks and resets
@@ -202,15 +212,50 @@ kit's typical Liberty gives both buffers the same leakage, 4 x 396 nW against
 2 x 792 nW.
 
 The rebanking also adds logic, a 4:1 select in place of a 2:1 on the 64-bit
-read data and two more 64-bit bank data registers. The two registers are
-128 scan flops of 68.95 um2, 8,825 um2 a partition (estimate). The cell area
-that the rebanking added, and the partition and die areas it led to, come
-from the first synthesis and the routed partition.
+read data and two more 64-bit bank data registers. The layout area check
+(``make layout-area``) measures both in the routed partition of run
+routing_5. The read select is every cell in the fan-in of the 64 response
+registers back to the bank registers and the forwarding register, so it
+includes the forwarding mux, which the earlier plan had too.
 
-===========================================  =================================
+===========================================  ======================================
 Figure                                       Value
-===========================================  =================================
-cell area of the bank registers and select   not yet run
-partition core area                          not yet run
-die area                                     not yet run
-===========================================  =================================
+===========================================  ======================================
+Bank data registers, four of 64 flops        256 flops, 17,650 um2, of which the
+                                             rebanking added half, 8,825 um2
+Read select, with the forwarding mux         391 cells, 3,509 um2
+Cell area added, at most                     12,334 um2 a partition, 2.2% of its
+                                             558,901 um2 of cells
+Partition die                                1,323.84 x 1,757.70 um, 2,326,914 um2
+Partition core                               2,261,911 um2, 51.25% used
+Top die                                      7,103.04 x 1,890.00 um, 13,424,746 um2
+===========================================  ======================================
+
+The bound of 12,334 um2 counts the whole read select as new. The macros'
+growth of 72,517 um2 a partition is therefore most of the rebanking's cost.
+
+Fill and density
+----------------
+
+The block carries no metal or active fill. The kit's density rules, run on
+the partition's GDS alone (``make density-port``, run density_1), find the
+partition below every minimum but GatPoly.
+
+=========  =========  ================
+Layer      Density    Kit's bounds
+=========  =========  ================
+Activ      32.56%     35% to 55%
+GatPoly    25.39%     at least 15%
+Metal1     25.48%     35% to 60%
+Metal2     13.73%     35% to 60%
+Metal3     16.34%     35% to 60%
+Metal4     16.58%     35% to 60%
+Metal5     6.98%      35% to 60%
+TopMetal1  11.78%     25% to 70%
+=========  =========  ================
+
+Because the block's abstract obstructs Metal1 to TopMetal1 over its whole
+outline, a fill step of the chip that honours the abstract leaves these
+layers unfilled. The chip's fill must therefore run over the block's GDS,
+or the block must carry its own fill. Neither has been done, and the top's
+density has not been measured.
