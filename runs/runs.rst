@@ -26,7 +26,12 @@ again on the rebuilt layout, with the same figures, sign-off's LVS and levels of
 guard at 30.6 GB. top_lvs3 and kit_drc_top_4 are in signoff_top_5: sign-off's LVS and levels of the top alone once more, stopped after
 5 h 28 min with no verdict, and the kit's DRC filler tables at one thread, stopped after 3 h 51 min in their first
 rule. antenna_strict_1 is our stricter copy of the kit's antenna deck on both levels' GDS, where the
-DRC column counts its markers. Each run has a record under its name.
+DRC column counts its markers. top_levels, top_groups, top_groups2 and top_lvs4 are in signoff_top_6: the levels
+check alone, which passed, every check but DRC and LVS in 13 minutes, once with --record and once with the
+record check and the test_mode gate simulation as a pending row, and sign-off's LVS of the top alone a fifth
+time. handoff_1 builds the hand-off views of both levels, and density_1, in the same record, runs the kit's
+density rules on the partition, where the DRC column counts the rules it breaks. Each run has a record under
+its name.
 
 =====================  ========  ===========  ========  ========  =========  ========  ===  ========  ============
 Run                    Level     Stage        WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cells     Area (um2)
@@ -66,4 +71,10 @@ antenna_strict_1       sre_port  antenna                                        
 antenna_strict_1       sre_top   antenna                                               0
 top_lvs3               sre_top   stopped
 kit_drc_top_4          sre_top   stopped
+top_levels             sre_top   levels
+top_groups             sre_top   failed       +0.056    0.000     +0.071
+top_groups2            sre_top   open         +0.056    0.000     +0.071
+top_lvs4               sre_top   stopped
+handoff_1              both      views
+density_1              sre_port  density                                               13
 =====================  ========  ===========  ========  ========  =========  ========  ===  ========  ============

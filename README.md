@@ -17,19 +17,18 @@ the top region with its page table and bitmap, then `u_port2` and `u_port3`
 mirrored, under the north corridor.
 
 **Status: not signed off.** The partition `sre_port` has a SIGNOFF PASS
-(run signoff_port_4). The top `sre_top` has passed every check that the
-sign-off command has judged there: 25 in its second whole run
-(signoff_top_2, with timing, crossings, gate-level simulation, grid,
-routing, power and mutants), and the RTL-to-netlist proof, static IR and
-DRC in runs of their own (DRC took 4 h 27 min alone, top_drc in
-signoff_top_3). No whole top run has ended: both were stopped, after
-4 h 48 min and 4 h 13 min. LVS, levels and the record are still unjudged
-and stand in `signoff/pending` with reasons that begin with `tool:`.
-Checks of our own stand in for two of them: the kit's own LVS runner
-(`make kit-lvs-top`), which matches the partition, and the top with the
-partition and the kit SRAMs as black boxes, and a check that the partition's whole run passed on this
-GDS and RTL (`make partition-levels`), which passes. What is open is
-listed in runs/runs.rst and below.
+(runs signoff_port_4 and signoff_port_5). At the top `sre_top`, a run of
+every check but DRC and LVS takes 13 minutes and passes 28 of them,
+record and levels among them (top_groups2 in signoff_top_6). Two items stand
+in `signoff/pending` with reasons that begin with `tool:`. The test_mode
+bench run fails in the command's own gate simulation of both top netlists,
+where a reset mux's output disagrees with its inputs, and passes in the
+simulator on both (`make gate-bench`). The top's LVS has never ended: five
+runs of it were stopped after up to 5 h 28 min in the command's own reading
+of the layout, and the kit's LVS runner stands in (`make kit-lvs-top`). The
+top's DRC passed in a run of its own (top_drc, 4 h 27 min). No whole run of
+the top, which would hold both, has ended within a working session. What is
+open is listed in runs/runs.rst and below.
 
 ## RTL freeze
 
@@ -55,19 +54,27 @@ between a pair and the top region's rows.
 
 ## Open
 
-- The top's LVS, levels check and record have no verdict from the
-  sign-off command (signoff_top_1, signoff_top_2, signoff_top_3,
-  signoff/pending). A whole top run spends hours in the command's own
-  process: the RTL proof, which passes alone in 174 s, had no verdict after
-  4 h 13 min in the whole run, and DRC alone read the layout for 4 h 20 min
-  before its deck ran. Runs of LVS and levels alone were stopped after
-  2 h 33 min (top_lvs), 4 h 53 min (top_lvs2, runs/signoff_top_4.rst) and
-  5 h 28 min (top_lvs3, alone from a session's start, runs/signoff_top_5.rst),
-  still in that reading. The kit's LVS runner matches the partition, and the
-  top with the partition and the kit SRAMs as black boxes, after runs with
-  the partitions whole were stopped in the netlist extraction
-  (runs/kit_lvs_1.rst). The partition's whole run passes the levels
-  stand-in.
+- The top's LVS has no verdict from the sign-off command
+  (signoff/pending). The command spends hours reading the top's layout in
+  its own process: DRC alone read it for 4 h 20 min before its deck ran
+  (top_drc, PASS), and runs of LVS alone were stopped after 2 h 33 min
+  (top_lvs), 4 h 53 min (top_lvs2) and 5 h 28 min (top_lvs3), each still
+  in that reading, and a fifth run (top_lvs4) is under way (runs/signoff_top_4.rst to
+  runs/signoff_top_6.rst). Every other check of the top takes 13 minutes
+  together. The kit's LVS runner matches the partition, and the top with
+  the partition and the kit SRAMs as black boxes, after runs with the
+  partitions whole were stopped in the netlist extraction
+  (runs/kit_lvs_1.rst).
+- The bench run `test_mode` fails in sign-off's gate simulation of the
+  synthesized and routed top at every start state, with no ring response
+  once `test_mode` rises (signoff_top_6). In a copy of that simulation with
+  a display added, the output of the ring node's reset mux falls to 0 and
+  stays there while its three inputs read 1. The simulator runs both
+  netlists with the kit's cell models, four-state from X, and the run passes
+  on each (`make gate-bench`). The run raises `test_mode` with both resets
+  released, which no chip test sequence needs, and in silicon the reset
+  bypass muxes could glitch on such an edge. A run that changes `test_mode`
+  only while both resets are asserted has not been written.
 - The kit's DRC runner, which we keep beside sign-off's DRC, finds no
   marker of the design in 34 of its 37 tables on the top. All its 53,760
   markers are Metal1 pin off-grid markers inside the kit's SRAMs, which the
@@ -99,7 +106,11 @@ between a pair and the top region's rows.
   notes, section Supply).
 - The top's DRC leaves out the kit's extra rules, which take over an hour
   on a die of 13 mm2, and sign-off's DRC reports that density was not
-  checked at either level.
+  checked at either level. The block carries no fill. The kit's density
+  rules find the partition below every minimum but GatPoly (Activ 32.6%
+  against 35%, Metal1 25.5% against 35%, `make density-port`, density_1),
+  so the chip's fill must reach inside the block or the block must carry
+  its own (Integration notes, section Fill and density).
 - Skew at the port registers is judged by sign-off's clocks check. The
   clock report of our own gives insertion delay and skew per clock and
   level without a bar.
@@ -132,7 +143,7 @@ between a pair and the top region's rows.
 | Static IR drop | 2.0% partition, 1.0% top | partition 0.033%, fed over its TopMetal1 pins; top 0.054% (0.644 mV), fed the same way | signoff_port_4, top_power_ir in signoff_top_2 |
 | Antennas | the kit's limits | no marker in either level's GDS with the kit's antenna deck made stricter where a driver joins a net only on a higher metal; 891 diodes at the partitions' pins | `make antenna-strict`, antenna_strict_1 |
 | Current density | the technology LEF's limits | worst 21.3% of the limit at the top and 14.3% in the partition, both on Metal1 | `make layout-current` on signoff_port_4 and signoff_top_1 |
-| DRC and LVS | kit decks, no waiver | partition clean with the main and extra rules; top DRC clean with the main rules (590 rules, 0 markers); top LVS not judged by sign-off, and the kit's LVS runner matches the partition, and the top with the partition as a black box | signoff_port_4, top_drc in signoff_top_3, kit_lvs_1 |
+| DRC and LVS | kit decks, no waiver | partition clean with the main and extra rules; top DRC clean with the main rules (590 rules, 0 markers); top LVS not judged by sign-off, and the kit's LVS runner matches the partition, and the top with the partition as a black box; the kit's density rules fail on the partition, which has no fill | signoff_port_4, top_drc in signoff_top_3, kit_lvs_1, density_1 |
 | Cells | about 79,000 placed, 18 SRAMs | 4 x 24,809 + 58,236 = 157,472 placed, 18 SRAMs | `make layout-area` on routing_5 |
 
 The cell count is twice the estimate, mostly from the top's per-stream
@@ -146,11 +157,14 @@ counts at each stream count tried and why four streams per port was chosen.
 | `make test` | the CI steps: lock, bench, coverage and mutants, elaboration at 4, 8, 9 and 12 streams per port, the partition through global placement, its equivalence check, early sign-off of both levels, the floorplan checks, the mutant 93 proof and the refusals of the own checks |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then every own check below and their refusals |
 | `make port-final port-views top-final` | the partition to GDS, its abstract and per-corner timing views, then the top to GDS |
+| `make handoff` | both levels to GDS with their views, gathered in `build/handoff/` (Integration notes, section Views) |
 | `make scan-shift xprop` | scan shift through every chain, and the four-state reset simulation, on the routed netlists of both levels |
 | `make flat-timing` | the top timed flat with the partition's netlist and parasitics in each copy, in both modes at slow and fast |
 | `make kit-drc-top` | the kit's own DRC runner on the top's GDS, main rules, with the kit SRAMs' own markers set apart |
 | `make kit-lvs-top` | the kit's own LVS runner on the partition, then on the top with the partition as a black box, standing in for sign-off's LVS there |
 | `make antenna-strict` | the kit's antenna deck, made stricter for gates that a partition drives, on both levels' GDS |
+| `make gate-bench` | the bench run `test_mode` in the simulator on the top's synthesized and routed netlists, where sign-off's gate simulation fails it |
+| `make density-port` | the kit's density rules on the partition's GDS, which fail while the block has no fill |
 | `make partition-levels` | whether the partition's whole sign-off run passed on the GDS that the top merges and on this RTL |
 | `make layout-checks` | utilization, channels, cell and SRAM counts, current density, the floorplan check of the routed layouts, the corridor's global-route demand and the clock report |
 | `make bench` | the twelve bench runs in Verilator, `make bench-simulator` in the simulator |
