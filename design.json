@@ -61,7 +61,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=release_race",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=test_mode_reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -166,6 +166,8 @@ package sre_env_pkg;
     bit core_left_reset;
     longint reset_fall_cycle;
     longint reset_rise_cycle;
+    // In test_mode the reset synchronizers are bypassed, so a release reaches the flops at once
+    bit reset_bypassed;
     bit ring_in_reset;
     longint ring_cycle;
     longint ring_fall_cycle;
@@ -375,7 +377,7 @@ package sre_env_pkg;
       if (!left_reset[port]) begin
         if (value && !unknown) begin
           left_reset[port] = 1;
-          if (core_cycle < reset_rise_cycle + RESET_LEAVES_EARLIEST) begin
+          if (core_cycle < reset_rise_cycle + RESET_LEAVES_EARLIEST && !reset_bypassed) begin
             fail($sformatf("mac%0d_tready rose %0d cycles after the core reset ended", port, core_cycle - reset_rise_cycle));
           end
           if (!axi_idle() || resend_frame_open) begin

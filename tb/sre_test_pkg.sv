@@ -2182,6 +2182,52 @@ package sre_test_pkg;
       end
     endtask
 
+    // Both resets held low across a change of test_mode, as a chip test enters and leaves scan mode
+    task reset_into_test_mode(bit value);
+      env.ring_judge = 0;
+      core_reset_assert();
+      env.ring_reset_request = 1;
+      repeat (4) @(negedge pins.ring_clk);
+      pins.test_mode = value;
+      env.reset_bypassed = value;
+      repeat (4) @(negedge pins.ring_clk);
+      env.ring_reset_request = 0;
+      repeat (2) @(negedge pins.ring_clk);
+      env.ring_judge = 1;
+      core_reset_release();
+      wait_left_reset();
+    endtask
+
+    // The test mode's memory path entered as a chip test enters it: test_mode changes only while both
+    // resets are low. The macro keeps its words across the resets, and the page index restarts at 0.
+    task test_test_mode_reset();
+      bit [31:0] patterns[$] = '{32'h8000_0001, 32'h7fff_fffe, 32'ha5a5_5a5a, 32'h5a5a_a5a5, 32'h0000_0000,
+                                 32'hffff_ffff};
+      bit [31:0] value;
+      foreach (patterns[k]) begin
+        reg_write(NODE_TOP, 16'h0006, 32'(k));
+        reg_write(NODE_TOP, 16'h0007, ~patterns[k]);
+      end
+      reset_into_test_mode(1'b1);
+      foreach (patterns[k]) begin
+        reg_write(NODE_TOP, 16'h0006, 32'(100 + k));
+        reg_write(NODE_TOP, 16'h0007, patterns[k]);
+        reg_write(NODE_TOP, 16'h0006, 32'(k));
+        read_raw(NODE_TOP, 16'h0007, value);
+        if (value != patterns[k]) begin
+          fail($sformatf("test mode after reset: page table entry %0d reads %h, expected the last write %h", k,
+                         value, patterns[k]));
+        end
+      end
+      reset_into_test_mode(1'b0);
+      foreach (patterns[k]) begin
+        reg_write(NODE_TOP, 16'h0006, 32'(k));
+        reg_check(NODE_TOP, 16'h0007, ~patterns[k]);
+        reg_write(NODE_TOP, 16'h0006, 32'(100 + k));
+        reg_check(NODE_TOP, 16'h0007, patterns[k]);
+      end
+    endtask
+
     task run(string test);
       startup(test == "core_reset");
       case (test)
@@ -2197,6 +2243,7 @@ package sre_test_pkg;
         "ring_reset": test_ring_reset();
         "release_race": test_release_race();
         "test_mode": test_test_mode();
+        "test_mode_reset": test_test_mode_reset();
         default: fail($sformatf("no run named %s", test));
       endcase
       wait_quiet();
