@@ -61,8 +61,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=release_race",
-      "+test=test_mode",
-      "+test=test_mode_reset"
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

@@ -587,35 +587,34 @@ The specification and a transaction-level reference model come before the
 RTL. The self-checking top-level testbench scores against the model and
 tests ``sre_port`` where it stands. Each run is chosen by ``+test=NAME``.
 
-=====================  ===========================================================
-Run                    Traffic
-=====================  ===========================================================
-``workload``           all four MACs at 1000BASE-T wire timing with back-to-back
-                       frames, printing ``FIGURE line_rate_pct`` and
-                       ``FIGURE read_latency_cycles``
-``loss``               losses inside and at the end of blocks, the next block
-                       already started, several holes in one block
-``duplicates``         resent packets arriving twice and late, with losses
-``sources``            two cameras on one port, colliding tags, a seed change
-``boundaries``         short last packets, 4 KB and page boundaries, window edges
-``errors``             bad headers, MAC errors, malformed IDs, late replies after
-                       release
-``exhaustion``         no free page, no slot credit, a third open block
-``backpressure``       ``axi_wready``, ``axi_awready`` and ``resend_tready`` held
-                       low
-``core_reset``         core reset alone in mid-burst and mid-frame, a ring access
-                       in the first cycle after it
-``ring_reset``         ring reset alone in mid-traffic, a ring access in the
-                       first cycle after it
-``release_race``       a late copy of a block's only payload packet, moved one
-                       cycle at a time across the block's release on port 0
-``test_mode``          page table writes and reads over the ring with
-                       ``test_mode`` high, where a read gives the last word
-                       written, and low again, where every entry reads back
-``test_mode_reset``    the same with ``test_mode`` changed only while both
-                       resets are low, as a chip test enters and leaves scan
-                       mode
-=====================  ===========================================================
+==================  ===========================================================
+Run                 Traffic
+==================  ===========================================================
+``workload``        all four MACs at 1000BASE-T wire timing with back-to-back
+                    frames, printing ``FIGURE line_rate_pct`` and
+                    ``FIGURE read_latency_cycles``
+``loss``            losses inside and at the end of blocks, the next block
+                    already started, several holes in one block
+``duplicates``      resent packets arriving twice and late, with losses
+``sources``         two cameras on one port, colliding tags, a seed change
+``boundaries``      short last packets, 4 KB and page boundaries, window edges
+``errors``          bad headers, MAC errors, malformed IDs, late replies after
+                    release
+``exhaustion``      no free page, no slot credit, a third open block
+``backpressure``    ``axi_wready``, ``axi_awready`` and ``resend_tready`` held
+                    low
+``core_reset``      core reset alone in mid-burst and mid-frame, a ring access
+                    in the first cycle after it
+``ring_reset``      ring reset alone in mid-traffic, a ring access in the
+                    first cycle after it
+``release_race``    a late copy of a block's only payload packet, moved one
+                    cycle at a time across the block's release on port 0
+``test_mode``       page table writes and reads over the ring with
+                    ``test_mode`` high, where a read gives the last word
+                    written, and low again, where every entry reads back.
+                    Test mode is entered once in mid-run and once with both
+                    resets low, as a chip test enters it
+==================  ===========================================================
 
 The limits hold the line rate to at least 100% of what is offered on the
 slowest port and the read latency to at most 7 cycles. Short scripts of the

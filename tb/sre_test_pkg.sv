@@ -2149,7 +2149,8 @@ package sre_test_pkg;
 
     // The test mode's memory path: with test_mode high and scan_en low, a read of a memory returns the
     // last word written to it, and the macro still stores every write. The page table is the memory
-    // that the ring reads, so each pattern is written to one entry and read back from another.
+    // that the ring reads, so each pattern is written to one entry and read back from another. Test mode
+    // is entered once in mid-run and once under reset.
     task test_test_mode();
       bit [31:0] patterns[$] = '{32'h8000_0001, 32'h7fff_fffe, 32'ha5a5_5a5a, 32'h5a5a_a5a5, 32'h0000_0000,
                                  32'hffff_ffff};
@@ -2180,6 +2181,27 @@ package sre_test_pkg;
         reg_write(NODE_TOP, 16'h0006, 32'(100 + k));
         reg_check(NODE_TOP, 16'h0007, patterns[k]);
       end
+
+      // Entered again as a chip test enters it, with test_mode changed only while both resets are low.
+      // The macro keeps its words across the resets.
+      reset_into_test_mode(1'b1);
+      foreach (patterns[k]) begin
+        reg_write(NODE_TOP, 16'h0006, 32'(200 + k));
+        reg_write(NODE_TOP, 16'h0007, patterns[k]);
+        reg_write(NODE_TOP, 16'h0006, 32'(k));
+        read_raw(NODE_TOP, 16'h0007, value);
+        if (value != patterns[k]) begin
+          fail($sformatf("test mode after reset: page table entry %0d reads %h, expected the last write %h", k,
+                         value, patterns[k]));
+        end
+      end
+      reset_into_test_mode(1'b0);
+      foreach (patterns[k]) begin
+        reg_write(NODE_TOP, 16'h0006, 32'(k));
+        reg_check(NODE_TOP, 16'h0007, ~patterns[k]);
+        reg_write(NODE_TOP, 16'h0006, 32'(200 + k));
+        reg_check(NODE_TOP, 16'h0007, patterns[k]);
+      end
     endtask
 
     // Both resets held low across a change of test_mode, as a chip test enters and leaves scan mode
@@ -2198,36 +2220,6 @@ package sre_test_pkg;
       wait_left_reset();
     endtask
 
-    // The test mode's memory path entered as a chip test enters it: test_mode changes only while both
-    // resets are low. The macro keeps its words across the resets, and the page index restarts at 0.
-    task test_test_mode_reset();
-      bit [31:0] patterns[$] = '{32'h8000_0001, 32'h7fff_fffe, 32'ha5a5_5a5a, 32'h5a5a_a5a5, 32'h0000_0000,
-                                 32'hffff_ffff};
-      bit [31:0] value;
-      foreach (patterns[k]) begin
-        reg_write(NODE_TOP, 16'h0006, 32'(k));
-        reg_write(NODE_TOP, 16'h0007, ~patterns[k]);
-      end
-      reset_into_test_mode(1'b1);
-      foreach (patterns[k]) begin
-        reg_write(NODE_TOP, 16'h0006, 32'(100 + k));
-        reg_write(NODE_TOP, 16'h0007, patterns[k]);
-        reg_write(NODE_TOP, 16'h0006, 32'(k));
-        read_raw(NODE_TOP, 16'h0007, value);
-        if (value != patterns[k]) begin
-          fail($sformatf("test mode after reset: page table entry %0d reads %h, expected the last write %h", k,
-                         value, patterns[k]));
-        end
-      end
-      reset_into_test_mode(1'b0);
-      foreach (patterns[k]) begin
-        reg_write(NODE_TOP, 16'h0006, 32'(k));
-        reg_check(NODE_TOP, 16'h0007, ~patterns[k]);
-        reg_write(NODE_TOP, 16'h0006, 32'(100 + k));
-        reg_check(NODE_TOP, 16'h0007, patterns[k]);
-      end
-    endtask
-
     task run(string test);
       startup(test == "core_reset");
       case (test)
@@ -2243,7 +2235,6 @@ package sre_test_pkg;
         "ring_reset": test_ring_reset();
         "release_race": test_release_race();
         "test_mode": test_test_mode();
-        "test_mode_reset": test_test_mode_reset();
         default: fail($sformatf("no run named %s", test));
       endcase
       wait_quiet();
