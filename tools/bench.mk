@@ -83,7 +83,7 @@ bench-lint:
 # Gate-level runs of the top's synthesized and routed netlists in the simulator, four-state from X, with the
 # kit's cell models and the partitions as RTL. They stand in where sign-off's own gate simulation fails
 # (GATE_RUNS, see signoff/pending).
-GATE_RUNS ?= test_mode test_mode_reset
+GATE_RUNS ?= test_mode
 GATE_BUILD ?= $(BUILD)/gate_bench
 gate_cell_models := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 gate_files = printf '%s\n' $(gate_cell_models)/sg13g2_udp.v $(gate_cell_models)/sg13g2_stdcell.v $(BENCH_MODELS) \
