@@ -29,7 +29,9 @@ rule. antenna_strict_1 is our stricter copy of the kit's antenna deck on both le
 DRC column counts its markers. top_levels, top_groups, top_groups2 and top_lvs4 are in signoff_top_6: the levels
 check alone, which passed, every check but DRC and LVS in 13 minutes, once with --record and once with the
 record check and the test_mode gate simulation as a pending row, and sign-off's LVS of the top alone a fifth
-time. handoff_1 builds the hand-off views of both levels, and density_1, in the same record, runs the kit's
+time. top_groups3 and top_groups4, in the same record, are the same checks after the bench changed: the first
+refused a thirteenth bench run, the second passed 28 with the gate simulation open. signoff_port_6 and
+signoff_port_7 are the partition's whole run again after each change of the bench, with the same figures. handoff_1 builds the hand-off views of both levels, and density_1, in the same record, runs the kit's
 density rules on the partition, where the DRC column counts the rules it breaks. Each run has a record under
 its name.
 
@@ -75,6 +77,10 @@ top_levels             sre_top   levels
 top_groups             sre_top   failed       +0.056    0.000     +0.071
 top_groups2            sre_top   open         +0.056    0.000     +0.071
 top_lvs4               sre_top   stopped
+signoff_port_6         sre_port  signed off   +1.144    0.000     +0.055               0    24,809    558,901
+top_groups3            sre_top   failed
+top_groups4            sre_top   open         +0.056    0.000     +0.071
+signoff_port_7         sre_port  signed off   +1.144    0.000     +0.055               0    24,809    558,901
 handoff_1              both      views
 density_1              sre_port  density                                               13
 =====================  ========  ===========  ========  ========  =========  ========  ===  ========  ============

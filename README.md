@@ -17,11 +17,11 @@ the top region with its page table and bitmap, then `u_port2` and `u_port3`
 mirrored, under the north corridor.
 
 **Status: not signed off.** The partition `sre_port` has a SIGNOFF PASS
-(runs signoff_port_4 and signoff_port_5). At the top `sre_top`, a run of
+(runs signoff_port_4 to signoff_port_7). At the top `sre_top`, a run of
 every check but DRC and LVS takes 13 minutes and passes 28 of them,
 record and levels among them (top_groups2 in signoff_top_6). Two items stand
-in `signoff/pending` with reasons that begin with `tool:`. The test_mode
-bench run fails in the command's own gate simulation of both top netlists,
+in `signoff/pending` with reasons that begin with `tool:`. The bench run in
+test mode fails in the command's own gate simulation of both top netlists,
 where a reset mux's output disagrees with its inputs, and passes in the
 simulator on both (`make gate-bench`). The top's LVS has never ended: five
 runs of it were stopped after up to 5 h 28 min in the command's own reading
@@ -67,14 +67,14 @@ between a pair and the top region's rows.
   (runs/kit_lvs_1.rst).
 - The bench run `test_mode` fails in sign-off's gate simulation of the
   synthesized and routed top at every start state, with no ring response
-  once `test_mode` rises (signoff_top_6). In a copy of that simulation with
-  a display added, the output of the ring node's reset mux falls to 0 and
-  stays there while its three inputs read 1. The simulator runs both
-  netlists with the kit's cell models, four-state from X, and the run passes
-  on each (`make gate-bench`). The run raises `test_mode` with both resets
-  released, which no chip test sequence needs, and in silicon the reset
-  bypass muxes could glitch on such an edge. A run that changes `test_mode`
-  only while both resets are asserted has not been written.
+  once `test_mode` is high (signoff_top_6). The run enters test mode once in
+  mid-run and once with both resets low, as a chip test does, and a rebuilt
+  copy of that simulation fails the entry under reset in the same way, so
+  the failure does not come from a mode change in mid-run. In that copy,
+  with a display added, the output of the ring node's reset mux falls to 0
+  and stays there while its three inputs read 1. The simulator runs both
+  netlists with the kit's cell models, four-state from X, and the run
+  passes on each (`make gate-bench`).
 - The kit's DRC runner, which we keep beside sign-off's DRC, finds no
   marker of the design in 34 of its 37 tables on the top. All its 53,760
   markers are Metal1 pin off-grid markers inside the kit's SRAMs, which the
@@ -155,7 +155,7 @@ counts at each stream count tried and why four streams per port was chosen.
 | Command | What it does |
 |---|---|
 | `make test` | the CI steps: lock, bench, coverage and mutants, elaboration at 4, 8, 9 and 12 streams per port, the partition through global placement, its equivalence check, early sign-off of both levels, the floorplan checks, the mutant 93 proof and the refusals of the own checks |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then every own check below and their refusals |
+| `make signoff` | both levels from a clean checkout to GDS and the hand-off folder, the sign-off command on each, then every own check below and their refusals |
 | `make port-final port-views top-final` | the partition to GDS, its abstract and per-corner timing views, then the top to GDS |
 | `make handoff` | both levels to GDS with their views, gathered in `build/handoff/` (Integration notes, section Views) |
 | `make scan-shift xprop` | scan shift through every chain, and the four-state reset simulation, on the routed netlists of both levels |
