@@ -16,7 +16,7 @@ BUILD ?= build
 -include tools/flat_timing.mk
 
 .PHONY: help test elaborate signoff-function lock signoff kit-drc-top test-kit-drc-fails antenna-strict test-antenna-strict-fails \
-	kit-lvs-top test-kit-lvs-fails partition-levels test-partition-levels-fails density-port
+	kit-lvs-top test-kit-lvs-fails partition-levels test-partition-levels-fails density-port density-top
 
 test:
 	checks/ci.sh
@@ -131,15 +131,20 @@ test-partition-levels-fails:
 		grep -q "^$$line" $(BUILD)/checks/partition_levels_bad.log || { echo "partition levels: no line '$$line'"; exit 1; }; done
 	@echo "partition levels of a partial run on other files: refused, as it must"
 
-# The kit's density rules on the partition's GDS, which carries no fill; fails on every rule that the kit's
-# runner reports as broken
+# The kit's density rules on a level's GDS, which carries no fill; fails on every rule that the kit's runner
+# reports as broken: $(call density_check,LEVEL,THREADS)
 density_runner := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
-density-port:
-	@rm -rf $(BUILD)/checks/density_port && mkdir -p $(BUILD)/checks/density_port
-	@$${PYTHON_EXE:-python3} $(density_runner) --path=$(abspath $(BUILD)/sre_port/final/sre_port.gds) --topcell=sre_port \
-		--density_only --density_thr=2 --run_dir=$(abspath $(BUILD)/checks/density_port/run) \
-		> $(BUILD)/checks/density_port/density.log 2>&1; status=$$?; \
-	grep -h "Density % =" $(BUILD)/checks/density_port/run/*_density.log | sed 's/.*: //' || status=1; \
-	grep -o "Violated rules are : .*" $(BUILD)/checks/density_port/density.log; \
-	grep -q "Density % =" $(BUILD)/checks/density_port/run/*_density.log || { echo "density: no report"; status=1; }; \
+density_check = rm -rf $(BUILD)/checks/density_$(1) && mkdir -p $(BUILD)/checks/density_$(1); \
+	$${PYTHON_EXE:-python3} $(density_runner) --path=$(abspath $(BUILD)/$(1)/final/$(1).gds) --topcell=$(1) \
+		--density_only --density_thr=$(2) --run_dir=$(abspath $(BUILD)/checks/density_$(1)/run) \
+		> $(BUILD)/checks/density_$(1)/density.log 2>&1; status=$$?; \
+	grep -h "Density % =" $(BUILD)/checks/density_$(1)/run/*_density.log | sed 's/.*: //'; \
+	grep -o "Violated rules are : .*" $(BUILD)/checks/density_$(1)/density.log; \
+	grep -q "Density % =" $(BUILD)/checks/density_$(1)/run/*_density.log || { echo "density: no report"; status=1; }; \
 	exit $$status
+
+density-port:
+	@$(call density_check,sre_port,2)
+
+density-top:
+	@$(call density_check,sre_top,4)

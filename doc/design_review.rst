@@ -124,8 +124,9 @@ models).
        routing_5 the floorplan check finds 679 TopMetal1 straps on the
        67.2 um pitch with VSS at half a pitch and the MY copies on the
        pitch, and sign-off's grid check passes (signoff_top_1 and
-       signoff_top_2). Sign-off's LVS of the top has no verdict: both whole
-       top runs were stopped before it, and it stands in the pending list.
+       signoff_top_2, again in top_groups4). Sign-off's LVS of the top has
+       no verdict: every run of it was stopped in the command's own reading
+       of the layout, and it stands in the pending list.
        The kit's LVS runner matches the top with the partition as a black
        box (kit_lvs_1).
    * - R14

@@ -257,5 +257,5 @@ TopMetal1  11.78%     25% to 70%
 Because the block's abstract obstructs Metal1 to TopMetal1 over its whole
 outline, a fill step of the chip that honours the abstract leaves these
 layers unfilled. The chip's fill must therefore run over the block's GDS,
-or the block must carry its own fill. Neither has been done, and the top's
-density has not been measured.
+or the block must carry its own fill. Neither has been done. A run of the
+same rules on the top was stopped after 3 h 16 min without a figure.

@@ -59,5 +59,6 @@ took 9 minutes and fails:
     Violated rules are : {'M2Fil.h', 'M2.j', 'M1.j', 'M4Fil.h', 'M4.j', 'TM2.c', 'M3.j', 'AFil.g', ...}
 
 Sign-off's DRC leaves density out, as its note at both levels says. Every layer but GatPoly is below its
-minimum, and TopMetal2, which belongs to the chip, is empty. Fill was not added, and the top's density
-was not measured. The integration notes say what the chip must then do.
+minimum, and TopMetal2, which belongs to the chip, is empty. Fill was not added. The same rules on the top
+(``make density-top``, density_2) were stopped after 3 h 16 min, still computing Metal5 at 30 GB, so the
+top's density was not measured. The integration notes say what the chip must then do.

@@ -32,7 +32,8 @@ record check and the test_mode gate simulation as a pending row, and sign-off's 
 time. top_groups3 and top_groups4, in the same record, are the same checks after the bench changed: the first
 refused a thirteenth bench run, the second passed 28 with the gate simulation open. signoff_port_6 and
 signoff_port_7 are the partition's whole run again after each change of the bench, with the same figures. handoff_1 builds the hand-off views of both levels, and density_1, in the same record, runs the kit's
-density rules on the partition, where the DRC column counts the rules it breaks. Each run has a record under
+density rules on the partition, where the DRC column counts the rules it breaks, and density_2 the same on
+the top, stopped after 3 h 16 min. Each run has a record under
 its name.
 
 =====================  ========  ===========  ========  ========  =========  ========  ===  ========  ============
@@ -83,4 +84,5 @@ top_groups4            sre_top   open         +0.056    0.000     +0.071
 signoff_port_7         sre_port  signed off   +1.144    0.000     +0.055               0    24,809    558,901
 handoff_1              both      views
 density_1              sre_port  density                                               13
+density_2              sre_top   stopped
 =====================  ========  ===========  ========  ========  =========  ========  ===  ========  ============

@@ -174,7 +174,6 @@ LVS alone, fifth attempt
 
 ``signoff run signoff/sre_top.toml --only lvs --out build/signoff/top_lvs4`` started at 05:31, as the
 session's first long job. It wrote the layout export and the database's shape list in its first minute
-and the routing shapes at 50 minutes, as top_lvs2 and top_lvs3 did, beside the runs above and the
-hand-off views. It was still reading the layout, in one process on one core, when this record was
-first written.
-
+and the routing shapes at 50 minutes, as top_lvs2 and top_lvs3 did, and then ran in one process on one
+core, up to 13.4 GB, with no further file. We stopped it after 6 h 17 min, with no verdict, to end the
+working session. This is the longest of the five attempts, and the pending LVS row adds it.

@@ -24,7 +24,7 @@ in `signoff/pending` with reasons that begin with `tool:`. The bench run in
 test mode fails in the command's own gate simulation of both top netlists,
 where a reset mux's output disagrees with its inputs, and passes in the
 simulator on both (`make gate-bench`). The top's LVS has never ended: five
-runs of it were stopped after up to 5 h 28 min in the command's own reading
+runs of it were stopped after up to 6 h 17 min in the command's own reading
 of the layout, and the kit's LVS runner stands in (`make kit-lvs-top`). The
 top's DRC passed in a run of its own (top_drc, 4 h 27 min). No whole run of
 the top, which would hold both, has ended within a working session. What is
@@ -58,8 +58,8 @@ between a pair and the top region's rows.
   (signoff/pending). The command spends hours reading the top's layout in
   its own process: DRC alone read it for 4 h 20 min before its deck ran
   (top_drc, PASS), and runs of LVS alone were stopped after 2 h 33 min
-  (top_lvs), 4 h 53 min (top_lvs2) and 5 h 28 min (top_lvs3), each still
-  in that reading, and a fifth run (top_lvs4) is under way (runs/signoff_top_4.rst to
+  (top_lvs), 4 h 53 min (top_lvs2), 5 h 28 min (top_lvs3) and 6 h 17 min
+  (top_lvs4), each still in that reading (runs/signoff_top_4.rst to
   runs/signoff_top_6.rst). Every other check of the top takes 13 minutes
   together. The kit's LVS runner matches the partition, and the top with
   the partition and the kit SRAMs as black boxes, after runs with the
@@ -110,7 +110,9 @@ between a pair and the top region's rows.
   rules find the partition below every minimum but GatPoly (Activ 32.6%
   against 35%, Metal1 25.5% against 35%, `make density-port`, density_1),
   so the chip's fill must reach inside the block or the block must carry
-  its own (Integration notes, section Fill and density).
+  its own (Integration notes, section Fill and density). The same rules on
+  the top (`make density-top`) were stopped after 3 h 16 min in Metal5, at
+  30 GB, with no figure.
 - Skew at the port registers is judged by sign-off's clocks check. The
   clock report of our own gives insertion delay and skew per clock and
   level without a bar.
