@@ -70,20 +70,22 @@ Core reset alone
   Two core cycles after ``core_rst_n`` falls, the AXI4 and resend sequencers
   stop accepting work from the datapath. One cycle later the datapath is
   cleared: stream contexts, page masks, bitmap state, timers, FIFOs and all
-  core registers take their reset values, and every ``mac*_tready`` is 0
-  until the reset ends. The bitmap SRAM is cleared one row a cycle after the
+  core registers take their reset values. The bitmap SRAM is cleared one row a cycle after the
   reset, and the top takes no descriptor until that is done (256 cycles). The sequencers finish what they started and then take
   the reset themselves: an AXI4 write burst whose AW was accepted gets its
   remaining W beats with ``wstrb`` 0 and ``wlast`` on the last one, every
   outstanding B response is accepted, and an open resend frame is ended by one
-  beat with ``tlast`` 1 and ``tkeep`` 0001. An AW that is offered when the reset comes stays
+  beat with ``tlast`` 1 and ``tkeep`` 0001. The beat on offer when the reset
+  comes keeps its data and strobes until it is accepted; every later beat has
+  ``wstrb`` 0. An AW that is offered when the reset comes stays
   offered until it is accepted, as AXI4 requires, and its burst then gets all
   its W beats with ``wstrb`` 0. They start nothing new. A
   sequencer that has not finished 1,024 cycles after the reset was asserted
   (a slave that holds ``wready`` or ``tready`` low) is reset all the same.
-  The block leaves reset three cycles after ``core_rst_n`` rises, or when the
-  sequencers are idle, whichever is later. While the top is in reset it holds
-  ``desc_ready`` at 0. After the reset each parser discards beats up to and
+  Each partition leaves reset three cycles after ``core_rst_n`` rises, and
+  its ``mac*_tready`` is 1 from the next cycle. The top leaves reset then, or
+  when its sequencers are idle, whichever is later. Until then it holds
+  ``desc_ready`` at 0 and its ring node answers with status 1. After the reset each parser discards beats up to and
   including the next ``tlast``, so a MAC that was idle loses its first frame;
   discarded beats are not counted. Ring accesses to core registers during a
   core reset get status 1 with no wait, and so does a configuration write
@@ -141,16 +143,18 @@ Step   Rule                                                       Counter
 2      ``tuser`` is 0 on the last beat                            DROP_MAC_ERROR
 3      destination MAC is ``MAC_HIGH:MAC_LOW`` or broadcast,       DROP_ETHERNET
        EtherType 0x0800
-4      IPv4 version 4, IHL 5, header checksum good, MF 0 and       DROP_IP
-       fragment offset 0, protocol 17, destination address is
-       ``IP_ADDRESS``, total length at least 28 and not beyond
-       the frame
+4      IPv4 version 4, IHL 5, header checksum good (the ones'      DROP_IP
+       complement sum over the header is 0xFFFF, so 0xFFFF in
+       place of a computed 0 passes), MF 0 and fragment offset
+       0, protocol 17, destination address is ``IP_ADDRESS``,
+       total length at least 28 and not beyond the frame
 5      UDP destination port is ``UDP_PORT``, UDP length equals     DROP_UDP
        IPv4 total length minus 20, checksum good or 0
 6      GVSP header: status 0, EI bit 1, packet format 1, 2 or 3,   DROP_GVSP
        UDP length at least 28; leader and trailer as below;
        payload length at most 1,536 bytes and at most the
-       context's payload size
+       payload size of the context c that the hash selects,
+       whether its tag matches or not
 7      source address and source port hash to a context whose      DROP_MISS
        tag matches and is valid
 8      leader: the context can open a block (see below)            DROP_REFUSED
@@ -166,7 +170,8 @@ Step   Rule                                                       Counter
   behind the descriptor that is being sent. A leader also holds one of four
   leader entries from its first payload word until its descriptor has been
   sent or the lookup drops it. A frame that finds the queue full, or a leader
-  that finds no free entry, is dropped and counted as DROP_NO_PAGE. E is
+  that finds no free entry, is dropped and counted as DROP_NO_PAGE, whatever
+  steps 7 and 8 would give. E is
   computed in 46 core cycles for one leader at a time, in leader order, while
   the frames ahead of it are decided. At 1000BASE-T wire timing, where frames
   end at least 69 core cycles apart and leaders at least 100, no frame is
@@ -177,7 +182,8 @@ Step   Rule                                                       Counter
 
 GVSP header (extended IDs)
   The UDP payload starts with 20 header bytes: status (2), flags (2), a byte
-  with EI in bit 7 and the packet format in bits 3:0, three reserved bytes,
+  with EI in bit 7 and the packet format in bits 3:0 (bits 6:4 are
+  ignored), three reserved bytes,
   the block ID (8) and the packet ID (4). Payload bytes follow from byte 20.
 
 Leader (format 1)
@@ -187,6 +193,9 @@ Leader (format 1)
   of payload packets of the block is
 
   ``E = ceil(size_x * size_y * pixel_format[23:16] / (8 * PAYLOAD_SIZE))``
+
+  where ``PAYLOAD_SIZE`` is that of the context c that the hash selects,
+  whether its tag matches or not.
 
   with ``size_x`` and ``size_y`` below 65,536. A leader with another packet
   ID, a size at or above 65,536, E of 0, E above 65,534 or a payload size of 0
@@ -200,7 +209,8 @@ Payload (format 3)
 
 Trailer (format 2)
   Reserved (2), payload type (2), size y (4). Packet ID E + 1 is expected;
-  the top checks it.
+  the top checks it. A trailer needs only the 20 header bytes; its body is
+  not read.
 
 Stream lookup
   The tag is the source IPv4 address A and the source UDP port U. With
@@ -396,7 +406,8 @@ Bytes    Field
 34-41    UDP: ``SRC_UDP`` of the port, ``DST_UDP[15:0]`` of the stream,
          length 36, checksum 0
 42-49    GVCP: 0x42, flags 0x10 (extended ID), command 0x0040, length 20,
-         request ID (a 16-bit count from 1 that skips 0)
+         request ID (one 16-bit count for all frames, in the order they
+         leave, from 1, skipping 0)
 50-69    stream channel (``DST_UDP[31:16]``), 0 (2 bytes), first packet ID,
          last packet ID, block ID (8)
 =======  =====================================================================
@@ -448,12 +459,16 @@ Resend
   the scan end or the end of its block. The pointer moves past the run. The
   scan end is the highest number received plus one, except in a round with
   no new packet since the previous round, when it is the number after the
-  trailer of the newest open block, and at most base + W. When nothing is
+  trailer of the newest open block, and at most base + W; a round whose scan
+  end is not above its start, as when only a leader has come since, or when a
+  timed-out release moved the base beyond it, finds nothing. When nothing is
   found the pointer goes back to the base and no frame is sent that round. A
   leader counts as a new packet here. A hole that stays unanswered is
   therefore asked for again every second round, and so is a packet that the
   camera has not sent yet when an idle round extends the scan end. The request
-  names the block that owns the run.
+  names the block that owns the run. While ``CONTROL`` bit 0 is 0 no round
+  starts; the timers and pointers run on, and a stream whose timer has
+  reached ``RESEND_TIMEOUT`` starts its round once the bit is 1.
 
 Release
   A block is complete when its E payload packets and its trailer have been
@@ -506,7 +521,7 @@ Header    Field
 
 A node takes a request whose hop count is 0, does it and sends the response
 in its place, with the same address, hop count 0 and, for a read, the data
-read. A write response carries the data written. It passes any other request
+read. A write response carries the request's data field as sent. It passes any other request
 with the hop count less one, and any response unchanged, two ring cycles
 after it came in. The top registers ``ring_in`` once more before ``u_port0``,
 so a frame that passes every node leaves ``ring_out`` eleven ring cycles
@@ -562,7 +577,8 @@ Address            Access  Reset   Use
 0x0008             RO      0       READ_LATENCY: longest uncontended read
 0x0010 to 0x0018   RO      0       NOT_OPEN, MALFORMED, DUPLICATES, AHEAD,
                                    RESEND_REQUESTS, BLOCKS_COMPLETE,
-                                   BLOCKS_TIMED_OUT, PACKETS_WRITTEN,
+                                   BLOCKS_TIMED_OUT, PACKETS_WRITTEN
+                                   (payload packets only, not trailers),
                                    BRESP_ERRORS
 0x0020 + 4k        RW      0       SRC_MAC_HIGH of port k [15:0]
 0x0021 + 4k        RW      0       SRC_MAC_LOW of port k
@@ -574,6 +590,9 @@ Address            Access  Reset   Use
 0x0103 + 4s        RW      3956    DST_UDP of stream s: [15:0] port, [31:16]
                                    stream channel
 =================  ======  ======  ==============================================
+
+  Slots whose context number is S or above have no ``DST_*`` registers: an
+  access gets status 2.
 
 Conflicts at the top
   A ring access to the page table waits for a cycle in which the scatter

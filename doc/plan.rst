@@ -247,8 +247,10 @@ gives the cycle counts of what follows.
 Core reset alone
   The AXI4 and resend sequencers stop taking work from the datapath first,
   and the datapath is cleared a cycle later. Contexts, page masks, bitmap
-  state, timers and FIFOs take their reset values, and every ``mac*_tready``
-  is 0 until the reset ends. The sequencers are the exception, because the
+  state, timers and FIFOs take their reset values. Each partition leaves
+  reset three cycles after ``core_rst_n`` rises and takes frames from the next
+  cycle, while the top waits for its sequencers as well. The sequencers are
+  the exception, because the
   AXI4 slave and the MAC are not reset with us. They finish what they
   started, with null W beats for an accepted AW, every outstanding B response
   accepted and an open resend frame ended with ``tlast``, and then reset
