@@ -87,20 +87,20 @@ reason = "every write uses ID 0, so the response ID carries nothing"
 # Clock-domain crossings of the ring node and the reset inputs
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.u_stop.acknowledge_toggle", "u_ring_node.u_stop.core_alive", "u_ring_node.u_stop.link_ring", "u_ring_node.u_stop.request_toggle"]
-reason = "the ring node's toggle request and acknowledge and its link flags, each through a two-flop synchronizer"
+from = ["u_ring_node.u_stop.acknowledge_flag", "u_ring_node.u_stop.core_alive", "u_ring_node.u_stop.link_ring", "u_ring_node.u_stop.request_flag"]
+reason = "the ring node's request and acknowledge flags and its link flags, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.u_stop.result_data", "u_ring_node.u_stop.result_status"]
 to = ["u_ring_node.u_stop.frame"]
-reason = "the core side holds the answer until the acknowledge toggle, which the ring side takes through its synchronizer before it loads the frame"
+reason = "the core side loads the answer as it raises the acknowledge flag, which the ring side takes through its synchronizer before it loads the frame, and changes it only at the next access, which starts after the ring side has lowered the request. The answer has no reset, so a core reset leaves it as it is"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.u_stop.frame"]
 to = ["u_ring_node.u_stop.access_address", "u_ring_node.u_stop.access_data", "u_ring_node.u_stop.access_write"]
-reason = "the ring side holds address and data while the request toggle is outstanding; the core side loads them after its synchronizer sees the toggle"
+reason = "the ring side holds address and data while the request flag is raised. The core side loads them once for each raising, after its synchronizer shows the flag, and after a core reset it starts no access until the ring side has seen the link down, which lowers the flag"
 
 [[crossing]]
 scheme = "reset"

@@ -2,9 +2,10 @@
 // A request with hop count 0 is collected, handed to the core domain, and
 // answered in its place; other requests pass with the hop count less one and
 // responses pass unchanged, two ring cycles after they came in. The access
-// crosses by a toggle request and a toggle acknowledge, each through a
-// synchronizer, and the link between the sides is held down while either
-// side is in reset, so that no access is replayed or reported done by a reset.
+// crosses by a request flag and an acknowledge flag, raised and lowered in
+// turn, each through a synchronizer. The link between the sides is held down
+// while either side is in reset, so that no access is replayed or reported
+// done by a reset.
 module ring_stop (
   input  logic        ring_clk,
   input  logic        ring_reset_n,
@@ -52,17 +53,19 @@ module ring_stop (
   logic [2:0]  send_count;
   logic        core_alive_ring;
   logic        link_ring;
-  logic        ring_toggle_reset_n;
-  logic        request_toggle;
+  logic        ring_handshake_reset_n;
+  logic        request_flag;
   logic        acknowledge_sync;
 
   // Core domain
   logic        link_core;
+  logic [1:0]  link_samples;
   logic        core_alive;
   logic        core_run;
-  logic        core_toggle_reset_n;
+  logic        core_handshake_reset_n;
   logic        request_sync;
-  logic        acknowledge_toggle;
+  logic        acknowledge_flag;
+  logic        core_start;
   logic        core_busy;
   logic [31:0] result_data;
   logic [2:0]  result_status;
@@ -125,20 +128,26 @@ module ring_stop (
     end
   end
 
-  assign ring_toggle_reset_n = test_mode ? ring_reset_n : link_ring;
+  assign ring_handshake_reset_n = test_mode ? ring_reset_n : link_ring;
 
   synchronizer u_acknowledge_sync (
     .clock    (ring_clk),
-    .reset_n  (ring_toggle_reset_n),
-    .data_in  (acknowledge_toggle),
+    .reset_n  (ring_handshake_reset_n),
+    .data_in  (acknowledge_flag),
     .data_out (acknowledge_sync)
   );
 
-  always_ff @(posedge ring_clk or negedge ring_toggle_reset_n) begin
-    if (!ring_toggle_reset_n) begin
-      request_toggle <= 1'b0;
-    end else if ((ring_state == RING_ISSUE) && link_ring) begin
-      request_toggle <= !request_toggle;
+  // The request is raised only once the previous acknowledge has fallen, and
+  // lowered when the answer is loaded or the link drops, which withdraws it
+  always_ff @(posedge ring_clk or negedge ring_handshake_reset_n) begin
+    if (!ring_handshake_reset_n) begin
+      request_flag <= 1'b0;
+    end else if (!link_ring) begin
+      request_flag <= 1'b0;
+    end else if ((ring_state == RING_ISSUE) && !acknowledge_sync) begin
+      request_flag <= 1'b1;
+    end else if ((ring_state == RING_WAIT) && acknowledge_sync) begin
+      request_flag <= 1'b0;
     end
   end
 
@@ -162,15 +171,15 @@ module ring_stop (
         end
 
         RING_ISSUE: begin
-          if (link_ring) begin
-            ring_state <= RING_WAIT;
-          end else begin
+          if (!link_ring) begin
             ring_state <= RING_SEND;
+          end else if (!acknowledge_sync) begin
+            ring_state <= RING_WAIT;
           end
         end
 
         RING_WAIT: begin
-          if (!link_ring || (acknowledge_sync == request_toggle)) begin
+          if (!link_ring || acknowledge_sync) begin
             ring_state <= RING_SEND;
           end
         end
@@ -200,7 +209,7 @@ module ring_stop (
       if (!frame[54]) begin
         frame[31:0] <= '0;
       end
-    end else if ((ring_state == RING_WAIT) && (acknowledge_sync == request_toggle)) begin
+    end else if ((ring_state == RING_WAIT) && acknowledge_sync) begin
       frame[55:48] <= {1'b1, frame[54:51], result_status};
       if (!frame[54]) begin
         frame[31:0] <= result_data;
@@ -231,8 +240,10 @@ module ring_stop (
     end
   end
 
-  // Core link: the core side comes up only after the ring side has seen it
-  // down, so a core reset of any length clears the toggles on both sides.
+  // Core link. The synchronizer is cleared by the core reset, so its output
+  // is read only once it holds a sample taken after the reset. The core side
+  // then comes up only after the ring side has seen it down, which withdraws
+  // any request that was open at the reset.
   synchronizer u_link_sync (
     .clock    (core_clk),
     .reset_n  (core_reset_n),
@@ -242,52 +253,79 @@ module ring_stop (
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
+      link_samples <= 2'b00;
       core_alive <= 1'b0;
       core_run <= 1'b0;
     end else begin
-      core_alive <= core_alive || !link_core;
-      core_run <= core_alive && link_core;
+      link_samples <= {link_samples[0], 1'b1};
+      core_alive <= core_alive || (link_samples[1] && !link_core);
+      core_run <= core_alive && link_core && (core_run || !core_busy);
     end
   end
 
-  assign core_toggle_reset_n = test_mode ? core_reset_n : core_run;
+  assign core_handshake_reset_n = test_mode ? core_reset_n : core_run;
 
   synchronizer u_request_sync (
     .clock    (core_clk),
-    .reset_n  (core_toggle_reset_n),
-    .data_in  (request_toggle),
+    .reset_n  (core_handshake_reset_n),
+    .data_in  (request_flag),
     .data_out (request_sync)
   );
 
-  // Core access
-  always_ff @(posedge core_clk or negedge core_toggle_reset_n) begin
-    if (!core_toggle_reset_n) begin
+  // Core access. An access keeps the core side busy until the node answers,
+  // also when the link drops on a ring reset, and the link comes up again only
+  // once it is answered. So the held address and data are not reloaded while a
+  // node still acts on them.
+  assign core_start = core_run && !core_busy && request_sync && !acknowledge_flag;
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
       access_valid <= 1'b0;
       core_busy <= 1'b0;
-      acknowledge_toggle <= 1'b0;
-      result_data <= '0;
-      result_status <= STATUS_CORE_RESET;
     end else begin
-      access_valid <= 1'b0;
-      if (!core_busy && (request_sync != acknowledge_toggle)) begin
-        access_valid <= 1'b1;
+      access_valid <= core_start;
+      if (core_start) begin
         core_busy <= 1'b1;
-      end else if (core_busy && response_valid) begin
+      end else if (response_valid) begin
         core_busy <= 1'b0;
-        acknowledge_toggle <= !acknowledge_toggle;
-        result_data <= response_data;
-        result_status <= response_error ? STATUS_NO_REGISTER : STATUS_DONE;
       end
     end
   end
 
-  // Access held from the ring side, taken while the request is outstanding
+  always_ff @(posedge core_clk or negedge core_handshake_reset_n) begin
+    if (!core_handshake_reset_n) begin
+      acknowledge_flag <= 1'b0;
+    end else if (core_busy && response_valid && core_run) begin
+      acknowledge_flag <= 1'b1;
+    end else if (!request_sync) begin
+      acknowledge_flag <= 1'b0;
+    end
+  end
+
+  // Answer, held from the acknowledge until the next access. It has no reset,
+  // so that a core reset cannot change it while the ring side loads it.
   always_ff @(posedge core_clk) begin
-    if (!core_busy && (request_sync != acknowledge_toggle)) begin
+    if (core_busy && response_valid) begin
+      result_data <= response_data;
+      result_status <= response_error ? STATUS_NO_REGISTER : STATUS_DONE;
+    end
+  end
+
+  // Access held from the ring side, taken while the request is raised
+  always_ff @(posedge core_clk) begin
+    if (core_start) begin
       access_write <= frame[54];
       access_address <= frame[47:32];
       access_data <= frame[31:0];
     end
   end
+
+  // The ring side loads the answer two ring edges after its synchronizer first
+  // took the acknowledge, and the answer must not change in between
+  assert property (@(posedge ring_clk) disable iff (ring_reset_n !== 1'b1)
+                   ((ring_state == RING_WAIT) && link_ring && acknowledge_sync)
+                   |-> ((result_data == $past(result_data, 2)) && (result_status == $past(result_status, 2))
+                        && $stable(result_data) && $stable(result_status)))
+    else $error("ring_stop: the answer changed while the ring side loaded it");
 
 endmodule
