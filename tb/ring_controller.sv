@@ -90,10 +90,10 @@ module ring_controller (
       request[0] = {current.write ? 2'd1 : 2'd0, 3'(current.hop), 3'd0};
       request[1] = current.address[15:8];
       request[2] = current.address[7:0];
-      request[3] = current.write ? current.data[31:24] : 8'h0;
-      request[4] = current.write ? current.data[23:16] : 8'h0;
-      request[5] = current.write ? current.data[15:8] : 8'h0;
-      request[6] = current.write ? current.data[7:0] : 8'h0;
+      request[3] = current.data[31:24];
+      request[4] = current.data[23:16];
+      request[5] = current.data[15:8];
+      request[6] = current.data[7:0];
       sent = 0;
       received = 0;
       waited = 0;

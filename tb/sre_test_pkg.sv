@@ -2032,15 +2032,46 @@ package sre_test_pkg;
       wait_left_reset();
       send_flush();
       reg_check(0, 16'h0005, 0);
+      cut_writes(node_of_port(3), 16'h0003, 32'hC0A8_0B35, 0);
+      cut_writes(NODE_TOP, 16'h0004, 32'd777, 1000);
     endtask
 
-    // A frame of 1,400 bytes to no port's address
-    function frame long_frame();
+    // Short core resets, of 4 to 6 cycles, that fall once a write is wholly inside its node, one core cycle later in
+    // each trial. That is 8 + 2 * hop ring cycles after its first byte entered ring_in.
+    // The write is either made before the reset, which then clears it, or answered with status 1 and not made, so
+    // the register reads its reset value afterwards. A write made again after the reset would show.
+    task cut_writes(int node, bit [15:0] address, bit [31:0] data, bit [31:0] reset_value);
+      ring_request request;
+      for (int delay = 0; delay < 16; delay++) begin
+        request = new(node, 1, address, data);
+        env.ring_queue.push_back(request);
+        while (env.ring_queue.size() != 0 || env.ring_cycle < request.started_cycle + 8 + 2 * request.hop) begin
+          @(negedge pins.ring_clk);
+        end
+        wait_cycles(delay);
+        core_reset_assert();
+        wait_cycles(3 + delay % 3);
+        core_reset_release();
+        while (!request.done) begin
+          @(negedge pins.ring_clk);
+        end
+        if (request.status != STATUS_DONE && request.status != STATUS_IN_RESET) begin
+          fail($sformatf("write cut by a short core reset at node %0d: status %0d", node, request.status));
+        end
+        wait_left_reset();
+        send_flush();
+        reg_check(node, address, reset_value);
+        reg_check(node, 16'h0000, 0);
+      end
+    endtask
+
+    // A frame to no port's address, of 1,400 bytes unless given
+    function frame long_frame(int length = 1400);
       frame_spec header;
       u8 body[$];
       frame result;
       header = new();
-      for (int i = 0; i < 1400; i++) begin
+      for (int i = 0; i < length; i++) begin
         body.push_back(8'(i));
       end
       result = header.assemble(body);
@@ -2134,6 +2165,47 @@ package sre_test_pkg;
       current_blocks(sources, blocks);
       wait_released(blocks, 300000);
       check_all_counters();
+      held_write_at_ring_reset(3);
+    endtask
+
+    // A ring reset cuts a configuration write that waits for the end of a long frame, sent at one beat a cycle. A read
+    // that follows, with data in its request, must write nothing. The cut write may be made or not.
+    task held_write_at_ring_reset(int port);
+      ring_request request;
+      bit [31:0] value;
+      int node;
+      node = node_of_port(port);
+      env.wire_timing[port] = 0;
+      env.queue_frame(port, long_frame(6000));
+      while (!env.driver_busy[port]) begin
+        @(negedge pins.core_clk);
+      end
+      wait_cycles(20);
+      request = new(node, 1, 16'h0003, ~env.port_ip[port]);
+      env.ring_queue.push_back(request);
+      repeat (30) @(negedge pins.ring_clk);
+      if (request.done) begin
+        fail("a configuration write was answered before the end of the frame");
+      end
+      env.ring_reset_request = 1;
+      repeat (6) @(negedge pins.ring_clk);
+      env.ring_reset_request = 0;
+      request = new(node, 0, 16'h0004, 32'h0000_BEEF);
+      ring_do(request);
+      if (request.status != STATUS_DONE || request.read_data != {16'h0, env.port_udp[port]}) begin
+        fail($sformatf("read of UDP_PORT after a ring reset: status %0d, data %h", request.status, request.read_data));
+      end
+      while (env.driver_busy[port] || env.mac_queue[port].size() != 0) begin
+        @(negedge pins.core_clk);
+      end
+      env.wire_timing[port] = 1;
+      wait_cycles(20);
+      reg_check(node, 16'h0004, {16'h0, env.port_udp[port]});
+      read_raw(node, 16'h0003, value);
+      if (value != env.port_ip[port] && value != ~env.port_ip[port]) begin
+        fail($sformatf("IP_ADDRESS reads %h after a write cut by a ring reset", value));
+      end
+      reg_write(node, 16'h0003, env.port_ip[port]);
     endtask
 
     // The first access after a ring reset is done exactly once
