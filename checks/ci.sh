@@ -36,6 +36,8 @@ step port_early make port-early
 step top_early make top-early
 step floorplan make floorplan-check
 step counter_carry make counter-carry
+step ring_stop make ring-stop
+step ring_stop_refusal make test-ring-stop-fails
 step mutant_93_proof make mutant-93-proof
 step check_refusals make test-scan-shift-fails test-xprop-fails test-layout-checks test-clock-report test-kit-drc-fails test-kit-lvs-fails test-partition-levels-fails test-counter-carry-fails test-antenna-strict-fails
 
