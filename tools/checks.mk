@@ -120,3 +120,32 @@ test-counter-carry-fails:
 	@grep -q 'ERROR: counter 0 reads 00000025 after 16777253 events, expected 01000025' $(counter_case)/counter.log
 	@grep -q '^COUNTER FAIL: 9 errors' $(counter_case)/counter.log
 	@echo "counter check refused the counter that loses bit 24, as it must"
+
+# Resets of the ring stop alone, behind the partition's reset synchronizers, at every point of an access
+ring_stop_rtl := rtl/common/reset_synchronizer.sv rtl/common/synchronizer.sv rtl/common/ring_stop.sv
+define ring_stop_check
+mkdir -p $(1) && \
+	printf '%s\n' $(2) checks/ring_stop_tb.sv > $(1)/files.f && \
+	{ $(call checks_simulate,$(1),ring_stop_tb,,ring_stop); status=$$?; \
+	{ grep -E '^RING STOP (PASS|FAIL)' $(1)/ring_stop.log || tail -n 5 $(1)/ring_stop.log; } | sed 's|^|$(notdir $(1)): |'; \
+	[ $$status -eq 0 ]; } && \
+	grep -q '^RING STOP PASS' $(1)/ring_stop.log
+endef
+
+.PHONY: ring-stop test-ring-stop-fails
+
+ring-stop:
+	@$(call ring_stop_check,$(CHECKS_BUILD)/ring_stop,$(ring_stop_rtl))
+
+# The check must fail on a copy of the stop whose core side reads the link synchronizer straight after a reset
+ring_stop_case := $(CHECKS_BUILD)/tests/ring_stop_early_link
+test-ring-stop-fails:
+	@mkdir -p $(ring_stop_case)
+	@sed 's/core_alive <= core_alive || (link_samples\[1\] \&\& !link_core);/core_alive <= core_alive || !link_core;/' \
+		rtl/common/ring_stop.sv > $(ring_stop_case)/ring_stop.sv
+	@grep -q 'core_alive <= core_alive || !link_core;' $(ring_stop_case)/ring_stop.sv || { echo "the case's edit found no link check"; exit 1; }
+	@if ($(call ring_stop_check,$(ring_stop_case),$(subst rtl/common/ring_stop.sv,$(ring_stop_case)/ring_stop.sv,$(ring_stop_rtl)))); then \
+		echo "ring stop check passed a stop that reads its link too early"; exit 1; fi
+	@grep -q 'made after the core reset and answered with status 1' $(ring_stop_case)/ring_stop.log
+	@grep -q '^RING STOP FAIL' $(ring_stop_case)/ring_stop.log
+	@echo "ring stop check refused the stop that reads its link too early, as it must"
