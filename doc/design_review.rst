@@ -61,10 +61,14 @@ models).
      - A core reset alone after an odd number of ring accesses. The toggle
        handshake replays the last access or reports the next one done at
        once, and a ring reset alone invents an access.
-     - Both toggles are cleared by either reset, and no access starts until
-       both sides are out of reset.
+     - A request flag and an acknowledge flag, raised and lowered in turn. A
+       reset lowers the request, and the core side starts no access until the
+       ring side has seen the link down and the node has answered what it
+       held. The answer has no reset.
      - ``core_reset``, ``ring_reset``, each with a ring access in the first
-       cycle after the reset
+       cycle after the reset, short core resets on a write inside a node and
+       a ring reset under a held write; ``make ring-stop``, the ring stop
+       alone under every reset at every point of an access
    * - R7
      - serious
      - ``STREAMS_PER_PORT`` of 9 needs 288 bitmap rows and 1,152 page table

@@ -96,16 +96,21 @@ Ring reset alone
   when the synchronized reset reaches the last node, until the reset ends, and
   any frame in flight is lost.
   The core keeps running on the configuration it holds. The first frame that
-  starts after ``ring_rst_n`` rises is taken normally.
+  starts after ``ring_rst_n`` rises is taken normally. An access that a node
+  still holds when the ring reset comes, such as a configuration write
+  waiting for a frame boundary, is finished and its answer is lost, so the
+  write may take effect or not. The node takes its next access only after
+  that, so an access sent right after the reset waits for it.
 
 The core and ring sides of each ring node exchange one access at a time with
-a toggle request and a toggle acknowledge, each through a two-flop
-synchronizer. Either reset clears both toggle flip-flops and the
-synchronizer stages after them. A core reset can be shorter than one ring
+a request flag and an acknowledge flag, raised and lowered in turn, each
+through a two-flop synchronizer. A reset that lowers the request withdraws
+it. A core reset can be shorter than one ring
 cycle, so the ring side does not sample the core's reset directly: it holds
 a link flag that drops when the synchronized core status shows the core in
-reset and rises again only after the ring side has seen it out of reset. A
-node starts no core access while the link is down, and an access that a
+reset and rises again only after the ring side has seen it out of reset.
+After a core reset the core side starts no access until it has seen the ring
+side drop the link. A node starts no core access while the link is down, and an access that a
 reset interrupts is answered with status 1. A reset of one side therefore
 never replays an access or reports one as done.
 

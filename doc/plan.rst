@@ -257,7 +257,7 @@ Core reset alone
   themselves. A sequencer that a stalled slave keeps busy is reset all the
   same after a fixed number of cycles. The assertion is synchronized because
   an asynchronous one could reach the sequencers' flip-flops in the middle of
-  a transfer, and could catch a ring node's toggle half-way and make a false
+  a transfer, and could catch a ring node's request flag half-way and make a false
   register write. The ring stays up, and answers an access to a core register
   during the reset with an error status and no wait.
 
@@ -267,13 +267,15 @@ Ring reset alone
 
 Ring node crossing
   The two domains meet only in each level's ring node. One access at a time
-  crosses as a toggle request and a toggle acknowledge, each through a
-  two-flop synchronizer, with address and data held stable while the request
-  is open. Both toggle flip-flops are cleared by either reset, each side
-  taking the other's reset through its own synchronizer, and the node starts
-  no access until both sides are out of reset. Without this a reset of one
-  side alone would replay the last access or report the next one done at
-  once.
+  crosses as a request flag and an acknowledge flag, raised and lowered in
+  turn, each through a two-flop synchronizer, with address and data held
+  stable while the request is raised. A reset of either side drops the link
+  and lowers the request. The core side comes up only after the ring side has
+  seen it down, and only once its node has answered any access it holds. The
+  answer has no reset and stays unchanged until the ring side has loaded it.
+  Without this a reset of one side alone would replay the last access, make
+  it after the reset had cleared its register, or report the next one done
+  at once.
 
 Memories
 --------
