@@ -16,6 +16,7 @@ package sre_env_pkg;
   localparam int RESET_TAKES = 5;
   localparam int RESET_LEAVES_EARLIEST = 2;
   localparam int RESET_LEAVES_LATEST = 8;
+  localparam int DRAIN_LIMIT = 1100;
 
   class region_t;
     int stream;
@@ -166,6 +167,8 @@ package sre_env_pkg;
     bit core_left_reset;
     longint reset_fall_cycle;
     longint reset_rise_cycle;
+    // The sequencers may still finish after the ports have left reset
+    bit top_draining;
     // In test_mode the reset synchronizers are bypassed, so a release reaches the flops at once
     bit reset_bypassed;
     bit ring_in_reset;
@@ -226,6 +229,7 @@ package sre_env_pkg;
       core_left_reset = 0;
       reset_fall_cycle = 0;
       reset_rise_cycle = 0;
+      top_draining = 0;
       ring_in_reset = 1;
       ring_cycle = 0;
       ring_fall_cycle = 0;
@@ -308,6 +312,7 @@ package sre_env_pkg;
           queue_frame(due.source.port, due);
         end
       end
+      check_drain();
     endfunction
 
     function bit ports_idle();
@@ -343,6 +348,7 @@ package sre_env_pkg;
       core_in_reset = 1;
       core_left_reset = 0;
       reset_fall_cycle = first_edge;
+      top_draining = 1;
       foreach (left_reset[k]) begin
         left_reset[k] = 0;
       end
@@ -360,7 +366,21 @@ package sre_env_pkg;
     endfunction
 
     function bit reset_draining();
-      return core_in_reset || !core_left_reset;
+      return core_in_reset || !core_left_reset || top_draining;
+    endfunction
+
+    // The sequencers finish what they started within the drain bound after the release
+    function void check_drain();
+      if (!top_draining || core_in_reset) begin
+        return;
+      end
+      if (axi_idle() && !resend_frame_open) begin
+        top_draining = 0;
+      end else if (core_cycle > reset_rise_cycle + RESET_LEAVES_LATEST + DRAIN_LIMIT) begin
+        fail($sformatf("%0d AXI bursts without data or response and %0d resend frames open %0d cycles after the core reset ended",
+                       aw_bursts.size() + b_queue.size(), resend_frame_open, core_cycle - reset_rise_cycle));
+        top_draining = 0;
+      end
     endfunction
 
     // tready: 0 through a core reset, 1 at every other cycle
@@ -379,9 +399,6 @@ package sre_env_pkg;
           left_reset[port] = 1;
           if (core_cycle < reset_rise_cycle + RESET_LEAVES_EARLIEST && !reset_bypassed) begin
             fail($sformatf("mac%0d_tready rose %0d cycles after the core reset ended", port, core_cycle - reset_rise_cycle));
-          end
-          if (!axi_idle() || resend_frame_open) begin
-            fail($sformatf("port %0d left reset while a sequencer had work left", port));
           end
           if (left_reset[0] && left_reset[1] && left_reset[2] && left_reset[3]) begin
             core_left_reset = 1;

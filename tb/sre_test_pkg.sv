@@ -456,7 +456,7 @@ package sre_test_pkg;
       end
     endtask
 
-    task startup(bit long_reset);
+    task startup();
       bit [31:0] value;
       env.hold_aw = 1;
       env.hold_w = 1;
@@ -472,8 +472,8 @@ package sre_test_pkg;
       reg_access(NODE_TOP, 0, 16'h0002, 0, value, STATUS_IN_RESET);
       reg_access(0, 0, 16'h0000, 0, value, STATUS_IN_RESET);
 
-      // Longer than the sequencers' drain bound, with nothing ready, in the reset run
-      while (long_reset && core_cycle < 1150) begin
+      // Longer than the sequencers' drain bound, with nothing ready, so that they leave an unknown start state
+      while (core_cycle < 1150) begin
         @(negedge pins.core_clk);
       end
       core_reset_release();
@@ -2032,6 +2032,85 @@ package sre_test_pkg;
       wait_left_reset();
       send_flush();
       reg_check(0, 16'h0005, 0);
+
+      cut_burst(1);
+    endtask
+
+    // A burst of 192 beats from a 1,536-byte packet, taken by the host in about 30% of cycles, is cut after its fifth
+    // beat: by both resets falling together for 6 ring cycles, or by a short core reset alone with a ring reset while
+    // the sequencers finish. The offered beat must stay, and within the drain bound every remaining beat must come
+    // with strobes at 0 and the burst's response must be taken.
+    task cut_burst(bit together);
+      camera sources[$];
+      burst_t cut;
+      longint deadline;
+      int beats_before;
+      int drained_before;
+      sources.push_back(env.add_camera(0, 1536));
+      configure_all(sources, 400, 5000, 1, 0);
+      env.w_ready_percent = 30;
+      stream_blocks(sources, 1, 1, -1, 2);
+      cut = null;
+      deadline = core_cycle + 20000;
+      while (cut == null && core_cycle < deadline) begin
+        @(negedge pins.core_clk);
+        if (env.aw_bursts.size() > 0 && env.aw_bursts[0].length == 192 && env.aw_bursts[0].beats >= 5) begin
+          cut = env.aw_bursts[0];
+        end
+      end
+      if (cut == null) begin
+        fail("no burst of 192 beats reached its fifth beat");
+        return;
+      end
+
+      if (together) begin
+        @(negedge pins.ring_clk);
+        env.ring_reset_request = 1;
+        @(posedge pins.ring_clk);
+        pins.core_rst_n = 1'b0;
+        env.core_reset_falls(core_cycle + 1);
+        beats_before = cut.beats;
+        drained_before = env.drained_beats;
+        repeat (5) @(negedge pins.ring_clk);
+        env.ring_reset_request = 0;
+        @(posedge pins.ring_clk);
+        pins.core_rst_n = 1'b1;
+        env.core_reset_rises(core_cycle + 1);
+      end else begin
+        core_reset_assert();
+        beats_before = cut.beats;
+        drained_before = env.drained_beats;
+        wait_cycles(8);
+        core_reset_release();
+        wait_cycles(30);
+        env.ring_reset_request = 1;
+        repeat (6) @(negedge pins.ring_clk);
+        env.ring_reset_request = 0;
+      end
+      for (int k = 0; k < 4; k++) begin
+        env.mac_queue[k].delete();
+      end
+      env.later.delete();
+
+      wait_left_reset();
+      deadline = core_cycle + DRAIN_LIMIT;
+      while (env.top_draining && core_cycle < deadline) begin
+        @(negedge pins.core_clk);
+      end
+      note($sformatf("burst cut after %0d beats, then %0d beats without strobes", beats_before,
+                     env.drained_beats - drained_before));
+      if (beats_before < 5 || beats_before > 7) begin
+        fail($sformatf("the reset came after %0d beats of the burst, not 5 to 7", beats_before));
+      end
+      if (cut.beats != cut.length || env.drained_beats - drained_before < cut.length - beats_before - RESET_TAKES) begin
+        fail($sformatf("the cut burst got %0d of its %0d beats, %0d of them without strobes after the reset", cut.beats,
+                       cut.length, env.drained_beats - drained_before));
+      end
+      if (env.b_queue.size() != 0) begin
+        fail($sformatf("%0d B responses not taken after the cut burst", env.b_queue.size()));
+      end
+      env.w_ready_percent = 100;
+      send_flush();
     endtask
 
     // A frame of 1,400 bytes to no port's address
@@ -2134,6 +2213,8 @@ package sre_test_pkg;
       current_blocks(sources, blocks);
       wait_released(blocks, 300000);
       check_all_counters();
+
+      cut_burst(0);
     endtask
 
     // The first access after a ring reset is done exactly once
@@ -2221,7 +2302,7 @@ package sre_test_pkg;
     endtask
 
     task run(string test);
-      startup(test == "core_reset");
+      startup();
       case (test)
         "workload": test_workload();
         "loss": test_loss();
