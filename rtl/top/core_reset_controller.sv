@@ -1,12 +1,11 @@
 // Orders the core reset of the top between its datapath and its two output sequencers.
 // Two cycles after core_rst_n falls the sequencers stop taking work, and one cycle later the datapath is held in
-// reset. Each sequencer is reset once it has finished what it started, or 1,024 cycles after it stopped. The
-// block leaves reset three cycles after core_rst_n rises, or once both sequencers are in reset, whichever is later.
+// reset. Each sequencer is reset once it has finished what it started, or 1,024 cycles after the reset was asserted.
+// The block leaves reset three cycles after core_rst_n rises, or once both sequencers are in reset, whichever is later.
 module core_reset_controller (
   input  logic clock,
   input  logic test_mode,
   input  logic core_rst_n,
-  input  logic ring_rst_n,
   input  logic axi_idle,
   input  logic resend_idle,
   output logic stop,
@@ -16,9 +15,9 @@ module core_reset_controller (
 );
 
   logic        core_sync_n;
-  logic        ring_sync_n;
   logic        request;
   logic        request_delayed;
+  logic        asserted;
   logic        stopping;
   logic        datapath_reset;
   logic        axi_reset;
@@ -34,16 +33,8 @@ module core_reset_controller (
     .reset_n_out(core_sync_n)
   );
 
-  // A ring reset at the same time, as at power-up, means the whole chip is being reset, so the sequencers do not
-  // wait for a slave that is itself in reset. This also gives them a known state from the first reset on.
-  reset_synchronizer u_ring_sync (
-    .clock      (clock),
-    .test_mode  (test_mode),
-    .reset_n_in (ring_rst_n),
-    .reset_n_out(ring_sync_n)
-  );
-
   assign request = !core_sync_n;
+  assign asserted = request && !request_delayed;
   assign drain_over = drain_cycles[10];
   assign leave = !request && !request_delayed && datapath_reset && axi_reset && resend_reset;
 
@@ -54,7 +45,6 @@ module core_reset_controller (
       datapath_reset <= 1'b0;
       axi_reset <= 1'b0;
       resend_reset <= 1'b0;
-      drain_cycles <= '0;
     end else begin
       if (request) begin
         stopping <= 1'b1;
@@ -62,15 +52,23 @@ module core_reset_controller (
       if (stopping) begin
         datapath_reset <= 1'b1;
       end
-      if (stopping && (axi_idle || drain_over || !ring_sync_n)) begin
+      if (stopping && (axi_idle || drain_over)) begin
         axi_reset <= 1'b1;
       end
-      if (stopping && (resend_idle || drain_over || !ring_sync_n)) begin
+      if (stopping && (resend_idle || drain_over)) begin
         resend_reset <= 1'b1;
       end
-      if (stopping && !drain_over) begin
-        drain_cycles <= drain_cycles + 1'b1;
-      end
+    end
+  end
+
+  // Drain bound
+  // At power-up the sequencers drain whatever state they start in, and this counter runs out within 1,024 cycles
+  // from any start value. A ring reset does not end a drain, because the AXI4 slave may still be running.
+  always_ff @(posedge clock) begin
+    if (asserted) begin
+      drain_cycles <= '0;
+    end else if (stopping && !drain_over) begin
+      drain_cycles <= drain_cycles + 1'b1;
     end
   end
 

@@ -254,7 +254,6 @@ module sre_top
     .clock           (core_clk),
     .test_mode       (test_mode),
     .core_rst_n      (core_rst_n),
-    .ring_rst_n      (ring_rst_n),
     .axi_idle        (axi_idle),
     .resend_idle     (resend_idle),
     .stop            (stop),
