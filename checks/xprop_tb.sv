@@ -196,8 +196,16 @@ module xprop_tb;
     repeat (count) @(posedge ring_clk);
   endtask
 
-  // Both resets low together from time 0, released apart; then each reset alone
+  // Both resets low together from time 0, released apart; then each reset alone. The top's sequencers start unknown
+  // and are reset by their drain bound, which counts from the fall of core_rst_n, so at the top core_rst_n falls
+  // after a few cycles and the check starts once that bound has passed.
   initial begin
+`ifdef XPROP_TOP
+    core_rst_n = 1'b1;
+    core_cycles(6);
+    @(negedge core_clk) core_rst_n = 1'b0;
+    core_cycles(1100);
+`endif
     ring_cycles(5);
     checking = 1'b1;
     ring_cycles(5);
