@@ -105,9 +105,9 @@ reason = "the ring side holds address and data while the request flag is raised.
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_reset.u_ring_sync.stage", "u_ring_node.u_ring_reset.stage"]
+to = ["u_ring_node.u_ring_reset.stage"]
 modes = ["func"]
-reason = "the ring reset enters the core reset controller and the ring node through reset synchronizers that assert and release on their clocks"
+reason = "the ring reset enters the ring node through a reset synchronizer that asserts and releases on its clock"
 
 [[crossing]]
 scheme = "reset"
