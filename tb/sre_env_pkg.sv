@@ -5,7 +5,8 @@ package sre_env_pkg;
 
   // Host memory layout: each (stream, slot) has a 1 MB region, scattered over the space
   localparam longint HOST_BASE = 64'h800_0000_0000;
-  localparam longint GENERATION_STRIDE = 64'h040_0000_0000;
+  // One generation of host buffers a core reset, 1 GB apart, so that a run with many resets stays below 2^44
+  localparam longint GENERATION_STRIDE = 64'h000_4000_0000;
   localparam longint RECORD_AREA = 64'h0F0_0000_0000;
   localparam int REGION_BITS = 20;
 
