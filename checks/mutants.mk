@@ -27,7 +27,7 @@ endef
 
 .PHONY: mutant-93-proof test-mutant-93-proof-fails
 
-# Mutant 93 loads gvsp_length_ok in every cycle in which accumulated is low, instead of when it is high
+# Mutant 93 loads gvsp_length_ok in every cycle in which length_checked is low, instead of when it is high
 mutant-93-proof:
 	@$(call parser_miter,$(MUTANT_BUILD)/mutant_93,gvsp_length_ok inverted,proof) && \
 		grep -q 'successful proof by k-induction' $(MUTANT_BUILD)/mutant_93/proof.log
@@ -35,7 +35,7 @@ mutant-93-proof:
 # A gvsp_length_ok that never loads must be refused by the proof and differ at the outputs, and mutant 93
 # must differ at drop_cause once it is compared in every cycle
 test-mutant-93-proof-fails:
-	@$(call parser_miter_refused,$(MUTANT_BUILD)/never_loaded_proof,gvsp_length_ok never,proof,mutant_at_accumulated)
+	@$(call parser_miter_refused,$(MUTANT_BUILD)/never_loaded_proof,gvsp_length_ok never,proof,mutant_at_length_checked)
 	@$(call parser_miter_refused,$(MUTANT_BUILD)/never_loaded_outputs,gvsp_length_ok never,outputs,outputs_equal)
 	@$(call parser_miter_refused,$(MUTANT_BUILD)/mutant_93_every_cycle,gvsp_length_ok inverted,every_cycle,drop_cause_equal)
 	@echo "parser miter refused a length check that never loads, and mutant 93 with drop_cause read in every cycle, as it must"

@@ -93,7 +93,8 @@ module parser_miter
     unit.data_end, unit.sum_valid, unit.sum_first, unit.sum_last, unit.sum_data, unit.sum_udp_lanes, \
     unit.sum_ip_words, unit.add_valid, unit.add_first, unit.add_last, unit.udp_beat_sum, unit.ip_beat_sum, \
     unit.accumulated, unit.ip_accumulator, unit.udp_accumulator, \
-    unit.end_enabled, unit.end_user, unit.end_ethernet_ok, unit.end_version_ok, unit.frame_bytes, \
+    unit.end_flags, unit.frame_bytes, unit.added_flags, unit.added_bytes, unit.accumulated_flags, \
+    unit.accumulated_bytes, unit.checked_flags, unit.checked_bytes, unit.verdict_flags, \
     unit.length_checked, unit.ip_fold, unit.udp_fold, unit.folded, unit.ip_sum_ok, unit.udp_sum_ok, \
     unit.hash_first, unit.hash_second, unit.hash_third, unit.context_index, unit.hash_value, \
     unit.tag_match, unit.frame_payload_size, unit.clear_pending, unit.frame_clear, \
@@ -144,7 +145,7 @@ module parser_miter
 `ifdef INVARIANTS
   // Invariants for the induction
   // Each flag of the frame end's pipeline follows a last beat that cleared beat_index, which grows by
-  // at most one a cycle, so udp_length (beat 9) cannot change while a length check waits for its verdict.
+  // at most one a cycle, so udp_length (beat 9) cannot change from the length checks to the verdict.
   logic [15:0] udp_length;
   logic        gvsp_length_long;
 
@@ -162,11 +163,9 @@ module parser_miter
     length_checked_index: assert (!u_original.length_checked || (u_original.beat_index <= 12'd3));
     folded_index: assert (!u_original.folded || (u_original.beat_index <= 12'd4));
 
-    mutant_at_accumulated: assert (!u_original.accumulated || (u_mutant.gvsp_length_ok == gvsp_length_long));
-    original_at_verdict: assert (!(u_original.length_checked || u_original.folded)
-                                 || (u_original.gvsp_length_ok == gvsp_length_long));
-    mutant_at_verdict: assert (!(u_original.length_checked || u_original.folded)
-                               || (u_mutant.gvsp_length_ok == gvsp_length_long));
+    mutant_at_length_checked: assert (!u_original.length_checked || (u_mutant.gvsp_length_ok == gvsp_length_long));
+    original_at_verdict: assert (!u_original.folded || (u_original.gvsp_length_ok == gvsp_length_long));
+    mutant_at_verdict: assert (!u_original.folded || (u_mutant.gvsp_length_ok == gvsp_length_long));
   end
 `endif
 

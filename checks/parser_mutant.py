@@ -4,14 +4,14 @@ gvsp_parser_mutant, for the parser's equivalence miter.
 
 usage: checks/parser_mutant.py REGISTER ENABLE SOURCE OUTPUT
 
-REGISTER is one of the four length checks that load while accumulated is high, and ENABLE the condition
-that takes the place of accumulated for that register alone: inverted (!accumulated), always (1'b1)
+REGISTER is one of the four length checks that load while length_checked is high, and ENABLE the condition
+that takes the place of length_checked for that register alone: inverted (!length_checked), always (1'b1)
 or never (1'b0).
 """
 import sys
 
 ENABLES = {
-    "inverted": "!accumulated",
+    "inverted": "!length_checked",
     "always": "1'b1",
     "never": "1'b0",
 }
@@ -35,7 +35,7 @@ def main():
 
     # The length checks' block: its enable, the register's load and the block's end
     starts = [index for index, line in enumerate(lines)
-              if line == "    if (accumulated) begin" and "total_length_ok <=" in lines[index + 1]]
+              if line == "    if (length_checked) begin" and "total_length_ok <=" in lines[index + 1]]
     if len(starts) != 1:
         fail(f"{len(starts)} blocks of length checks in {source}")
     start = starts[0]

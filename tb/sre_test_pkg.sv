@@ -1454,7 +1454,66 @@ package sre_test_pkg;
         env.queue_frame(k, short_sum_frame(sender, other, 3));
       end
       wait_sent(20000);
+      short_after_payload();
       check_all_counters();
+    endtask
+
+    // Short frames 0, 1 and 2 idle cycles behind a 1,536-byte payload at one beat a cycle: each frame is decided
+    // and counted alone, and the payload is written and its block released complete
+    task short_after_payload();
+      camera source;
+      block_t block;
+      block_t closed;
+      block_t waiting[$];
+      frame first[$];
+      frame second[$];
+      int wanted[$];
+      int start;
+      int packet_id;
+      int idle;
+      source = env.add_camera(2, 1536);
+      choose_seed(2);
+      configure_camera(source, 1, 1, 0);
+      closed = source.add_block(block_id(source.index, 1), 1536, 1, 8);
+      block = source.add_block(block_id(source.index, 2), 1536, 39, 8);
+      env.wire_timing[2] = 0;
+      env.frame_gap[2] = 100;
+      env.send_packet(source, block, 0);
+      wait_sent(2000);
+
+      // A payload of a block that is not open, then the open block's payloads, each with a short frame behind it
+      packet_id = 1;
+      for (int gap = 0; gap < 3; gap++) begin
+        start = first.size();
+        first.push_back(source.packet(closed, 1));
+        second.push_back(short_frame(source, 16 - 4 * gap));
+        for (int length = 4; length <= 16; length++) begin
+          first.push_back(source.packet(block, packet_id));
+          second.push_back(short_frame(source, length));
+          packet_id++;
+        end
+
+        // A frame gap of 1 sends the next frame's first beat right after the last one
+        env.frame_gap[2] = gap + 1;
+        for (int i = start; i < first.size(); i++) begin
+          second[i].tuser = (i + gap) % 2;
+          env.queue_frame(2, first[i]);
+          env.queue_frame(2, second[i]);
+          wanted.push_back(gap);
+        end
+        wait_sent(20000);
+      end
+      env.frame_gap[2] = 100;
+      env.send_packet(source, block, block.expected + 1);
+      waiting.push_back(block);
+      wait_released(waiting, 20000);
+
+      foreach (second[i]) begin
+        idle = int'(second[i].taken_cycle - first[i].taken_cycle) - (second[i].data.size() + 3) / 4;
+        if (idle != wanted[i]) begin
+          fail($sformatf("bench: %s came %0d idle cycles after its payload, not %0d", second[i].label, idle, wanted[i]));
+        end
+      end
     endtask
 
     // The first bytes of a good frame's Ethernet header and beyond

@@ -383,28 +383,42 @@ module gvsp_parser
     end
   end
 
-  // Frame end, first stage: state of the early beats, which the next frame
-  // overwrites before the verdict
-  logic        end_enabled;
-  logic        end_user;
-  logic        end_ethernet_ok;
-  logic        end_version_ok;
-  logic [13:0] frame_bytes;
+  // Frame end record: the checks of the early beats and the frame's length,
+  // which the next frame overwrites within four cycles, so each stage of the
+  // pipeline passes the record on with its frame. Fields of beat 4 on need
+  // no copy, since a following frame loads them one cycle after this verdict
+  // at the earliest.
+  logic        ending_enabled;
+  logic        ending_ethernet_ok;
   logic [2:0]  last_bytes;
+  logic [3:0]  end_flags;
+  logic [13:0] frame_bytes;
+  logic [3:0]  added_flags;
+  logic [13:0] added_bytes;
+  logic [3:0]  accumulated_flags;
+  logic [13:0] accumulated_bytes;
+  logic [3:0]  checked_flags;
+  logic [13:0] checked_bytes;
+  logic [3:0]  verdict_flags;
+  logic        verdict_enabled;
+  logic        verdict_user;
+  logic        verdict_ethernet_ok;
+  logic        verdict_version_ok;
+
+  assign ending_enabled = at_beat(beat_index, 0) ? port_enable : frame_enabled;
+
+  // A frame that ends in the EtherType's beat (14 to 16 bytes) is judged on that beat's bytes,
+  // since type_ok loads from it on this same edge
+  assign ending_ethernet_ok = mac_ok && (((beat_index >= 12'd4) && type_ok)
+                                         || (at_beat(beat_index, 3) && beat_keep[1]
+                                             && (big[31:16] == 16'h0800)));
 
   assign last_bytes = {2'd0, beat_keep[0]} + {2'd0, beat_keep[1]} + {2'd0, beat_keep[2]}
                       + {2'd0, beat_keep[3]};
 
   always_ff @(posedge clock) begin
     if (frame_end) begin
-      end_enabled <= at_beat(beat_index, 0) ? port_enable : frame_enabled;
-      end_user <= beat_user;
-      // A frame that ends in the EtherType's beat (14 to 16 bytes) is judged on that beat's bytes,
-      // since type_ok loads from it on this same edge
-      end_ethernet_ok <= mac_ok && (((beat_index >= 12'd4) && type_ok)
-                                    || (at_beat(beat_index, 3) && beat_keep[1]
-                                        && (big[31:16] == 16'h0800)));
-      end_version_ok <= version_ok;
+      end_flags <= {ending_enabled, beat_user, ending_ethernet_ok, version_ok};
       frame_bytes <= {beat_index, 2'd0} + {11'd0, last_bytes};
     end
   end
@@ -425,8 +439,8 @@ module gvsp_parser
   end
 
   always_ff @(posedge clock) begin
-    if (accumulated) begin
-      total_length_ok <= (total_length >= 16'd28) && (data_end <= {3'd0, frame_bytes});
+    if (length_checked) begin
+      total_length_ok <= (total_length >= 16'd28) && (data_end <= {3'd0, checked_bytes});
       udp_length_ok <= udp_length == (total_length - 16'd20);
       gvsp_length_ok <= udp_length >= 16'd28;
       leader_length_ok <= udp_length >= 16'd64;
@@ -471,6 +485,30 @@ module gvsp_parser
       udp_sum_ok <= udp_fold_twice == 16'hffff;
     end
   end
+
+  // Frame end record, one stage a cycle
+  always_ff @(posedge clock) begin
+    if (sum_last) begin
+      added_flags <= end_flags;
+      added_bytes <= frame_bytes;
+    end
+
+    if (add_last) begin
+      accumulated_flags <= added_flags;
+      accumulated_bytes <= added_bytes;
+    end
+
+    if (accumulated) begin
+      checked_flags <= accumulated_flags;
+      checked_bytes <= accumulated_bytes;
+    end
+
+    if (length_checked) begin
+      verdict_flags <= checked_flags;
+    end
+  end
+
+  assign {verdict_enabled, verdict_user, verdict_ethernet_ok, verdict_version_ok} = verdict_flags;
 
   // Source hash onto a context
   logic        hash_first;
@@ -750,13 +788,13 @@ module gvsp_parser
       gvsp_ok = 1'b0;
     end
 
-    if (!end_enabled) begin
+    if (!verdict_enabled) begin
       verdict_cause = CAUSE_DISABLED;
-    end else if (end_user) begin
+    end else if (verdict_user) begin
       verdict_cause = CAUSE_MAC_ERROR;
-    end else if (!end_ethernet_ok) begin
+    end else if (!verdict_ethernet_ok) begin
       verdict_cause = CAUSE_ETHERNET;
-    end else if (!(end_version_ok && ip_sum_ok && fragment_ok && protocol_ok && destination_ok
+    end else if (!(verdict_version_ok && ip_sum_ok && fragment_ok && protocol_ok && destination_ok
                    && total_length_ok)) begin
       verdict_cause = CAUSE_IP;
     end else if (!(udp_port_ok && udp_length_ok && (!udp_checksum_used || udp_sum_ok))) begin
