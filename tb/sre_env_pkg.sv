@@ -806,7 +806,7 @@ package sre_env_pkg;
       for (int packet_id = int'(first); packet_id <= int'(last); packet_id++) begin
         for (int copy = 0; copy < source.copies; copy++) begin
           frame reply;
-          reply = source.packet(block, packet_id);
+          reply = source.packet(block, packet_id, 1);
           reply.resent = 1;
           reply.not_before = core_cycle + source.answer_delay + copy * source.delayed_copy_gap;
           queue_frame(port, reply);

@@ -403,6 +403,8 @@ package sre_frame_pkg;
     int answer_delay;
     int copies;
     int delayed_copy_gap;
+    bit [15:0] resent_status;
+    bit [15:0] resent_flags;
     int requests_seen;
     int requests_ignored;
     longint request_cycle[$];
@@ -432,6 +434,8 @@ package sre_frame_pkg;
       answer_delay = 60;
       copies = 1;
       delayed_copy_gap = 0;
+      resent_status = 16'h0000;
+      resent_flags = 16'h0000;
       requests_seen = 0;
       requests_ignored = 0;
       port_mac = 0;
@@ -472,9 +476,9 @@ package sre_frame_pkg;
 
     // GVSP header with extended IDs
     static function void gvsp_header(ref u8 data[$], input bit [15:0] status, input bit [7:0] ei_format,
-                                     input bit [63:0] block_id, input bit [31:0] packet_id);
+                                     input bit [63:0] block_id, input bit [31:0] packet_id, input bit [15:0] flags = 16'h0000);
       put16(data, status);
-      put16(data, 16'h0000);
+      put16(data, flags);
       data.push_back(ei_format);
       data.push_back(8'h00);
       data.push_back(8'h00);
@@ -483,10 +487,10 @@ package sre_frame_pkg;
       put32(data, packet_id);
     endfunction
 
-    function frame leader(block_t block, frame_spec header);
+    function frame leader(block_t block, frame_spec header, bit [15:0] status = 16'h0000, bit [15:0] flags = 16'h0000);
       u8 body[$];
       frame result;
-      gvsp_header(body, 16'h0000, 8'h81, block.id, 32'd0);
+      gvsp_header(body, status, 8'h81, block.id, 32'd0, flags);
       put16(body, 16'h0000);
       put16(body, block.payload_type);
       put64(body, block.timestamp);
@@ -503,10 +507,11 @@ package sre_frame_pkg;
       return result;
     endfunction
 
-    function frame payload(block_t block, int packet_id, int length, frame_spec header);
+    function frame payload(block_t block, int packet_id, int length, frame_spec header, bit [15:0] status = 16'h0000,
+                           bit [15:0] flags = 16'h0000);
       u8 body[$];
       frame result;
-      gvsp_header(body, 16'h0000, 8'h83, block.id, 32'(packet_id));
+      gvsp_header(body, status, 8'h83, block.id, 32'(packet_id), flags);
       for (int i = 0; i < length; i++) begin
         body.push_back(payload_byte(index, block.id, packet_id, i));
       end
@@ -516,10 +521,11 @@ package sre_frame_pkg;
       return result;
     endfunction
 
-    function frame trailer(block_t block, int packet_id, frame_spec header);
+    function frame trailer(block_t block, int packet_id, frame_spec header, bit [15:0] status = 16'h0000,
+                           bit [15:0] flags = 16'h0000);
       u8 body[$];
       frame result;
-      gvsp_header(body, 16'h0000, 8'h82, block.id, 32'(packet_id));
+      gvsp_header(body, status, 8'h82, block.id, 32'(packet_id), flags);
       put16(body, 16'h0000);
       put16(body, block.payload_type);
       put32(body, block.size_y);
@@ -529,18 +535,23 @@ package sre_frame_pkg;
       return result;
     endfunction
 
-    // Packet 0 is the leader, 1 to E the payload, E + 1 the trailer
-    function frame packet(block_t block, int packet_id);
+    // Packet 0 is the leader, 1 to E the payload, E + 1 the trailer. A resent packet carries the camera's
+    // status and flags for resent packets.
+    function frame packet(block_t block, int packet_id, bit resent = 0);
       frame result;
       frame_spec header;
+      bit [15:0] status;
+      bit [15:0] flags;
       header = spec();
       header.identification = 16'(packet_id);
+      status = resent ? resent_status : 16'h0000;
+      flags = resent ? resent_flags : 16'h0000;
       if (packet_id == 0) begin
-        result = leader(block, header);
+        result = leader(block, header, status, flags);
       end else if (packet_id <= block.expected) begin
-        result = payload(block, packet_id, block.length_of(packet_id), header);
+        result = payload(block, packet_id, block.length_of(packet_id), header, status, flags);
       end else begin
-        result = trailer(block, packet_id, header);
+        result = trailer(block, packet_id, header, status, flags);
       end
       result.source = this;
       result.block = block;

@@ -173,6 +173,7 @@ package sre_model_pkg;
       int total_length;
       int udp_length;
       bit [31:0] total;
+      bit [15:0] status;
       bit [47:0] destination;
       context_model found;
       length = item.data.size();
@@ -246,7 +247,9 @@ package sre_model_pkg;
       result.block_id = get64(item.data, 50);
       result.packet_id = get32(item.data, 58);
       result.data_length = udp_length - 28;
-      if (get16(item.data, 42) != 0 || item.data[46][7] != 1 || result.format < 1 || result.format > 3) begin
+      // Status 0, or GEV_STATUS_PACKET_RESEND on a resent packet
+      status = get16(item.data, 42);
+      if (status != 16'h0000 && status != 16'h0100 || item.data[46][7] != 1 || result.format < 1 || result.format > 3) begin
         result.cause = DROP_GVSP;
         return result;
       end

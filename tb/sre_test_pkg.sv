@@ -555,6 +555,7 @@ package sre_test_pkg;
       camera tail;
       camera disabled;
       camera spread;
+      camera marking;
       block_t blocks[$];
       int lose[$];
       int none[$];
@@ -563,17 +564,20 @@ package sre_test_pkg;
       early_loss = env.add_camera(0, 512);
       holes = env.add_camera(1, 256);
       tail = env.add_camera(2, 512);
+      marking = env.add_camera(2, 512);
       disabled = env.add_camera(3, 512);
       spread = env.add_camera(3, 4);
       for (int k = 0; k < 4; k++) begin
         configure_port(k);
       end
+      choose_seed(2);
       choose_seed(3);
       configure_top(1, 10, 150, 3000);
       configure_camera(early_loss, 2, 2);
       configure_camera(spread, 1, 1);
       configure_camera(holes, 3, 3);
       configure_camera(tail, 3, 3);
+      configure_camera(marking, 1, 1);
       configure_camera(disabled, 2, 2);
 
       // Loss at the end of a block with the next block already started
@@ -600,6 +604,7 @@ package sre_test_pkg;
       blocks.push_back(spread.add_block(block_id(spread.index, 1), 4, 130, 8));
       lose = '{5, 100};
       send_block(spread, blocks[4], lose, none);
+      resent_with_status(marking, blocks);
       begin
         longint deadline;
         deadline = core_cycle + 40000;
@@ -633,6 +638,9 @@ package sre_test_pkg;
       first = '{5};
       last = '{7};
       expect_requests(tail, first, last);
+      first = '{3};
+      last = '{3};
+      expect_requests(marking, first, last);
       foreach (spread.request_first[i]) begin
         if (spread.request_first[i] != spread.request_last[i] || spread.request_first[i] != 5 && spread.request_first[i] != 100) begin
           fail($sformatf("camera %0d asked for packets %0d to %0d; only packets 5 and 100 are missing", spread.index,
@@ -670,6 +678,18 @@ package sre_test_pkg;
       end
       check_all_counters();
     endtask
+
+    // A camera that answers with status GEV_STATUS_PACKET_RESEND and flags 0x0001; the resent packet is taken as
+    // with status 0, so the block is released complete
+    function void resent_with_status(camera source, ref block_t blocks[$]);
+      int lose[$];
+      int none[$];
+      source.resent_status = 16'h0100;
+      source.resent_flags = 16'h0001;
+      blocks.push_back(source.add_block(block_id(source.index, 1), 512, 6, 8));
+      lose = '{3};
+      send_block(source, blocks[blocks.size() - 1], lose, none);
+    endfunction
 
     task test_duplicates();
       camera doubled;

@@ -75,6 +75,9 @@ module gvsp_parser
   localparam logic [3:0] FORMAT_TRAILER = 4'd2;
   localparam logic [3:0] FORMAT_PAYLOAD = 4'd3;
 
+  localparam logic [15:0] STATUS_SUCCESS = 16'h0000;
+  localparam logic [15:0] STATUS_PACKET_RESEND = 16'h0100;
+
   // Beat pin registers
   logic        beat_valid;
   logic [31:0] beat_data;
@@ -216,7 +219,7 @@ module gvsp_parser
 
       if (at_beat(beat_index, 10)) begin
         udp_checksum_used <= big[31:16] != 16'd0;
-        status_ok <= big[15:0] == 16'd0;
+        status_ok <= (big[15:0] == STATUS_SUCCESS) || (big[15:0] == STATUS_PACKET_RESEND);
       end
 
       if (at_beat(beat_index, 11)) begin
