@@ -555,6 +555,7 @@ package sre_test_pkg;
       camera tail;
       camera disabled;
       camera spread;
+      camera marking;
       block_t blocks[$];
       int lose[$];
       int none[$];
@@ -563,17 +564,20 @@ package sre_test_pkg;
       early_loss = env.add_camera(0, 512);
       holes = env.add_camera(1, 256);
       tail = env.add_camera(2, 512);
+      marking = env.add_camera(2, 512);
       disabled = env.add_camera(3, 512);
       spread = env.add_camera(3, 4);
       for (int k = 0; k < 4; k++) begin
         configure_port(k);
       end
+      choose_seed(2);
       choose_seed(3);
       configure_top(1, 10, 150, 3000);
       configure_camera(early_loss, 2, 2);
       configure_camera(spread, 1, 1);
       configure_camera(holes, 3, 3);
       configure_camera(tail, 3, 3);
+      configure_camera(marking, 1, 1);
       configure_camera(disabled, 2, 2);
 
       // Loss at the end of a block with the next block already started
@@ -600,6 +604,7 @@ package sre_test_pkg;
       blocks.push_back(spread.add_block(block_id(spread.index, 1), 4, 130, 8));
       lose = '{5, 100};
       send_block(spread, blocks[4], lose, none);
+      resent_with_status(marking, blocks);
       begin
         longint deadline;
         deadline = core_cycle + 40000;
@@ -633,6 +638,9 @@ package sre_test_pkg;
       first = '{5};
       last = '{7};
       expect_requests(tail, first, last);
+      first = '{3};
+      last = '{3};
+      expect_requests(marking, first, last);
       foreach (spread.request_first[i]) begin
         if (spread.request_first[i] != spread.request_last[i] || spread.request_first[i] != 5 && spread.request_first[i] != 100) begin
           fail($sformatf("camera %0d asked for packets %0d to %0d; only packets 5 and 100 are missing", spread.index,
@@ -670,6 +678,18 @@ package sre_test_pkg;
       end
       check_all_counters();
     endtask
+
+    // A camera that answers with status GEV_STATUS_PACKET_RESEND and flags 0x0001; the resent packet is taken as
+    // with status 0, so the block is released complete
+    function void resent_with_status(camera source, ref block_t blocks[$]);
+      int lose[$];
+      int none[$];
+      source.resent_status = 16'h0100;
+      source.resent_flags = 16'h0001;
+      blocks.push_back(source.add_block(block_id(source.index, 1), 512, 6, 8));
+      lose = '{3};
+      send_block(source, blocks[blocks.size() - 1], lose, none);
+    endfunction
 
     task test_duplicates();
       camera doubled;
@@ -1454,7 +1474,66 @@ package sre_test_pkg;
         env.queue_frame(k, short_sum_frame(sender, other, 3));
       end
       wait_sent(20000);
+      short_after_payload();
       check_all_counters();
+    endtask
+
+    // Short frames 0, 1 and 2 idle cycles behind a 1,536-byte payload at one beat a cycle: each frame is decided
+    // and counted alone, and the payload is written and its block released complete
+    task short_after_payload();
+      camera source;
+      block_t block;
+      block_t closed;
+      block_t waiting[$];
+      frame first[$];
+      frame second[$];
+      int wanted[$];
+      int start;
+      int packet_id;
+      int idle;
+      source = env.add_camera(2, 1536);
+      choose_seed(2);
+      configure_camera(source, 1, 1, 0);
+      closed = source.add_block(block_id(source.index, 1), 1536, 1, 8);
+      block = source.add_block(block_id(source.index, 2), 1536, 39, 8);
+      env.wire_timing[2] = 0;
+      env.frame_gap[2] = 100;
+      env.send_packet(source, block, 0);
+      wait_sent(2000);
+
+      // A payload of a block that is not open, then the open block's payloads, each with a short frame behind it
+      packet_id = 1;
+      for (int gap = 0; gap < 3; gap++) begin
+        start = first.size();
+        first.push_back(source.packet(closed, 1));
+        second.push_back(short_frame(source, 16 - 4 * gap));
+        for (int length = 4; length <= 16; length++) begin
+          first.push_back(source.packet(block, packet_id));
+          second.push_back(short_frame(source, length));
+          packet_id++;
+        end
+
+        // A frame gap of 1 sends the next frame's first beat right after the last one
+        env.frame_gap[2] = gap + 1;
+        for (int i = start; i < first.size(); i++) begin
+          second[i].tuser = (i + gap) % 2;
+          env.queue_frame(2, first[i]);
+          env.queue_frame(2, second[i]);
+          wanted.push_back(gap);
+        end
+        wait_sent(20000);
+      end
+      env.frame_gap[2] = 100;
+      env.send_packet(source, block, block.expected + 1);
+      waiting.push_back(block);
+      wait_released(waiting, 20000);
+
+      foreach (second[i]) begin
+        idle = int'(second[i].taken_cycle - first[i].taken_cycle) - (second[i].data.size() + 3) / 4;
+        if (idle != wanted[i]) begin
+          fail($sformatf("bench: %s came %0d idle cycles after its payload, not %0d", second[i].label, idle, wanted[i]));
+        end
+      end
     endtask
 
     // The first bytes of a good frame's Ethernet header and beyond
