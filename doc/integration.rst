@@ -82,7 +82,11 @@ Port               What the chip must supply
 ``ring_clk``       25 MHz, asynchronous to ``core_clk`` in ``func``. In
                    ``shift`` it is the same tester clock as ``core_clk``.
 ``core_rst_n``     Active low, asserted and released at any time, at least
-``ring_rst_n``     4 cycles of its own clock long
+``ring_rst_n``     4 cycles of its own clock long. At power-up
+                   ``core_rst_n`` must stay low for at least 1,100
+                   ``core_clk`` cycles, and the AXI4 interconnect and the
+                   MAC's transmit path must take no transfer from the block
+                   before then.
 ``test_mode``      0 in ``func``, 1 in ``shift``, static in each mode
 ``scan_en``        0 in ``func``, 1 during shift
 =================  ============================================================

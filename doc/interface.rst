@@ -63,8 +63,12 @@ that assertion and release both reach the flip-flops on a clock edge of their
 own domain. ``core_clk`` must run while ``core_rst_n`` is low, and a reset
 pulse must last at least 4 cycles of its clock. In ``test_mode`` the
 synchronizers are bypassed and the port drives the flip-flops' reset pins.
-When both resets are low together, as at power-up, the sequencers take the
-reset at once, since they have nothing to finish.
+The sequencers take a ring reset as no reset of theirs. When both resets
+fall together, or the ring reset falls while a core reset lets the
+sequencers finish, they finish exactly as for a core reset alone. At
+power-up their state is unknown, and they are reset by the drain bound
+within 1,030 cycles of ``core_clk`` running with ``core_rst_n`` low. Until
+then the AXI4 write channels and the resend stream may offer transfers.
 
 Core reset alone
   Two core cycles after ``core_rst_n`` falls, the AXI4 and resend sequencers
@@ -155,8 +159,9 @@ Step   Rule                                                       Counter
        total length at least 28 and not beyond the frame
 5      UDP destination port is ``UDP_PORT``, UDP length equals     DROP_UDP
        IPv4 total length minus 20, checksum good or 0
-6      GVSP header: status 0, EI bit 1, packet format 1, 2 or 3,   DROP_GVSP
-       UDP length at least 28; leader and trailer as below;
+6      GVSP header: status 0 or 0x0100                             DROP_GVSP
+       (GEV_STATUS_PACKET_RESEND), EI bit 1, packet format 1, 2
+       or 3, UDP length at least 28; leader and trailer as below;
        payload length at most 1,536 bytes and at most the
        payload size of the context c that the hash selects,
        whether its tag matches or not
@@ -168,7 +173,10 @@ Step   Rule                                                       Counter
 9      payload: enough free pages for its length                   DROP_NO_PAGE
 =====  =========================================================  =============
 
-  A frame that ends before a field that a rule reads fails that rule. Bytes
+  A frame that ends before a field that a rule reads fails that rule.
+  Frames may follow each other at one beat a cycle with no idle cycle
+  between them, and be of any length from 1 byte. Each is decided on its own
+  bytes and counted once, under one counter. Bytes
   after the UDP length (Ethernet padding) are ignored. Every frame that
   passes is counted in ``GOOD_PACKETS`` and in its context's ``RX_PACKETS``.
   Frames that pass the parser wait for the stream lookup in a queue of four,

@@ -57,10 +57,12 @@ frame back. The parser checks the Ethernet, IPv4, UDP and GVSP headers in the
 order that Interface gives in section MAC streams. At the end of the UDP
 header it knows the payload length. For a payload packet it takes up to
 three pages from ``page_allocator`` and starts packing payload bytes into
-64-bit words of the payload buffer while the frame is still arriving. At ``tlast`` the packet
-either passes, and the partition sends the top its descriptor, or fails a
-check, and its pages go straight back to the free mask. Every drop is counted
-by its cause.
+64-bit words of the payload buffer while the frame is still arriving. Five
+cycles after ``tlast`` the packet either passes, and the partition sends the
+top its descriptor, or fails a check, and its pages go straight back to the
+free mask. Every drop is counted by its cause. What the parser knew at the
+frame's end travels down that pipeline with the frame, so the next frame can
+start at once.
 
 ``stream_lookup`` hashes the source address and UDP port with the port's
 seed onto one context and compares that context's tag only. A context holds
@@ -255,7 +257,7 @@ Core reset alone
   started, with null W beats for an accepted AW, every outstanding B response
   accepted and an open resend frame ended with ``tlast``, and then reset
   themselves. A sequencer that a stalled slave keeps busy is reset all the
-  same after a fixed number of cycles. The assertion is synchronized because
+  same after a fixed number of cycles. A ring reset ends no drain. The assertion is synchronized because
   an asynchronous one could reach the sequencers' flip-flops in the middle of
   a transfer, and could catch a ring node's request flag half-way and make a false
   register write. The ring stays up, and answers an access to a core register
