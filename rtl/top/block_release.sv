@@ -7,13 +7,18 @@
 // through the whole release of a timed-out block, and for one cycle of a complete block, whose entry no descriptor
 // can count. Descriptors that reach the top while a complete block's record waits for the scatter engine are
 // therefore decided against the open block, before its release.
+// A block's age is the time in ticks since its last new packet, from a 17-bit stamp. The walk compares the age with
+// BLOCK_TIMEOUT, which is exact up to 131,071 ticks. Each entry also marks itself timed out, whatever the walk does,
+// in the cycles in which the top two bits of the time stand three steps past those of its stamp, which first happens
+// more than 65,536 ticks after the stamp and lasts 32,768 ticks. A walk that comes back after any absence therefore
+// finds the timeout, and no timeout is found early.
 module block_release
   import sre_pkg::*;
 (
   input  logic                        clock,
   input  logic                        reset_n,
   input  logic                        scan_en,
-  input  logic [15:0]                 now,
+  input  logic [16:0]                 now,
   input  logic [15:0]                 block_timeout,
 
   // processor
@@ -84,7 +89,7 @@ module block_release
   logic [15:0]             expected [ENTRIES];
   logic [NUMBER_BITS-1:0] first [ENTRIES];
   logic [15:0]             counted [ENTRIES];
-  logic [15:0]             stamp [ENTRIES];
+  logic [16:0]             stamp [ENTRIES];
   logic [63:0]             block_id [ENTRIES];
   logic [STREAM_SLOTS-1:0] current;
 
@@ -128,7 +133,7 @@ module block_release
     assign walk_expected[entry] = expected[walk_index[entry]];
     assign walk_block_id[entry] = block_id[walk_index[entry]];
     assign walk_timeout[entry] = valid[walk_index[entry]] && !timed_out[walk_index[entry]]
-                                 && (16'(now - stamp[walk_index[entry]]) >= block_timeout);
+                                 && (17'(now - stamp[walk_index[entry]]) >= {1'b0, block_timeout});
   end
 
   // Oldest block of the walked stream: the previous one if open
@@ -227,6 +232,7 @@ module block_release
     logic        open_here;
     logic        count_here;
     logic        timeout_here;
+    logic        late_here;
     logic        clear_here;
     logic        open_clock;
     logic        count_clock;
@@ -235,12 +241,13 @@ module block_release
     logic [NUMBER_BITS-1:0] first_value;
     logic [63:0] block_id_value;
     logic [15:0] counted_value;
-    logic [15:0] stamp_value;
+    logic [16:0] stamp_value;
 
     assign open_here = open_valid && (open_index == (STREAM_BITS + 1)'(index));
     assign count_here = count_valid && (processor_index == (STREAM_BITS + 1)'(index));
     assign timeout_here = (state == WALK) && walk_timeout[index % 2]
                           && (walk_stream == STREAM_BITS'(index / 2));
+    assign late_here = valid[index] && (now[16:15] == stamp[index][16:15] - 2'd1);
     assign clear_here = release_clear && (oldest_index == (STREAM_BITS + 1)'(index));
 
     always_ff @(posedge clock or negedge reset_n) begin
@@ -261,7 +268,7 @@ module block_release
         end
         if (open_here) begin
           timed_out[index] <= 1'b0;
-        end else if (timeout_here) begin
+        end else if (timeout_here || late_here) begin
           timed_out[index] <= 1'b1;
         end
       end

@@ -5,6 +5,11 @@
 // the pointer, one bitmap row per SCAN op, up to the highest number received plus one, or up to the newest open
 // block's trailer when no new packet or leader came since the previous round. The run of clear bits from there,
 // at most 64 numbers and within its block, is asked for with one PACKETRESEND and the pointer moves past it.
+// A timer's age comes from a 17-bit stamp, and the walk compares it with RESEND_TIMEOUT, which is exact up to
+// 131,071 ticks. Each stream also marks its timer expired, whatever the walk does, in the cycles in which the top two
+// bits of the time stand three steps past those of its stamp, which first happens more than 65,536 ticks after the
+// stamp and lasts 32,768 ticks. A walk that comes back after any absence therefore finds the timer expired, and
+// never early.
 module resend_generator
   import sre_pkg::*;
 #(
@@ -16,7 +21,7 @@ module resend_generator
   input  logic                   stop,
   input  logic                   scan_en,
   input  logic                   resend_enable,
-  input  logic [15:0]            now,
+  input  logic [16:0]            now,
   input  logic [15:0]            resend_timeout,
 
   // new packets and leaders
@@ -86,7 +91,7 @@ module resend_generator
   } round_state_t;
 
   // Per-stream timers and pointers
-  logic [15:0]             stamp [STREAM_SLOTS];
+  logic [16:0]             stamp [STREAM_SLOTS];
   logic [NUMBER_BITS-1:0]  pointer [STREAM_SLOTS];
   logic [STREAM_SLOTS-1:0] expired;
   logic [STREAM_SLOTS-1:0] fresh;
@@ -198,7 +203,7 @@ module resend_generator
   endfunction
 
   // Timer of the walked stream
-  assign elapsed = (16'(now - stamp[walk_stream]) >= resend_timeout);
+  assign elapsed = (17'(now - stamp[walk_stream]) >= {1'b0, resend_timeout});
   assign resend_due = resend_enable && (walk_valid != 2'b00) && (expired[walk_stream] || elapsed);
 
   // Scan start and end, from the walked stream as taken in ROUND_LOAD
@@ -408,9 +413,10 @@ module resend_generator
     logic        walked_here;
     logic        restart_here;
     logic        pointer_here;
+    logic        late_here;
     logic        stamp_clock;
     logic        pointer_clock;
-    logic [15:0] stamp_value;
+    logic [16:0] stamp_value;
     logic [NUMBER_BITS-1:0] pointer_value;
 
     assign seen_here = packet_seen && (processor_stream == STREAM_BITS'(stream));
@@ -418,6 +424,7 @@ module resend_generator
     assign restart_here = (stream_opened && (processor_stream == STREAM_BITS'(stream)))
                           || ((state == ROUND_DONE) && walked_here);
     assign pointer_here = walked_here && ((state == ROUND_NONE) || ((state == ROUND_SEND) && request_accept));
+    assign late_here = (now[16:15] == stamp_value[16:15] - 2'd1);
 
     clock_gate u_stamp_gate (
       .clock      (clock),
@@ -456,7 +463,7 @@ module resend_generator
       end else begin
         if (restart_here) begin
           expired[stream] <= 1'b0;
-        end else if (walked_here && elapsed) begin
+        end else if ((walked_here && elapsed) || late_here) begin
           expired[stream] <= 1'b1;
         end
         if (seen_here) begin

@@ -122,7 +122,7 @@ module sre_top
   logic [31:0] record_count;
   logic [3:0]  read_latency;
   logic [8:0]  count_event;
-  logic [15:0] now;
+  logic [16:0] now;
 
   // Arbiter to processor
   logic             descriptor_valid;

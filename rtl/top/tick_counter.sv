@@ -1,9 +1,10 @@
-// Time in ticks of TICK_CYCLES core cycles, which the timers compare against
+// Time in ticks of TICK_CYCLES core cycles, which the timers compare against. It has 17 bits, one more than the
+// timeouts, so that an age of up to 131,071 ticks reads true.
 module tick_counter (
   input  logic        clock,
   input  logic        reset_n,
   input  logic [7:0]  tick_cycles,
-  output logic [15:0] now
+  output logic [16:0] now
 );
 
   logic [7:0] cycles;
