@@ -1,9 +1,11 @@
 // Builds one GVCP PACKETRESEND frame of 70 bytes and sends it as 18 beats on the resend stream.
-// The IPv4 header checksum is summed and folded in the three cycles before the first beat. The request fields must
-// stay still while building is 1. request_accept comes with the last beat. When the core reset stops this sequencer, an
-// open frame is ended by one beat with tlast and tkeep 0001, and no new frame starts.
+// The IPv4 header checksum is summed and folded in the three cycles before the first beat. A request is taken in the
+// cycle it is offered while building is 0, and the block ID is held from then on. The other request fields must stay
+// still while building is 1. When the core reset stops this sequencer, an open frame is ended by one beat with tlast
+// and tkeep 0001, and no new frame starts.
 module resend_frame (
   input  logic        clock,
+  input  logic        scan_en,
   input  logic        reset_n,
   input  logic        sequencer_reset_n,
   input  logic        stop,
@@ -21,6 +23,7 @@ module resend_frame (
   input  logic [31:0] last_id,
   input  logic [63:0] block_id,
   output logic        request_accept,
+  output logic        frame_sent,
   output logic        building,
   output logic        idle,
 
@@ -44,6 +47,8 @@ module resend_frame (
   logic [15:0] checksum;
   logic [15:0] request_id;
   logic        frame_ready;
+  logic        request_clock;
+  logic [63:0] request_block_id;
 
   // Sequencer side
   logic        active;
@@ -55,6 +60,7 @@ module resend_frame (
   logic [31:0] beat_data;
 
   assign building = preparing || frame_ready || active;
+  assign request_accept = request_valid && !building && !stop;
 
   // Header checksum over the fixed words, the identification and both addresses
   assign folded_sum = {1'b0, header_sum[15:0]} + {14'd0, header_sum[18:16]};
@@ -69,7 +75,7 @@ module resend_frame (
       checksum <= '0;
       request_id <= 16'd1;
     end else begin
-      if (request_valid && !preparing && !frame_ready && !active && !stop) begin
+      if (request_accept) begin
         preparing <= 1'b1;
         prepare_step <= '0;
       end else if (preparing) begin
@@ -94,10 +100,22 @@ module resend_frame (
         checksum <= ~(folded_sum[15:0] + 16'(folded_sum[16]));
       end
 
-      if (request_accept) begin
+      if (frame_sent) begin
         request_id <= (request_id == 16'hffff) ? 16'd1 : request_id + 1'b1;
       end
     end
+  end
+
+  // Block ID of the request taken
+  clock_gate u_request_gate (
+    .clock      (clock),
+    .enable     (request_accept),
+    .scan_en    (scan_en),
+    .gated_clock(request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    request_block_id <= block_id;
   end
 
   // Frame bytes in wire order
@@ -139,7 +157,7 @@ module resend_frame (
     frame_byte[50] = destination_udp[31:24];
     frame_byte[51] = destination_udp[23:16];
     for (int index = 0; index < 8; index++) begin
-      frame_byte[62 + index] = block_id[63 - 8 * index -: 8];
+      frame_byte[62 + index] = request_block_id[63 - 8 * index -: 8];
     end
   end
 
@@ -157,7 +175,7 @@ module resend_frame (
   assign slot_free = !resend_tvalid || resend_tready;
   assign load_beat = active && !stop && slot_free;
   assign load_end = active && stop && slot_free;
-  assign request_accept = load_beat && (beat == LAST_BEAT);
+  assign frame_sent = load_beat && (beat == LAST_BEAT);
 
   always_ff @(posedge clock or negedge sequencer_reset_n) begin
     if (!sequencer_reset_n) begin

@@ -5,6 +5,8 @@
 // the pointer, one bitmap row per SCAN op, up to the highest number received plus one, or up to the newest open
 // block's trailer when no new packet or leader came since the previous round. The run of clear bits from there,
 // at most 64 numbers and within its block, is asked for with one PACKETRESEND and the pointer moves past it.
+// The round ends when the frame builder takes the request, so a frame that waits for resend_tready holds up
+// neither the walk nor its releases. The walk starts no round while a frame is being built.
 // A timer's age comes from a 17-bit stamp, and the walk compares it with RESEND_TIMEOUT, which is exact up to
 // 131,071 ticks. Each stream also marks its timer expired, whatever the walk does, in the cycles in which the top two
 // bits of the time stand three steps past those of its stamp, which first happens more than 65,536 ticks after the
@@ -111,7 +113,6 @@ module resend_generator
 
   // Round
   round_state_t            state;
-  logic                    round_active;
   logic [NUMBER_BITS-1:0]  cursor;
   logic signed [NUMBER_BITS:0] limit;
   logic [63:0]             row;
@@ -126,6 +127,11 @@ module resend_generator
   logic [31:0]             first_id;
   logic [31:0]             last_id;
   logic                    request_accept;
+
+  // Frame
+  logic                    frame_busy;
+  logic                    frame_sent;
+  logic [STREAM_BITS-1:0]  frame_stream;
 
   // Round arithmetic
   logic [NUMBER_BITS-1:0]  pointer_distance;
@@ -204,7 +210,7 @@ module resend_generator
 
   // Timer of the walked stream
   assign elapsed = (17'(now - stamp[walk_stream]) >= {1'b0, resend_timeout});
-  assign resend_due = resend_enable && (walk_valid != 2'b00) && (expired[walk_stream] || elapsed);
+  assign resend_due = resend_enable && !frame_busy && (walk_valid != 2'b00) && (expired[walk_stream] || elapsed);
 
   // Scan start and end, from the walked stream as taken in ROUND_LOAD
   assign pointer_distance = round_pointer - round_base;
@@ -288,7 +294,6 @@ module resend_generator
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       state <= ROUND_IDLE;
-      round_active <= 1'b0;
       cursor <= '0;
       limit <= '0;
       row <= '0;
@@ -310,7 +315,6 @@ module resend_generator
         end
         ROUND_LOAD: begin
           state <= ROUND_START;
-          round_active <= 1'b1;
         end
         ROUND_START: begin
           cursor <= start_number;
@@ -396,7 +400,6 @@ module resend_generator
         end
         default: begin
           state <= ROUND_IDLE;
-          round_active <= 1'b0;
         end
       endcase
     end
@@ -478,12 +481,12 @@ module resend_generator
     assign pointer[stream] = pointer_value;
   end
 
-  // Source and destination registers; ring accesses wait while a round uses them
+  // Source and destination registers; ring accesses wait while a frame reads them
   assign destination_access = (config_address[15:8] == 8'h01);
   assign source_access = (config_address[15:4] == 12'h002);
-  assign register_stream = round_active ? walk_stream : STREAM_BITS'(config_address[7:2]);
-  assign register_port = round_active ? walk_stream[STREAM_BITS-1 -: 2] : config_address[3:2];
-  assign config_go = config_request && !round_active && !config_done;
+  assign register_stream = frame_busy ? frame_stream : STREAM_BITS'(config_address[7:2]);
+  assign register_port = frame_busy ? frame_stream[STREAM_BITS-1 -: 2] : config_address[3:2];
+  assign config_go = config_request && !frame_busy && !config_done;
   assign register_exists = source_access
                            || (destination_access && (32'(config_address[7:2]) < STREAM_SLOTS)
                                && stream_exists(32'(config_address[7:2])));
@@ -614,9 +617,18 @@ module resend_generator
     assign source_udp[port] = udp_value;
   end
 
-  // Frame
+  // Frame, with the stream that it reads the registers of
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      frame_stream <= '0;
+    end else if (request_accept) begin
+      frame_stream <= walk_stream;
+    end
+  end
+
   resend_frame u_frame (
     .clock            (clock),
+    .scan_en          (scan_en),
     .reset_n          (reset_n),
     .sequencer_reset_n(sequencer_reset_n),
     .stop             (stop),
@@ -632,7 +644,8 @@ module resend_generator
     .last_id          (last_id),
     .block_id         (walk_block_id[owner]),
     .request_accept   (request_accept),
-    .building         (),
+    .frame_sent       (frame_sent),
+    .building         (frame_busy),
     .idle             (sequencer_idle),
     .resend_tdata     (resend_tdata),
     .resend_tkeep     (resend_tkeep),
@@ -646,7 +659,7 @@ module resend_generator
     if (!reset_n) begin
       request_event <= 1'b0;
     end else begin
-      request_event <= request_accept;
+      request_event <= frame_sent;
     end
   end
 
