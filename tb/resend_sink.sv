@@ -103,6 +103,7 @@ module resend_sink (
         held_tdest = tdest;
       end
     end
+    env.resend_offered = (tvalid === 1'b1);
     tready <= !env.hold_resend && !env.stall_resend_active && env.random.chance(env.resend_ready_percent);
   end
 

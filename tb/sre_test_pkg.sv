@@ -1725,6 +1725,57 @@ package sre_test_pkg;
       env.error_percent = 0;
       env.resend_ready_percent = 100;
       check_all_counters();
+      resend_hold_phase(sources[0], sources[2]);
+    endtask
+
+    // A request that waits for resend_tready holds up no release. While the sink holds tready low with one port's
+    // request offered, a camera on another port sends three whole blocks, the third only once the first is released,
+    // because both entries of its context are held until then.
+    task resend_hold_phase(camera waiting, camera other);
+      block_t held;
+      block_t blocks[$];
+      block_t first[$];
+      int lose[$];
+      int none[$];
+      int requests;
+      longint deadline;
+      for (int k = 0; k < 4; k++) begin
+        env.frame_gap[k] = 0;
+      end
+      configure_camera(waiting, 1, 1);
+      configure_camera(other, 3, 3);
+      reg_write(NODE_TOP, 16'h0004, 32'd30);
+      env.hold_resend = 1;
+      held = waiting.add_block(block_id(waiting.index, 2), 256, 12, 8);
+      lose = '{2};
+      send_block(waiting, held, lose, none);
+      deadline = core_cycle + 6000;
+      while (!env.resend_offered && core_cycle < deadline) begin
+        wait_cycles(8);
+      end
+      if (!env.resend_offered) begin
+        fail("no request offered while resend_tready is held low");
+      end
+      requests = waiting.requests_seen;
+
+      for (int n = 2; n < 5; n++) begin
+        blocks.push_back(other.add_block(block_id(other.index, n), 256, 4, 8));
+      end
+      first.push_back(blocks[0]);
+      send_whole(other, blocks[0]);
+      send_whole(other, blocks[1]);
+      wait_released(first, 3000);
+      send_whole(other, blocks[2]);
+      wait_released(blocks, 3000);
+      if (!env.resend_offered || env.resend_frame_open || waiting.requests_seen != requests) begin
+        fail("the request did not wait for resend_tready while the other port's blocks were released");
+      end
+
+      // The request goes once tready rises, and the camera's answer completes the held block
+      env.hold_resend = 0;
+      blocks.push_back(held);
+      wait_released(blocks, 20000);
+      check_all_counters();
     endtask
 
     // Release race: a late copy of a complete block's only payload packet, swept in time across the block's
