@@ -1778,6 +1778,124 @@ package sre_test_pkg;
       check_all_counters();
     endtask
 
+    // Timeouts of the largest value, and a block timeout that passes while the walk is held for longer than 65,536
+    // ticks. With TICK_CYCLES 1 the walk comes to each stream every few ticks. The run takes about 160,000 cycles.
+    task test_timeouts();
+      camera late;
+      camera asked;
+      camera stalled;
+      camera holder;
+      block_t blocks[$];
+      block_t stalled_block;
+      block_t holder_block;
+      frame leader;
+      int lose[$];
+      int none[$];
+      int first[$];
+      int last[$];
+      longint apart;
+      longint trailer_cycle;
+      longint hold_end;
+      late = env.add_camera(0, 512);
+      asked = env.add_camera(1, 512);
+      stalled = env.add_camera(2, 512);
+      holder = env.add_camera(3, 512);
+      for (int k = 0; k < 4; k++) begin
+        configure_port(k);
+      end
+      configure_top(1, 1, 65535, 65535);
+      configure_camera(late, 2, 2);
+      configure_camera(asked, 1, 1);
+      configure_camera(stalled, 1, 1);
+      configure_camera(holder, 1, 1);
+
+      // A block with a hole that nobody answers times out 65,535 ticks after its last packet. Another block, with
+      // one new packet every 15,000 cycles, never times out, and its hole is asked for 65,535 ticks after its leader.
+      late.answer = 0;
+      blocks.push_back(late.add_block(block_id(late.index, 1), 512, 6, 8));
+      blocks[0].expect_status = 1;
+      lose = '{3};
+      send_block(late, blocks[0], lose, none);
+      blocks.push_back(asked.add_block(block_id(asked.index, 1), 512, 12, 8));
+      leader = asked.packet(blocks[1], 0);
+      env.queue_frame(asked.port, leader);
+      env.send_packet(asked, blocks[1], 1);
+      env.send_packet(asked, blocks[1], 3);
+      for (int packet_id = 4; packet_id <= 8; packet_id++) begin
+        wait_cycles(15000);
+        env.send_packet(asked, blocks[1], packet_id);
+      end
+      wait_sent(2000);
+
+      if (!blocks[0].released) begin
+        fail("no block timeout of 65,535 ticks within 75,000 cycles");
+      end else begin
+        apart = blocks[0].released_cycle - blocks[0].marked_cycle[blocks[0].expected + 1];
+        if (verbose) begin
+          note($sformatf("timed out %0d cycles after the trailer", apart));
+        end
+        if (apart < 65535 - 10 || apart > 65535 + 300) begin
+          fail($sformatf("block released %0d cycles after its trailer; the timeout is 65,535 cycles", apart));
+        end
+      end
+      if (asked.request_cycle.size() == 0) begin
+        fail("no request within 75,000 cycles for a resend timeout of 65,535 ticks");
+      end else begin
+        apart = asked.request_cycle[0] - leader.taken_cycle;
+        if (verbose) begin
+          note($sformatf("first request %0d cycles after the leader", apart));
+        end
+        if (apart < 65535 || apart > 65535 + 400) begin
+          fail($sformatf("first request %0d cycles after the leader; the timeout is 65,535 cycles", apart));
+        end
+      end
+
+      // The rest of the second block, and a whole block behind the timed-out one, which the context can now take
+      for (int packet_id = 9; packet_id <= blocks[1].expected + 1; packet_id++) begin
+        env.send_packet(asked, blocks[1], packet_id);
+      end
+      blocks.push_back(late.add_block(block_id(late.index, 2), 512, 4, 8));
+      send_whole(late, blocks[2]);
+      wait_released(blocks, 20000);
+      first = '{2};
+      last = '{2};
+      expect_requests(asked, first, last);
+
+      // A completion record that waits for its B responses holds the walk for 67,500 cycles. A block of another
+      // stream whose timeout of 20,000 ticks passed meanwhile is released as soon as the walk comes back.
+      reg_write(NODE_TOP, 16'h0000, 32'h0);
+      reg_write(NODE_TOP, 16'h0005, 32'd20000);
+      stalled_block = stalled.add_block(block_id(stalled.index, 1), 512, 6, 8);
+      stalled_block.expect_status = 1;
+      send_block(stalled, stalled_block, lose, none);
+      wait_sent(10000);
+      while (!stalled_block.marked[stalled_block.expected + 1] && error_count < error_limit) begin
+        wait_cycles(8);
+      end
+      trailer_cycle = stalled_block.marked_cycle[stalled_block.expected + 1];
+      wait_cycles(1500);
+      env.b_ready_percent = 0;
+      holder_block = holder.add_block(block_id(holder.index, 1), 512, 4, 8);
+      send_whole(holder, holder_block);
+      hold_end = trailer_cycle + 67500;
+      while (core_cycle < hold_end) begin
+        wait_cycles(16);
+      end
+      if (stalled_block.released || holder_block.released) begin
+        fail("a block was released while the B responses were held");
+      end
+      env.b_ready_percent = 100;
+      blocks.delete();
+      blocks.push_back(stalled_block);
+      blocks.push_back(holder_block);
+      wait_released(blocks, 3000);
+      if (verbose) begin
+        note($sformatf("timed out %0d cycles after the trailer, %0d after the hold", stalled_block.released_cycle - trailer_cycle,
+                       stalled_block.released_cycle - hold_end));
+      end
+      check_all_counters();
+    endtask
+
     // Release race: a late copy of a complete block's only payload packet, swept in time across the block's
     // release. Packets of a released block are dropped at the partition, so the later the copy ends with
     // respect to the release, the further along it is counted: a duplicate at the top (rank 0), NOT_OPEN at
@@ -2282,6 +2400,7 @@ package sre_test_pkg;
         "errors": test_errors();
         "exhaustion": test_exhaustion();
         "backpressure": test_backpressure();
+        "timeouts": test_timeouts();
         "core_reset": test_core_reset();
         "ring_reset": test_ring_reset();
         "release_race": test_release_race();
