@@ -21,7 +21,7 @@ VERILATOR_BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-l
 	-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
 	--top-module sre_tb -o bench -j $(BENCH_JOBS)
 
-.PHONY: bench bench-build bench-simulator bench-lint
+.PHONY: bench bench-extra bench-build bench-simulator bench-lint
 
 # The one kit cell in the RTL, a latch-based clock gate; sign-off models it from the Liberty itself
 $(BENCH_BUILD)/cells.sv:
@@ -48,10 +48,10 @@ bench-build: $(BENCH_BUILD)/files.f
 	verilator $(VERILATOR_BENCH_FLAGS) --Mdir $(BENCH_BUILD)/obj -f $(BENCH_BUILD)/files.f \
 		-CFLAGS -O1 > $(BENCH_BUILD)/build.log 2>&1 || { tail -n 30 $(BENCH_BUILD)/build.log; exit 1; }
 
-# Every run in turn, with its processor time; the last line of each log is its verdict
-bench: bench-build
-	@failed=0; total=0; \
-	for run in $(BENCH_RUNS); do \
+# $(call bench_runs,RUNS): each run in turn, with its processor time; the last line of each log is its verdict
+define bench_runs
+@failed=0; total=0; \
+	for run in $(1); do \
 		log=$(BENCH_BUILD)/$$run.log; \
 		start=$$(date +%s.%N); \
 		$(BENCH_BUILD)/obj/bench $(BENCH_START) +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
@@ -62,6 +62,16 @@ bench: bench-build
 		[ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
 	done; \
 	[ $$failed -eq 0 ]
+endef
+
+bench: bench-build
+	$(call bench_runs,$(BENCH_RUNS))
+
+# Runs too long for sign-off, which repeats design.json's runs at gate level and for mutants
+BENCH_EXTRA_RUNS := timeouts
+
+bench-extra: bench-build
+	$(call bench_runs,$(BENCH_EXTRA_RUNS))
 
 bench-simulator: $(BENCH_BUILD)/files.f
 	@failed=0; \
