@@ -1724,8 +1724,9 @@ package sre_test_pkg;
       env.b_ready_percent = 100;
       env.error_percent = 0;
       env.resend_ready_percent = 100;
-      check_all_counters();
+      wait_quiet();
       resend_hold_phase(sources[0], sources[2]);
+      check_all_counters();
     endtask
 
     // A request that waits for resend_tready holds up no release. While the sink holds tready low with one port's
@@ -1739,14 +1740,25 @@ package sre_test_pkg;
       int none[$];
       int requests;
       longint deadline;
+      if (verbose) begin
+        note("resend hold phase");
+      end
       for (int k = 0; k < 4; k++) begin
         env.frame_gap[k] = 0;
       end
-      configure_camera(waiting, 1, 1);
-      configure_camera(other, 3, 3);
+
+      // Credit and host buffer slots 2 to 4 of the other camera, slot 2 of the waiting one
+      reg_write(node_of_port(waiting.port), 16'(16'h0103 + 16 * waiting.context_index), 32'd1);
+      reg_write(node_of_port(other.port), 16'(16'h0103 + 16 * other.context_index), 32'd3);
+      reg_write(NODE_TOP, 16'h0006, 32'(waiting.stream * HOST_SLOTS + 2));
+      reg_write(NODE_TOP, 16'h0007, env.page_entry(waiting.stream, 2));
+      reg_write(NODE_TOP, 16'h0006, 32'(other.stream * HOST_SLOTS + 2));
+      for (int slot = 2; slot < 5; slot++) begin
+        reg_write(NODE_TOP, 16'h0007, env.page_entry(other.stream, slot));
+      end
       reg_write(NODE_TOP, 16'h0004, 32'd30);
       env.hold_resend = 1;
-      held = waiting.add_block(block_id(waiting.index, 2), 256, 12, 8);
+      held = waiting.add_block(block_id(waiting.index, 2), 256, 8, 8);
       lose = '{2};
       send_block(waiting, held, lose, none);
       deadline = core_cycle + 6000;
@@ -1775,7 +1787,9 @@ package sre_test_pkg;
       env.hold_resend = 0;
       blocks.push_back(held);
       wait_released(blocks, 20000);
-      check_all_counters();
+      if (verbose) begin
+        note("resend hold phase done");
+      end
     endtask
 
     // Timeouts of the largest value, and a block timeout that passes while the walk is held for longer than 65,536
