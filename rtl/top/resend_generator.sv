@@ -130,6 +130,7 @@ module resend_generator
 
   // Frame
   logic                    frame_busy;
+  logic                    frame_open;
   logic                    frame_sent;
   logic [STREAM_BITS-1:0]  frame_stream;
 
@@ -210,7 +211,7 @@ module resend_generator
 
   // Timer of the walked stream
   assign elapsed = (17'(now - stamp[walk_stream]) >= {1'b0, resend_timeout});
-  assign resend_due = resend_enable && !frame_busy && (walk_valid != 2'b00) && (expired[walk_stream] || elapsed);
+  assign resend_due = resend_enable && !frame_open && (walk_valid != 2'b00) && (expired[walk_stream] || elapsed);
 
   // Scan start and end, from the walked stream as taken in ROUND_LOAD
   assign pointer_distance = round_pointer - round_base;
@@ -484,9 +485,9 @@ module resend_generator
   // Source and destination registers; ring accesses wait while a frame reads them
   assign destination_access = (config_address[15:8] == 8'h01);
   assign source_access = (config_address[15:4] == 12'h002);
-  assign register_stream = frame_busy ? frame_stream : STREAM_BITS'(config_address[7:2]);
-  assign register_port = frame_busy ? frame_stream[STREAM_BITS-1 -: 2] : config_address[3:2];
-  assign config_go = config_request && !frame_busy && !config_done;
+  assign register_stream = frame_open ? frame_stream : STREAM_BITS'(config_address[7:2]);
+  assign register_port = frame_open ? frame_stream[STREAM_BITS-1 -: 2] : config_address[3:2];
+  assign config_go = config_request && !frame_open && !config_done;
   assign register_exists = source_access
                            || (destination_access && (32'(config_address[7:2]) < STREAM_SLOTS)
                                && stream_exists(32'(config_address[7:2])));
@@ -617,12 +618,19 @@ module resend_generator
     assign source_udp[port] = udp_value;
   end
 
-  // Frame, with the stream that it reads the registers of
+  // Frame, with the stream that it reads the registers of. frame_open covers building and one cycle more, so that
+  // the register select comes straight from a flop.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
+      frame_open <= 1'b0;
       frame_stream <= '0;
-    end else if (request_accept) begin
-      frame_stream <= walk_stream;
+    end else begin
+      if (request_accept) begin
+        frame_open <= 1'b1;
+        frame_stream <= walk_stream;
+      end else if (!frame_busy) begin
+        frame_open <= 1'b0;
+      end
     end
   end
 
