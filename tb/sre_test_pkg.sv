@@ -1803,6 +1803,189 @@ package sre_test_pkg;
       env.b_ready_percent = 100;
       env.error_percent = 0;
       env.resend_ready_percent = 100;
+      wait_quiet();
+      resend_hold_phase(sources[0], sources[2]);
+      check_all_counters();
+    endtask
+
+    // A request that waits for resend_tready holds up no release. While the sink holds tready low with one port's
+    // request offered, a camera on another port sends three whole blocks, the third only once the first is released,
+    // because both entries of its context are held until then.
+    task resend_hold_phase(camera waiting, camera other);
+      block_t held;
+      block_t blocks[$];
+      block_t first[$];
+      int lose[$];
+      int none[$];
+      int requests;
+      longint deadline;
+      if (verbose) begin
+        note("resend hold phase");
+      end
+      for (int k = 0; k < 4; k++) begin
+        env.frame_gap[k] = 0;
+      end
+
+      // Credit and host buffer slots 2 to 4 of the other camera, slot 2 of the waiting one
+      reg_write(node_of_port(waiting.port), 16'(16'h0103 + 16 * waiting.context_index), 32'd1);
+      reg_write(node_of_port(other.port), 16'(16'h0103 + 16 * other.context_index), 32'd3);
+      reg_write(NODE_TOP, 16'h0006, 32'(waiting.stream * HOST_SLOTS + 2));
+      reg_write(NODE_TOP, 16'h0007, env.page_entry(waiting.stream, 2));
+      reg_write(NODE_TOP, 16'h0006, 32'(other.stream * HOST_SLOTS + 2));
+      for (int slot = 2; slot < 5; slot++) begin
+        reg_write(NODE_TOP, 16'h0007, env.page_entry(other.stream, slot));
+      end
+      reg_write(NODE_TOP, 16'h0004, 32'd30);
+      env.hold_resend = 1;
+      held = waiting.add_block(block_id(waiting.index, 2), 256, 8, 8);
+      lose = '{2};
+      send_block(waiting, held, lose, none);
+      deadline = core_cycle + 6000;
+      while (!env.resend_offered && core_cycle < deadline) begin
+        wait_cycles(8);
+      end
+      if (!env.resend_offered) begin
+        fail("no request offered while resend_tready is held low");
+      end
+      requests = waiting.requests_seen;
+
+      for (int n = 2; n < 5; n++) begin
+        blocks.push_back(other.add_block(block_id(other.index, n), 256, 4, 8));
+      end
+      first.push_back(blocks[0]);
+      send_whole(other, blocks[0]);
+      send_whole(other, blocks[1]);
+      wait_released(first, 3000);
+      send_whole(other, blocks[2]);
+      wait_released(blocks, 3000);
+      if (!env.resend_offered || env.resend_frame_open || waiting.requests_seen != requests) begin
+        fail("the request did not wait for resend_tready while the other port's blocks were released");
+      end
+
+      // The request goes once tready rises, and the camera's answer completes the held block
+      env.hold_resend = 0;
+      blocks.push_back(held);
+      wait_released(blocks, 20000);
+      if (verbose) begin
+        note("resend hold phase done");
+      end
+    endtask
+
+    // Timeouts of the largest value, and a block timeout that passes while the walk is held for longer than 65,536
+    // ticks. With TICK_CYCLES 1 the walk comes to each stream every few ticks. The run takes about 160,000 cycles.
+    task test_timeouts();
+      camera late;
+      camera asked;
+      camera stalled;
+      camera holder;
+      block_t blocks[$];
+      block_t stalled_block;
+      block_t holder_block;
+      frame leader;
+      int lose[$];
+      int none[$];
+      int first[$];
+      int last[$];
+      longint apart;
+      longint trailer_cycle;
+      longint hold_end;
+      late = env.add_camera(0, 512);
+      asked = env.add_camera(1, 512);
+      stalled = env.add_camera(2, 512);
+      holder = env.add_camera(3, 512);
+      for (int k = 0; k < 4; k++) begin
+        configure_port(k);
+      end
+      configure_top(1, 1, 65535, 65535);
+      configure_camera(late, 2, 2);
+      configure_camera(asked, 1, 1);
+      configure_camera(stalled, 1, 1);
+      configure_camera(holder, 1, 1);
+
+      // A block with a hole that nobody answers times out 65,535 ticks after its last packet. Another block, with
+      // one new packet every 15,000 cycles, never times out, and its hole is asked for 65,535 ticks after its leader.
+      late.answer = 0;
+      blocks.push_back(late.add_block(block_id(late.index, 1), 512, 6, 8));
+      blocks[0].expect_status = 1;
+      lose = '{3};
+      send_block(late, blocks[0], lose, none);
+      blocks.push_back(asked.add_block(block_id(asked.index, 1), 512, 12, 8));
+      leader = asked.packet(blocks[1], 0);
+      env.queue_frame(asked.port, leader);
+      env.send_packet(asked, blocks[1], 1);
+      env.send_packet(asked, blocks[1], 3);
+      for (int packet_id = 4; packet_id <= 8; packet_id++) begin
+        wait_cycles(15000);
+        env.send_packet(asked, blocks[1], packet_id);
+      end
+      wait_sent(2000);
+
+      if (!blocks[0].released) begin
+        fail("no block timeout of 65,535 ticks within 75,000 cycles");
+      end else begin
+        apart = blocks[0].released_cycle - blocks[0].marked_cycle[blocks[0].expected + 1];
+        if (verbose) begin
+          note($sformatf("timed out %0d cycles after the trailer", apart));
+        end
+        if (apart < 65535 - 10 || apart > 65535 + 300) begin
+          fail($sformatf("block released %0d cycles after its trailer; the timeout is 65,535 cycles", apart));
+        end
+      end
+      if (asked.request_cycle.size() == 0) begin
+        fail("no request within 75,000 cycles for a resend timeout of 65,535 ticks");
+      end else begin
+        apart = asked.request_cycle[0] - leader.taken_cycle;
+        if (verbose) begin
+          note($sformatf("first request %0d cycles after the leader", apart));
+        end
+        if (apart < 65535 || apart > 65535 + 400) begin
+          fail($sformatf("first request %0d cycles after the leader; the timeout is 65,535 cycles", apart));
+        end
+      end
+
+      // The rest of the second block, and a whole block behind the timed-out one, which the context can now take
+      for (int packet_id = 9; packet_id <= blocks[1].expected + 1; packet_id++) begin
+        env.send_packet(asked, blocks[1], packet_id);
+      end
+      blocks.push_back(late.add_block(block_id(late.index, 2), 512, 4, 8));
+      send_whole(late, blocks[2]);
+      wait_released(blocks, 20000);
+      first = '{2};
+      last = '{2};
+      expect_requests(asked, first, last);
+
+      // A completion record that waits for its B responses holds the walk for 67,500 cycles. A block of another
+      // stream whose timeout of 20,000 ticks passed meanwhile is released as soon as the walk comes back.
+      reg_write(NODE_TOP, 16'h0000, 32'h0);
+      reg_write(NODE_TOP, 16'h0005, 32'd20000);
+      stalled_block = stalled.add_block(block_id(stalled.index, 1), 512, 6, 8);
+      stalled_block.expect_status = 1;
+      send_block(stalled, stalled_block, lose, none);
+      wait_sent(10000);
+      while (!stalled_block.marked[stalled_block.expected + 1] && error_count < error_limit) begin
+        wait_cycles(8);
+      end
+      trailer_cycle = stalled_block.marked_cycle[stalled_block.expected + 1];
+      wait_cycles(1500);
+      env.b_ready_percent = 0;
+      holder_block = holder.add_block(block_id(holder.index, 1), 512, 4, 8);
+      send_whole(holder, holder_block);
+      hold_end = trailer_cycle + 67500;
+      while (core_cycle < hold_end) begin
+        wait_cycles(16);
+      end
+      if (stalled_block.released || holder_block.released) begin
+        fail("a block was released while the B responses were held");
+      end
+      env.b_ready_percent = 100;
+      blocks.delete();
+      blocks.push_back(stalled_block);
+      blocks.push_back(holder_block);
+      wait_released(blocks, 3000);
+      if (verbose) begin
+        note($sformatf("timed out %0d cycles after the trailer, %0d after the hold", stalled_block.released_cycle - trailer_cycle,
+                       stalled_block.released_cycle - hold_end));
+      end
       check_all_counters();
     endtask
 
@@ -2461,6 +2644,7 @@ package sre_test_pkg;
         "errors": test_errors();
         "exhaustion": test_exhaustion();
         "backpressure": test_backpressure();
+        "timeouts": test_timeouts();
         "core_reset": test_core_reset();
         "ring_reset": test_ring_reset();
         "release_race": test_release_race();
