@@ -46,6 +46,8 @@ module block_release
   output logic [1:0][63:0]            walk_block_id,
   output logic                        walk_current,
   input  logic                        resend_due,
+  input  logic                        resend_deferred,
+  input  logic                        resend_busy,
   output logic                        resend_go,
   input  logic                        resend_done,
 
@@ -110,6 +112,9 @@ module block_release
   logic                    release_start;
   logic                    release_timed_out;
   logic                    release_clear;
+  logic                    deferred_valid;
+  logic [STREAM_BITS-1:0]  deferred_stream;
+  logic                    deferred_return;
 
   // Processor view of the descriptor's block
   assign processor_entry = current[processor_stream] ^ processor_block;
@@ -155,7 +160,11 @@ module block_release
   assign job_block_id = walk_block_id[oldest];
   assign job_counts = {32'd0, counted[oldest_index], walk_expected[oldest]};
   assign jump_valid = (state == RELEASE_JUMP);
-  assign resend_go = (state == WALK) && !release_start && resend_due;
+  assign resend_go = (state == WALK) && !release_start && resend_due
+                     && (!deferred_valid || (walk_stream == deferred_stream));
+
+  // A round that waits for a frame is taken up again from its own stream, which keeps the rounds in walk order
+  assign deferred_return = deferred_valid && !resend_busy;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -185,6 +194,8 @@ module block_release
             state <= RELEASE_RECORD;
           end else if (resend_go) begin
             state <= RESEND;
+          end else if (deferred_return) begin
+            walk_stream <= deferred_stream;
           end else begin
             walk_stream <= walk_stream + 1'b1;
           end
@@ -215,6 +226,21 @@ module block_release
           end
         end
       endcase
+    end
+  end
+
+  // First stream passed over while a frame was being built
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      deferred_valid <= 1'b0;
+      deferred_stream <= '0;
+    end else if ((state == WALK) && !release_start) begin
+      if (resend_go || deferred_return) begin
+        deferred_valid <= 1'b0;
+      end else if (resend_deferred && !deferred_valid) begin
+        deferred_valid <= 1'b1;
+        deferred_stream <= walk_stream;
+      end
     end
   end
 

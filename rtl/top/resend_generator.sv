@@ -6,7 +6,8 @@
 // block's trailer when no new packet or leader came since the previous round. The run of clear bits from there,
 // at most 64 numbers and within its block, is asked for with one PACKETRESEND and the pointer moves past it.
 // The round ends when the frame builder takes the request, so a frame that waits for resend_tready holds up
-// neither the walk nor its releases. The walk starts no round while a frame is being built.
+// neither the walk nor its releases. The walk starts no round while a frame is being built, and goes back to the
+// first stream that it passed over for that reason once the frame has gone.
 // A timer's age comes from a 17-bit stamp, and the walk compares it with RESEND_TIMEOUT, which is exact up to
 // 131,071 ticks. Each stream also marks its timer expired, whatever the walk does, in the cycles in which the top two
 // bits of the time stand three steps past those of its stamp, which first happens more than 65,536 ticks after the
@@ -39,6 +40,8 @@ module resend_generator
   input  logic [1:0][63:0]       walk_block_id,
   input  logic                   walk_current,
   output logic                   resend_due,
+  output logic                   resend_deferred,
+  output logic                   resend_busy,
   input  logic                   resend_go,
   output logic                   resend_done,
 
@@ -131,6 +134,7 @@ module resend_generator
   // Frame
   logic                    frame_busy;
   logic                    frame_open;
+  logic                    resend_wanted;
   logic                    frame_sent;
   logic [STREAM_BITS-1:0]  frame_stream;
 
@@ -211,7 +215,10 @@ module resend_generator
 
   // Timer of the walked stream
   assign elapsed = (17'(now - stamp[walk_stream]) >= {1'b0, resend_timeout});
-  assign resend_due = resend_enable && !frame_open && (walk_valid != 2'b00) && (expired[walk_stream] || elapsed);
+  assign resend_wanted = resend_enable && (walk_valid != 2'b00) && (expired[walk_stream] || elapsed);
+  assign resend_due = resend_wanted && !frame_open;
+  assign resend_deferred = resend_wanted && frame_open;
+  assign resend_busy = frame_open;
 
   // Scan start and end, from the walked stream as taken in ROUND_LOAD
   assign pointer_distance = round_pointer - round_base;

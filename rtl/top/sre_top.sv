@@ -179,6 +179,8 @@ module sre_top
   logic [1:0][63:0]       walk_block_id;
   logic                   walk_current;
   logic                   resend_due;
+  logic                   resend_deferred;
+  logic                   resend_busy;
   logic                   resend_go;
   logic                   resend_done;
   logic                   release_job_valid;
@@ -499,6 +501,8 @@ module sre_top
     .walk_block_id   (walk_block_id),
     .walk_current    (walk_current),
     .resend_due      (resend_due),
+    .resend_deferred (resend_deferred),
+    .resend_busy     (resend_busy),
     .resend_go       (resend_go),
     .resend_done     (resend_done),
     .job_valid       (release_job_valid),
@@ -537,6 +541,8 @@ module sre_top
     .walk_block_id    (walk_block_id),
     .walk_current     (walk_current),
     .resend_due       (resend_due),
+    .resend_deferred  (resend_deferred),
+    .resend_busy      (resend_busy),
     .resend_go        (resend_go),
     .resend_done      (resend_done),
     .query_base       (query_base),
