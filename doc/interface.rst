@@ -161,8 +161,8 @@ Step   Rule                                                       Counter
        IPv4 total length minus 20, checksum good or 0
 6      GVSP header: status 0 or 0x0100                             DROP_GVSP
        (GEV_STATUS_PACKET_RESEND), EI bit 1, packet format 1, 2
-       or 3, UDP length at least 28; leader and trailer as below;
-       payload length at most 1,536 bytes and at most the
+       or 3, UDP length at least 28; leader and trailer as
+       below; payload length at most 1,536 bytes and at most the
        payload size of the context c that the hash selects,
        whether its tag matches or not
 7      source address and source port hash to a context whose      DROP_MISS
@@ -465,7 +465,9 @@ Resend
   do not restart it, so a hole in an older block is asked for while a newer
   block streams in. When the timer has reached ``RESEND_TIMEOUT`` ticks, a
   round starts as soon as the top's walk over the streams next comes to this
-  stream, after the rounds and releases of the streams before it. In the
+  stream while no request frame is being built, after the rounds and releases
+  of the streams before it. The timer is judged when the walk comes to the
+  stream, however long the walk was away. In the
   round the top looks for the first number at or above
   ``max(pointer, base)`` whose bit is clear, up to the scan end, and asks for
   the run of clear bits that starts there, at most 64 numbers and not beyond
@@ -479,14 +481,24 @@ Resend
   leader counts as a new packet here. A hole that stays unanswered is
   therefore asked for again every second round, and so is a packet that the
   camera has not sent yet when an idle round extends the scan end. The request
-  names the block that owns the run. While ``CONTROL`` bit 0 is 0 no round
+  names the block that owns the run.
+
+  A round ends when the frame builder takes its request, so a round whose
+  frame waits for ``resend_tready`` holds up no release of any stream. From a
+  round's request until just after its frame's last beat is offered, the walk
+  starts no round, and ring accesses to the source and destination registers
+  wait. The walk then goes back to the first stream that it passed over with
+  its timer reached, so rounds keep the walk's order. A frame that waits for
+  ``resend_tready`` can leave after the block that it names has been
+  released. While ``CONTROL`` bit 0 is 0 no round
   starts; the timers and pointers run on, and a stream whose timer has
   reached ``RESEND_TIMEOUT`` starts its round once the bit is 1.
 
 Release
   A block is complete when its E payload packets and its trailer have been
   counted. A block times out when ``BLOCK_TIMEOUT`` ticks pass with no new
-  packet of it. Per stream, the previous block is released before the
+  packet of it. Its age is judged when the walk comes to the stream, however
+  long the walk was away. Per stream, the previous block is released before the
   current one. Release writes the completion record, once the B responses of
   the block's bursts are in, and then sends ``release_valid`` to the
   partition. A block that is complete when its turn comes is released as
