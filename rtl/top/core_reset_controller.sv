@@ -1,7 +1,7 @@
 // Orders the core reset of the top between its datapath and its two output sequencers.
 // Two cycles after core_rst_n falls the sequencers stop taking work, and one cycle later the datapath is held in
 // reset. Each sequencer is reset once it has finished what it started, or 1,024 cycles after the reset was asserted.
-// The block leaves reset three cycles after core_rst_n rises, or once both sequencers are in reset, whichever is later.
+// The top leaves reset three cycles after core_rst_n rises, or once both sequencers are in reset, whichever is later.
 module core_reset_controller (
   input  logic clock,
   input  logic test_mode,
