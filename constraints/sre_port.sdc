@@ -117,9 +117,9 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # Ring and core crossings
 if {$mode ne "shift"} {
-  # The ring node passes one access at a time by a toggle request and acknowledge, each through a
+  # The ring node passes one access at a time by a request flag and an acknowledge flag, each through a
   # two-flop synchronizer, with address and data held stable meanwhile. A bound of one core period keeps
-  # the held bus settled before the toggle leaves the second stage, in either direction.
+  # the held bus settled before the flag leaves the second stage, in either direction.
   set_max_delay 9.708 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
   set_max_delay 9.708 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
   # Hold is not checked across the crossing, which the bound above keeps.

@@ -79,6 +79,15 @@ set_input_delay {*}$core_outside -min 0.0 $axi_inputs
 set_output_delay {*}$core_outside -max 4.9 $axi_outputs
 set_output_delay {*}$core_outside -min 0.0 $axi_outputs
 
+# Hold margin at the core inputs, in the flow only
+# Flat timing takes the mean clock arrival over the partitions' registers as well, and on routing_6 that put
+# the reference 0.085 ns later at the fast corner than the top alone sees it. Repair therefore holds these
+# inputs against 0.1 ns less.
+if {$mode eq "flow"} {
+  set core_inputs [get_ports -filter "direction == input" {mac* resend_* axi_* scan_in*}]
+  set_input_delay {*}$core_outside -min -0.1 $core_inputs
+}
+
 # Register ring
 set_input_delay {*}$ring_outside -max 18.0 [get_ports {ring_in_data[*] ring_in_valid}]
 set_input_delay {*}$ring_outside -min 0.0 [get_ports {ring_in_data[*] ring_in_valid}]
@@ -117,9 +126,9 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # Ring and core crossings
 if {$mode ne "shift"} {
-  # Each ring node, the top's and the partitions', passes one access at a time by a toggle request and
-  # acknowledge, each through a two-flop synchronizer, with address and data held stable meanwhile. A
-  # bound of one core period keeps the held bus settled before the toggle leaves the second stage.
+  # Each ring node, the top's and the partitions', passes one access at a time by a request flag and an
+  # acknowledge flag, each through a two-flop synchronizer, with address and data held stable meanwhile. A
+  # bound of one core period keeps the held bus settled before the flag leaves the second stage.
   set_max_delay 9.708 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
   set_max_delay 9.708 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
   # Hold is not checked across the crossing, which the bound above keeps.

@@ -50,14 +50,20 @@ for {set round 0} {$round < 8} {incr round} {
 }
 set ideal_width [expr {$core_area / $ideal_height + 2 * $core_margin_x}]
 
-# The width follows the grid pitch, the height whole rows
+# The width follows the grid pitch, the height whole rows. The frozen outline stands in for both.
 set width_rest [expr {$strap_pitch - $channel_width}]
 set pitches [expr {round(($ideal_width - $width_rest) / $strap_pitch)}]
-set die_width [expr {$pitches * $strap_pitch + $width_rest}]
-set core_width [expr {$die_width - 2 * $core_margin_x}]
 set row_height 3.78
-set core_height [expr {ceil($core_area / $core_width / $row_height - 1e-6) * $row_height}]
+set rows [expr {int(ceil($core_area / ($pitches * $strap_pitch + $width_rest - 2 * $core_margin_x) / $row_height - 1e-6))}]
+puts [format "floorplan: the cells ask for %d pitches and %d rows, the frozen outline has %d and %d" \
+  $pitches $rows $frozen_pitches $frozen_rows]
+set die_width [expr {$frozen_pitches * $strap_pitch + $width_rest}]
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$frozen_rows * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
+require {$core_area <= $core_width * $core_height * ($utilization + 0.01) / $utilization} \
+  "the cells need [format %.0f $core_area] um2 of core at the planned utilization, more than the frozen outline gives"
+
 set top_width [expr {4 * $die_width + 2 * $channel_width + $region_width + 2 * $top_side_margin}]
 set top_height [expr {$die_height + $corridor_height + $south_band_height}]
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, planned utilization %.1f%%" \

@@ -8,6 +8,11 @@
 # the plan had about 1.4 mm2).
 set utilization 0.52
 set growth 0.15
+
+# The outline was frozen at the RTL freeze, 19 grid pitches wide and 459 rows high. Later RTL changes keep it,
+# and the floorplan fails if the cells no longer fit it within a point of the planned utilization.
+set frozen_pitches 19
+set frozen_rows 459
 set core_margin_x 10.08
 set core_margin_y 11.34
 set channel_width 20.16
