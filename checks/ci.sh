@@ -36,6 +36,7 @@ step port_early make port-early
 step top_early make top-early
 step floorplan make floorplan-check
 step counter_carry make counter-carry
+step bench_extra make bench-extra
 step ring_stop make ring-stop
 step ring_stop_refusal make test-ring-stop-fails
 step mutant_93_proof make mutant-93-proof

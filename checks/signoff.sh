@@ -39,6 +39,8 @@ step layout_checks make BUILD="$build" layout-checks
 step antenna_strict make BUILD="$build" antenna-strict
 step flat_timing make BUILD="$build" flat-timing
 step counter_carry make BUILD="$build" counter-carry
+step bench_extra make BUILD="$build" bench-extra
+step ring_stop make BUILD="$build" ring-stop
 step mutant_93_proof make BUILD="$build" mutant-93-proof
 step gate_bench make BUILD="$build" gate-bench
 
@@ -51,7 +53,7 @@ step partition_levels make BUILD="$build" partition-levels
 # Each own check refuses its bad input
 step refusals make BUILD="$build" test-floorplan-check test-scan-shift-fails test-xprop-fails test-layout-checks test-flat-timing-corner test-corridor-usage test-clock-report \
   test-kit-drc-fails test-kit-lvs-fails test-partition-levels-fails test-counter-carry-fails test-mutant-93-proof-fails \
-  test-antenna-strict-fails test-gate-bench-fails
+  test-antenna-strict-fails test-gate-bench-fails test-ring-stop-fails
 
 [ -n "$failed_steps" ] && echo "failed steps:$failed_steps"
 echo "$passed passed, $failed failed"

@@ -1,19 +1,19 @@
 name,figure,value
 sre_port,bench_line_rate_pct,100
 sre_port,bench_read_latency_cycles,6
-sre_port,cell_area_um2,558901
-sre_port,core_area_um2,2.26191e+06
-sre_port,die_area_um2,2.32691e+06
-sre_port,excepted_endpoints,2934
+sre_port,cell_area_um2,564264
+sre_port,core_area_um2,2.27669e+06
+sre_port,die_area_um2,2.34193e+06
+sre_port,excepted_endpoints,2876
 sre_port,exceptions,10
-sre_port,hold_slack_ns,0.055494
+sre_port,hold_slack_ns,0.062495
 sre_port,max_delays_ns,34.562
 sre_port,period_ns,9.708
-sre_port,power_mw,11.5077
-sre_port,setup_slack_ns,1.14375
-sre_port,synth_cells,18672
-sre_port,timed_endpoints,25408
-sre_port,wire_length_um,1.87468e+06
+sre_port,power_mw,11.6748
+sre_port,setup_slack_ns,1.67495
+sre_port,synth_cells,18956
+sre_port,timed_endpoints,25584
+sre_port,wire_length_um,1.99295e+06
 sre_top,bench_line_rate_pct,100
 sre_top,bench_read_latency_cycles,6
 sre_top,cell_area_um2,1.35243e+06
