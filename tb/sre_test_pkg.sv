@@ -461,6 +461,11 @@ package sre_test_pkg;
       env.hold_aw = 1;
       env.hold_w = 1;
       env.hold_resend = 1;
+
+      // The sequencers take the core reset only once idle or at the drain bound, so a four-state start needs a
+      // falling edge of core_rst_n with the clock running to clear the bound's counter
+      pins.core_rst_n = 1'b1;
+      repeat (4) @(negedge pins.core_clk);
       pins.core_rst_n = 1'b0;
       env.ring_reset_request = 1;
       repeat (10) @(negedge pins.ring_clk);
