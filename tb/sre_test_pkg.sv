@@ -2302,6 +2302,41 @@ package sre_test_pkg;
       cut_writes(node_of_port(3), 16'h0003, 32'hC0A8_0B35, 0);
       cut_writes(NODE_TOP, 16'h0004, 32'd777, 1000);
       cut_burst(1);
+      cut_leaders(2);
+    endtask
+
+    // Short core resets that fall 44 to 74 core cycles after the last beat of a short leader, one trial every three
+    // cycles. The port sends the leader's 13 descriptor words to the top about 55 cycles after that beat, so some
+    // resets land among them, and the reset must drop the whole descriptor. One sent again afterwards would open a
+    // block in the reset top, whose leader record would be written to the record area at its reset address.
+    task cut_leaders(int port);
+      camera source;
+      block_t block;
+      source = env.add_camera(port, 1024);
+      for (int delay = 44; delay <= 74; delay += 3) begin
+        configure_port(port);
+        choose_seed(port, 0, 3);
+        configure_camera(source, 1, 1, 0);
+        block = source.add_block(block_id(source.index, 40 + delay), source.payload_size, 4, 8);
+        env.send_packet(source, block, 0);
+        wait_sent(2000);
+
+        wait_cycles(delay);
+        core_reset_assert();
+        wait_cycles(4);
+        core_reset_release();
+        for (int k = 0; k < 4; k++) begin
+          env.mac_queue[k].delete();
+        end
+        env.later.delete();
+
+        wait_left_reset();
+        send_flush();
+        wait_cycles(100);
+        if (env.record_bursts != 0) begin
+          fail($sformatf("%0d records written after a core reset %0d cycles after a leader", env.record_bursts, delay));
+        end
+      end
     endtask
 
     // A burst of 192 beats from a 1,536-byte packet, taken by the host in about 30% of cycles, is cut after its fifth
