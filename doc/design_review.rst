@@ -106,17 +106,18 @@ models).
        of the 284 tracks of a 60 um corridor.
      - Descriptor bus narrowed to 32 bits, about 260 nets. The corridor is
        about 100 um.
-     - ``make corridor-usage`` on the global route of routing_5: 226 nets
-       on 228 of 486 tracks (47%) at the east cut, 188 nets on 204 tracks
+     - ``make corridor-usage`` on the global route of routing_6: 216 nets
+       on 216 of 486 tracks (44%) at the east cut, 181 nets on 203 tracks
        (42%) at the west cut, in a corridor of 102.06 um. The whole top
-       kept 1 track of overflow after repair.
+       kept 12 tracks of overflow after repair, which detailed routing
+       cleared.
    * - R12
      - moderate
      - Clock, reset, test and ring pins in the middle of the partition's
        north edge fall over the SRAM stack, which blocks Metal1 to Metal4.
      - Every north-edge pin lies over the east column.
      - ``make floorplan-check`` on the placement, and ``make
-       layout-floorplan`` on the routed partition of routing_5: 147 north
+       layout-floorplan`` on the routed partition of routing_6: 147 north
        pins, all east of x 799.6 um, the SRAM stack's east edge and its halo
    * - R13
      - moderate
@@ -125,10 +126,9 @@ models).
      - VDD and VSS alternate at half the pitch, the pattern maps onto itself
        under MY, and partition origins lie on the pitch.
      - The top's grid and LVS in sign-off, ``make floorplan-check``. On
-       routing_5 the floorplan check finds 679 TopMetal1 straps on the
+       routing_6 the floorplan check finds 679 TopMetal1 straps on the
        67.2 um pitch with VSS at half a pitch and the MY copies on the
-       pitch, and sign-off's grid check passes (signoff_top_1 and
-       signoff_top_2, again in top_groups4). Sign-off's LVS of the top has
+       pitch, and sign-off's grid check passes (top_groups6). Sign-off's LVS of the top has
        no verdict: every run of it was stopped in the command's own reading
        of the layout, and it stands in the pending list.
        The kit's LVS runner matches the top with the partition as a black

@@ -99,23 +99,24 @@ section Clocks and resets. The clock insertion delay into the block is in its
 Liberty views, and the chip's tree balances against it.
 
 The clock report (``make clock-report``) gives these arrivals from each
-clock pin of the block, on the routing_5 layouts with our extraction and
+clock pin of the block, on the routing_6 layouts with our extraction and
 without derates, in ns. The partition's registers are counted from its own
 clock pin.
 
 ============================================  ==============  ==============
 Sinks                                         Slow            Fast
 ============================================  ==============  ==============
-``core_clk``, top registers                   2.627 to 3.053  1.049 to 1.229
-``core_clk``, partition clock pins            1.109 to 1.189  0.427 to 0.481
-``core_clk``, partition registers             1.430 to 1.709  0.567 to 0.657
-``ring_clk``, top registers                   1.591 to 1.762  0.652 to 0.735
-``ring_clk``, partition clock pins            0.957 to 1.030  0.399 to 0.413
+``core_clk``, top registers                   2.422 to 2.680  0.964 to 1.077
+``core_clk``, partition clock pins            0.980 to 1.137  0.391 to 0.443
+``core_clk``, partition registers             1.366 to 1.604  0.541 to 0.621
+``ring_clk``, top registers                   1.535 to 1.646  0.624 to 0.688
+``ring_clk``, partition clock pins            0.954 to 1.011  0.393 to 0.424
 ============================================  ==============  ==============
 
 A partition register's arrival at the chip is its partition pin's arrival
 plus the partition's own figure, so at slow the partitions' registers see
-``core_clk`` from about 2.54 to 2.90 ns, within the span of the top's own.
+``core_clk`` from about 2.35 to 2.74 ns, against 2.42 to 2.68 ns at the top's
+own registers.
 
 The port budgets are counted from the mean clock arrival at the block's port
 registers.
@@ -144,8 +145,8 @@ Scan bits                                 Chains of
 
 Each bit is one chain from ``scan_in`` to the ``scan_out`` of the same index.
 Each level has 16 chains balanced to within one flop. In the routed layouts
-of run routing_5 a partition's chains hold 339 or 340 flops and the top's own
-chains 822 or 823, as the scan shift check traced them. The chains shift at
+of run routing_6 a partition's chains hold 343 or 344 flops and the top's own
+chains 830 or 831, as the scan shift check traced them. The chains shift at
 25 MHz with ``test_mode`` and ``scan_en`` at 1. ``core_clk`` and ``ring_clk``
 must then come from one tester clock, in phase within half a period, because
 the lockup latches hold data for half a cycle only.
@@ -218,7 +219,7 @@ kit's typical Liberty gives both buffers the same leakage, 4 x 396 nW against
 The rebanking also adds logic, a 4:1 select in place of a 2:1 on the 64-bit
 read data and two more 64-bit bank data registers. The layout area check
 (``make layout-area``) measures both in the routed partition of run
-routing_5. The read select is every cell in the fan-in of the 64 response
+routing_6. The read select is every cell in the fan-in of the 64 response
 registers back to the bank registers and the forwarding register, so it
 includes the forwarding mux, which the earlier plan had too.
 
@@ -227,15 +228,15 @@ Figure                                       Value
 ===========================================  ======================================
 Bank data registers, four of 64 flops        256 flops, 17,650 um2, of which the
                                              rebanking added half, 8,825 um2
-Read select, with the forwarding mux         391 cells, 3,509 um2
-Cell area added, at most                     12,334 um2 a partition, 2.2% of its
-                                             558,901 um2 of cells
+Read select, with the forwarding mux         403 cells, 3,614 um2
+Cell area added, at most                     12,439 um2 a partition, 2.2% of its
+                                             562,410 um2 of cells
 Partition die                                1,323.84 x 1,757.70 um, 2,326,914 um2
-Partition core                               2,261,911 um2, 51.25% used
+Partition core                               2,261,911 um2, 51.41% used
 Top die                                      7,103.04 x 1,890.00 um, 13,424,746 um2
 ===========================================  ======================================
 
-The bound of 12,334 um2 counts the whole read select as new. The macros'
+The bound of 12,439 um2 counts the whole read select as new. The macros'
 growth of 72,517 um2 a partition is therefore most of the rebanking's cost.
 
 Fill and density

@@ -9,42 +9,49 @@ port partitions (`sre_port`) and a top level (`sre_top`), with 18 SRAMs. Each
 port's payload buffer is made of four 512x64 SRAMs, because the kit's release
 withdrew the 1024x64 macro.
 
-![Top level after routing](runs/pictures/routing_5_sre_top.png)
+![Top level after routing](runs/pictures/routing_6_sre_top.png)
 
-The routed top level of run routing_5: the partitions `u_port0` and
+The routed top level of run routing_6: the partitions `u_port0` and
 `u_port1` (named `g_port[0].u_port` and `g_port[1].u_port` in the netlist),
 the top region with its page table and bitmap, then `u_port2` and `u_port3`
 mirrored, under the north corridor.
 
-**Status: not signed off.** The partition `sre_port` has a SIGNOFF PASS
-(runs signoff_port_4 to signoff_port_7). At the top `sre_top`, a run of
-every check but DRC and LVS takes 13 minutes and passes 28 of them,
-record and levels among them (top_groups2 in signoff_top_6). Two items stand
-in `signoff/pending` with reasons that begin with `tool:`. The bench run in
+**Status: not signed off.** Eight defects at the top's ports were mended
+after the last layout (runs/repair_1.rst), each with a test that failed on
+the earlier RTL, and both levels were laid out again from synthesis in the
+frozen outline (routing_6). The partition `sre_port` has a SIGNOFF PASS on
+that layout (signoff_port_10). At the top `sre_top`, every check but DRC
+and LVS passes, 27 of them with levels among them, in 12 minutes
+(top_groups6 in runs/signoff_top_7.rst). Two items stand in
+`signoff/pending` with reasons that begin with `tool:`. The bench run in
 test mode fails in the command's own gate simulation of both top netlists,
 where a reset mux's output disagrees with its inputs, and passes in the
-simulator on both (`make gate-bench`). The top's LVS has never ended: five
-runs of it were stopped after up to 6 h 17 min in the command's own reading
-of the layout, and the kit's LVS runner stands in (`make kit-lvs-top`). The
-top's DRC passed in a run of its own (top_drc, 4 h 27 min). No whole run of
-the top, which would hold both, has ended within a working session. What is
+simulator on both (`make gate-bench`). The top's LVS has never ended in
+sign-off, and the kit's LVS runner stands in (`make kit-lvs-top`). The
+top's DRC on routing_6 was started in a run of its own (top_drc2); on the
+earlier layout it passed after 4 h 27 min (top_drc). No whole run of the
+top, which would hold both, has ended within a working session. What is
 open is listed in runs/runs.rst and below.
 
 ## RTL freeze
 
-The RTL is frozen at commit 5f866a5. Each later change to `rtl/` needs a
+The RTL was frozen at commit 5f866a5. Each later change to `rtl/` needs a
 reason from a sign-off report, a review finding or a failing test, named in
-its commit. runs/rtl_freeze.rst gives the counts and the outline in full.
+its commit. The last such change is the repair of eight defects
+(runs/repair_1.rst), which kept the outline frozen at the RTL freeze.
+runs/rtl_freeze.rst gives the counts and the outline at the freeze.
 
 | Level | Synthesized cells | Placed cells | SRAMs |
 |---|---|---|---|
-| `sre_port` | 18,676 | 24,809 | 4 |
-| `sre_top` | 41,047 | 58,236 | 2 |
-| Whole block | 115,751 | 157,472 | 18 |
+| `sre_port` | 18,960 | 24,899 | 4 |
+| `sre_top` | 41,647 | 59,045 | 2 |
+| Whole block | 117,487 | 158,641 | 18 |
+
+The counts are those of routing_6 (synthesis log and layout).
 
 | Outline | Width x height (um) | Area (um2) |
 |---|---|---|
-| Partition die (52% target, 51.25% routed) | 1,323.84 x 1,757.70 | 2,326,914 |
+| Partition die (52% target, 51.41% routed) | 1,323.84 x 1,757.70 | 2,326,914 |
 | Top region, under the corridor | 1,767.36 x 1,787.94 | 3,159,970 |
 | North corridor | 7,103.04 x 102.06 | 724,936 |
 | Top die | 7,103.04 x 1,890.00 | 13,424,746 |
@@ -57,50 +64,60 @@ between a pair and the top region's rows.
 - The top's LVS has no verdict from the sign-off command
   (signoff/pending). The command spends hours reading the top's layout in
   its own process: DRC alone read it for 4 h 20 min before its deck ran
-  (top_drc, PASS), and runs of LVS alone were stopped after 2 h 33 min
-  (top_lvs), 4 h 53 min (top_lvs2), 5 h 28 min (top_lvs3) and 6 h 17 min
-  (top_lvs4), each still in that reading (runs/signoff_top_4.rst to
-  runs/signoff_top_6.rst). Every other check of the top takes 13 minutes
-  together. The kit's LVS runner matches the partition, and the top with
-  the partition and the kit SRAMs as black boxes, after runs with the
-  partitions whole were stopped in the netlist extraction
-  (runs/kit_lvs_1.rst).
+  (top_drc, PASS, on routing_5), and runs of LVS alone were stopped after
+  2 h 33 min (top_lvs), 4 h 53 min (top_lvs2), 5 h 28 min (top_lvs3) and
+  6 h 17 min (top_lvs4), each still in that reading (runs/signoff_top_4.rst
+  to runs/signoff_top_6.rst). A sixth run with the command's version 1.6d
+  was stopped after 1 h 25 min to free its 14 GB for the DRC of routing_6
+  (top_lvs5). Sign-off's LVS has not been run on routing_6. The kit's LVS
+  runner matches the partition, and the top with the partition and the kit
+  SRAMs as black boxes (runs/kit_lvs_1.rst, and kit_lvs_2 on routing_6 in
+  runs/signoff_top_7.rst).
+- The top's DRC by sign-off on routing_6 (top_drc2) was started at the
+  same time as the partition's final run and is recorded in
+  runs/signoff_top_7.rst.
 - The bench run `test_mode` fails in sign-off's gate simulation of the
   synthesized and routed top at every start state, with no ring response
-  once `test_mode` is high (signoff_top_6). The run enters test mode once in
-  mid-run and once with both resets low, as a chip test does, and a rebuilt
-  copy of that simulation fails the entry under reset in the same way, so
-  the failure does not come from a mode change in mid-run. In that copy,
-  with a display added, the output of the ring node's reset mux falls to 0
-  and stays there while its three inputs read 1. The simulator runs both
-  netlists with the kit's cell models, four-state from X, and the run
-  passes on each (`make gate-bench`).
+  once `test_mode` is high, on routing_5 (signoff_top_6, and top_gatesim7
+  with version 1.6d) and on routing_6 (top_groups6). The run enters test
+  mode once in mid-run and once with both resets low, as a chip test does.
+  In a rebuilt copy of that simulation on routing_5, with a display added,
+  the output of the ring node's reset mux falls to 0 and stays there while
+  its three inputs read 1. The simulator runs both netlists with the kit's
+  cell models, four-state from X, and the run passes on each
+  (`make gate-bench`).
+- At power-up the top's AXI4 and resend sequencers start in an unknown
+  state and are reset by their drain bound, because both resets low
+  together can no longer reset them without cutting a burst. The power-up
+  core reset must therefore last at least 1,100 cycles, and until then the
+  AXI4 write channels and the resend stream may offer transfers
+  (Integration notes, section Clocks and resets). In four-state simulation
+  the drain bound's counter becomes known only once `core_rst_n` falls with
+  the clock running, so the testbench and the reset check start with
+  `core_rst_n` high for a few cycles.
+- While a resend frame waits for `resend_tready`, releases go on, but no
+  other stream starts a round; the walk goes back to the first stream it
+  passed over once the frame has gone.
 - The kit's DRC runner, which we keep beside sign-off's DRC, finds no
   marker of the design in 34 of its 37 tables on the top. All its 53,760
   markers are Metal1 pin off-grid markers inside the kit's SRAMs, which the
   kit's SRAM layouts give alone too. Its three filler tables have not ended
-  on the top, so it fails (signoff_top_3). Run alone beside top_lvs2, the
-  Activ filler table's first rule reached 30.6 GB in 47 minutes and was
-  stopped (signoff_top_4). At one thread it stayed under 18 GB, but was
-  still in that rule after 3 h 51 min (kit_drc_top_4, signoff_top_5).
+  on the top, so it fails (signoff_top_3 to signoff_top_5, on routing_5).
 - Because of that, `make signoff` from a clean checkout has not been run
   end to end in one sitting. Its steps were run one by one on the same
   layout.
-- Two of the top's mutants survive (runs/mutants_2.rst). Mutant 93, in the
-  GVSP length check of one partition copy, changes the parser's `drop_cause`
-  only while `drop_valid` is low, where the port does not read it. Every
-  other output, and `drop_cause` under `drop_valid`, is proved equal by
-  k-induction (`make mutant-93-proof`). Mutant 101, bit 24 of a ring-node
-  counter, needs 2^24 events: our own bench `make counter-carry` catches it,
-  but sign-off does not run that bench. The third survivor of signoff_top_2,
-  the page table's test-mode read, is caught by the bench run `test_mode`.
-- Four of the partition's mutants survive (90% and 95% against bars of
-  85% and 70%). runs/mutants_1.rst argues that the four, all in the
-  payload buffer's write entries, change nothing where the partition
-  stands, which only a test at the partition's own pins could settle.
-- Flat hold in `shift` at the fast corner is +0.028 ns on the ring node's
-  crossing inside `g_port[2].u_port`, where the partition alone has
-  +0.079 ns. It passes, with little margin.
+- One of the top's mutants survives (top_groups6): mutant 100, bit 24 of a
+  ring-node counter, which needs 2^24 events. Our own bench
+  `make counter-carry` catches it, but sign-off does not run that bench.
+- Four of the partition's 30 mutants survive, and two of its 20 in control
+  logic (86.7% and 90% against bars of 85% and 70%, signoff_port_10).
+  Mutants 2, 14, 22 and 95 are in the payload buffer's write entries, and
+  runs/mutants_1.rst argues that they change nothing where the partition
+  stands. Mutant 32 changes only the value that `udp_length_ok` holds
+  after its load, which the verdict never reads, since it reads that
+  register in the cycle after the load. Mutant 99 takes the reset off the
+  descriptor builder's `active` flag; runs/signoff_top_7.rst says what test
+  answers it.
 - Static IR drop is read with ideal supplies on every TopMetal1 pin. The
   chip's TopMetal2 grid and its feed points are not modelled (Integration
   notes, section Supply).
@@ -108,15 +125,15 @@ between a pair and the top region's rows.
   on a die of 13 mm2, and sign-off's DRC reports that density was not
   checked at either level. The block carries no fill. The kit's density
   rules find the partition below every minimum but GatPoly (Activ 32.6%
-  against 35%, Metal1 25.5% against 35%, `make density-port`, density_1),
-  so the chip's fill must reach inside the block or the block must carry
-  its own (Integration notes, section Fill and density). The same rules on
-  the top (`make density-top`) were stopped after 3 h 16 min in Metal5, at
-  30 GB, with no figure.
+  against 35%, Metal1 25.5% against 35%, `make density-port`, density_1 on
+  routing_5), so the chip's fill must reach inside the block or the block
+  must carry its own (Integration notes, section Fill and density). The
+  same rules on the top (`make density-top`) were stopped after 3 h 16 min
+  in Metal5, at 30 GB, with no figure.
 - Skew at the port registers is judged by sign-off's clocks check. The
   clock report of our own gives insertion delay and skew per clock and
   level without a bar.
-- The cell count is twice the estimate (157,472 placed against about
+- The cell count is twice the estimate (158,641 placed against about
   79,000), and the outline is 3.76:1 against about 4:1, because the
   partitions grew taller with their cells.
 - The partitions are instantiated as `g_port[k].u_port` rather than
@@ -126,27 +143,27 @@ between a pair and the top region's rows.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 9.708 ns (103 MHz) | partition +1.144 ns setup by sign-off; top +0.056 ns by sign-off; flat +0.143 ns | signoff_port_4, signoff_top_1, flat_timing_2 |
-| Hold, fast corner | 50 ps uncertainty | partition +0.055 ns by sign-off; top +0.071 ns by sign-off; flat +0.071 ns in `func`, +0.028 ns in `shift` | signoff_port_4, signoff_top_1, flat_timing_2 |
-| Ring clock | 40 ns, asynchronous | 90 crossings in the partition by their listed schemes; ring hop flat +18.22 ns setup, +0.393 ns hold | signoff_port_4, flat_timing_2 |
-| Port budgets | MAC 3.9, AXI4 4.9, resend 4.4, ring 18 ns | partition and top timed against them by sign-off | signoff_port_4, signoff_top_1 |
-| Clock trees | balanced to the partitions' views | `core_clk` at slow: partition registers 1.430 to 1.709 ns; top registers 2.627 to 3.053 ns, partition pins 1.109 to 1.189 ns | `make clock-report` on routing_5 |
-| Line rate | 100% on all four ports | 100.00% | bench `+test=workload`, signoff_port_4 |
-| Read latency | at most 7 cycles | 6 cycles | bench `+test=workload`, signoff_port_4 |
-| Coverage | 90% of lines and branches | partition 98.0% of lines and 97.2% of branches; top 98.7% and 97.8% | signoff_port_4, top_mutants in mutants_2 |
-| Mutants | sign-off's bars | partition 27 of 30 and 19 of 20 in control logic; top 30 of 30 and 18 of 20 | mutants_1, top_mutants in mutants_2 |
-| Utilization | 52% in each partition | 51.25% routed | signoff_port_4, `make layout-area` |
-| Channels | at most 30 um | 20.16 and 10.08 um | `make layout-area` on routing_5 |
-| Outline | about 4:1 | 3.76:1 | routing_5 |
-| Scan | 16 balanced chains per level | 16 chains of 339 or 340 (partition) and 822 or 823 (top), 80 chains at the top's ports; every chain shifts | `make scan-shift` on routing_5 |
-| Reset | no control output unknown after reset | 5 partition and 16 top outputs known, RTL and routed netlists | `make xprop` on routing_5 |
-| Corridor | no overflow at its ends | 47% of the tracks at the east cut, 42% at the west, 102.06 um high | `make corridor-usage` on routing_5 |
-| Layers | Metal1 to TopMetal1 | floorplan check of both routed levels passes | `make layout-floorplan` on routing_5 |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.033%, fed over its TopMetal1 pins; top 0.054% (0.644 mV), fed the same way | signoff_port_4, top_power_ir in signoff_top_2 |
-| Antennas | the kit's limits | no marker in either level's GDS with the kit's antenna deck made stricter where a driver joins a net only on a higher metal; 891 diodes at the partitions' pins | `make antenna-strict`, antenna_strict_1 |
-| Current density | the technology LEF's limits | worst 21.3% of the limit at the top and 14.3% in the partition, both on Metal1 | `make layout-current` on signoff_port_4 and signoff_top_1 |
-| DRC and LVS | kit decks, no waiver | partition clean with the main and extra rules; top DRC clean with the main rules (590 rules, 0 markers); top LVS not judged by sign-off, and the kit's LVS runner matches the partition, and the top with the partition as a black box; the kit's density rules fail on the partition, which has no fill | signoff_port_4, top_drc in signoff_top_3, kit_lvs_1, density_1 |
-| Cells | about 79,000 placed, 18 SRAMs | 4 x 24,809 + 58,236 = 157,472 placed, 18 SRAMs | `make layout-area` on routing_5 |
+| Core clock, slow corner | 9.708 ns (103 MHz) | partition +1.687 ns setup by sign-off; top +0.615 ns by sign-off; flat +0.535 ns | signoff_port_10, top_groups6, routing_6 |
+| Hold, fast corner | 50 ps uncertainty | partition +0.071 ns by sign-off; top +0.051 ns by sign-off; flat +0.071 ns in `func`, +0.050 ns in `shift` | signoff_port_10, top_groups6, routing_6 |
+| Ring clock | 40 ns, asynchronous | crossings in both levels by their listed schemes; ring hop flat +18.63 ns setup, +0.405 ns hold | signoff_port_10, top_groups6, routing_6 |
+| Port budgets | MAC 3.9, AXI4 4.9, resend 4.4, ring 18 ns | partition and top timed against them by sign-off | signoff_port_10, top_groups6 |
+| Clock trees | balanced to the partitions' views | `core_clk` at slow: partition registers 1.366 to 1.604 ns; top registers 2.422 to 2.680 ns, partition pins 0.980 to 1.137 ns | `make clock-report` on routing_6 |
+| Line rate | 100% on all four ports | 100.00% | bench `+test=workload`, signoff_port_10 |
+| Read latency | at most 7 cycles | 6 cycles | bench `+test=workload`, signoff_port_10 |
+| Coverage | 90% of lines and branches | partition 97.9% of lines and 96.9% of branches; top 98.7% and 97.6% | signoff_port_10, top_groups6 |
+| Mutants | sign-off's bars | partition 26 of 30 and 18 of 20 in control logic; top 30 of 30 and 19 of 20 | signoff_port_10, top_groups6 |
+| Utilization | 52% in each partition | 51.41% routed | `make layout-area` on routing_6 |
+| Channels | at most 30 um | 20.16 and 10.08 um | `make layout-area` on routing_6 |
+| Outline | about 4:1 | 3.76:1, frozen at the RTL freeze | routing_6 |
+| Scan | 16 balanced chains per level | 16 chains of 343 or 344 (partition) and 830 or 831 (top), 80 chains at the top's ports; every chain shifts | `make scan-shift` on routing_6 |
+| Reset | no control output unknown after reset | 5 partition and 16 top outputs known, RTL and routed netlists | `make xprop` on routing_6 |
+| Corridor | no overflow at its ends | 44% of the tracks at the east cut, 42% at the west, 102.06 um high | `make corridor-usage` on routing_6 |
+| Layers | Metal1 to TopMetal1 | floorplan check of both routed levels passes | `make layout-floorplan` on routing_6 |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.033%, fed over its TopMetal1 pins; top 0.050% (0.598 mV), fed the same way | signoff_port_10, top_groups6 |
+| Antennas | the kit's limits | no marker in either level's GDS with the kit's antenna deck made stricter where a driver joins a net only on a higher metal | `make antenna-strict` on routing_6 |
+| Current density | the technology LEF's limits | worst 18.2% of the limit in the partition and at the top, both on Metal1 | `make layout-current` on signoff_port_10 and top_groups6 |
+| DRC and LVS | kit decks, no waiver | partition clean with the main and extra rules and LVS clean by sign-off; top DRC clean with the main rules on routing_5 (top_drc), routing_6 in runs/signoff_top_7.rst; top LVS not judged by sign-off, and the kit's LVS runner matches the partition, and the top with the partition as a black box; the kit's density rules fail on the partition, which has no fill | signoff_port_10, top_drc, kit_lvs_1, kit_lvs_2, density_1 |
+| Cells | about 79,000 placed, 18 SRAMs | 4 x 24,899 + 59,045 = 158,641 placed, 18 SRAMs | `make layout-area` on routing_6 |
 
 The cell count is twice the estimate, mostly from the top's per-stream
 registers and the partition's leader queues; runs/stream_count.rst gives the
@@ -156,7 +173,7 @@ counts at each stream count tried and why four streams per port was chosen.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI steps: lock, bench, coverage and mutants, elaboration at 4, 8, 9 and 12 streams per port, the partition through global placement, its equivalence check, early sign-off of both levels, the floorplan checks, the mutant 93 proof and the refusals of the own checks |
+| `make test` | the CI steps: lock, bench, coverage and mutants, elaboration at 4, 8, 9 and 12 streams per port, the partition through global placement, its equivalence check, early sign-off of both levels, the floorplan checks, the bench run `timeouts`, the ring stop's own bench, the mutant 93 proof and the refusals of the own checks |
 | `make signoff` | both levels from a clean checkout to GDS and the hand-off folder, the sign-off command on each, then every own check below and their refusals |
 | `make port-final port-views top-final` | the partition to GDS, its abstract and per-corner timing views, then the top to GDS |
 | `make handoff` | both levels to GDS with their views, gathered in `build/handoff/` (Integration notes, section Views) |
@@ -170,8 +187,10 @@ counts at each stream count tried and why four streams per port was chosen.
 | `make partition-levels` | whether the partition's whole sign-off run passed on the GDS that the top merges and on this RTL |
 | `make layout-checks` | utilization, channels, cell and SRAM counts, current density, the floorplan check of the routed layouts, the corridor's global-route demand and the clock report |
 | `make bench` | the twelve bench runs in Verilator, `make bench-simulator` in the simulator |
+| `make bench-extra` | the bench run `timeouts`, which needs more than 65,536 ticks and so stays out of the twelve that sign-off repeats |
+| `make ring-stop` | the ring stop alone under every kind of reset at every point of an access |
 | `make counter-carry` | the ring node's event counters carried past bit 23, which the bench cannot reach |
-| `make mutant-93-proof` | the parser proved equal to the top's surviving mutant 93 at its outputs as the port reads them |
+| `make mutant-93-proof` | the parser proved equal, at its outputs as the port reads them, to mutant 93 of the top's draw on the RTL before the repair, with its length checks moved to the last stage as they now stand |
 | `make model` | the two Murphi models of the window, resend and release rules (installs rumur; not in CI) |
 | `make elaborate` | elaboration at several values of `STREAMS_PER_PORT` |
 
