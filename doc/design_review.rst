@@ -91,7 +91,8 @@ models).
      - The AXI4 and resend sequencers finish what they started, with null W
        beats, every B response and ``tlast``, and start nothing new.
      - ``core_reset`` in mid-burst and mid-frame, with an AXI4 protocol
-       checker
+       checker, and with both resets falling together in mid-burst;
+       ``ring_reset`` with a ring reset while a core reset drains
    * - R10
      - serious
      - Block N is released by timeout, and its late packet 100 arrives after

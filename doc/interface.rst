@@ -74,7 +74,9 @@ Core reset alone
   Two core cycles after ``core_rst_n`` falls, the AXI4 and resend sequencers
   stop accepting work from the datapath. One cycle later the datapath is
   cleared: stream contexts, page masks, bitmap state, timers, FIFOs and all
-  core registers take their reset values. The bitmap SRAM is cleared one row a cycle after the
+  core registers take their reset values. A descriptor that a partition is
+  sending to the top is dropped, and no part of it is taken after the reset.
+  The bitmap SRAM is cleared one row a cycle after the
   reset, and the top takes no descriptor until that is done (256 cycles). The sequencers finish what they started and then take
   the reset themselves: an AXI4 write burst whose AW was accepted gets its
   remaining W beats with ``wstrb`` 0 and ``wlast`` on the last one, every

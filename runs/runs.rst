@@ -33,8 +33,15 @@ time. top_groups3 and top_groups4, in the same record, are the same checks after
 refused a thirteenth bench run, the second passed 28 with the gate simulation open. signoff_port_6 and
 signoff_port_7 are the partition's whole run again after each change of the bench, with the same figures. handoff_1 builds the hand-off views of both levels, and density_1, in the same record, runs the kit's
 density rules on the partition, where the DRC column counts the rules it breaks, and density_2 the same on
-the top, stopped after 3 h 16 min. Each run has a record under
-its name.
+the top, stopped after 3 h 16 min. top_gatesim7 and top_lvs5, in signoff_top_7, retried both pending rows on
+routing_5 with the command's version 1.6d, with the same gate simulation failure and no LVS verdict. The RTL
+was then repaired (repair_1) and laid out again in the frozen outline (routing_6). signoff_port_8 ran on the
+first build of the repaired RTL, whose partition had grown by three rows, and was not kept; signoff_port_9 and
+top_groups5 ran on routing_6 before the bench's power-up change, the first stopped and the second with a power
+figure that left out the partitions. signoff_port_10 and 11 are the partition's whole runs on routing_6 before
+and after the bench's test for mutant 99, top_groups6 and 7 the top's checks but DRC and LVS after each, and
+top_drc2 sign-off's DRC of the top on routing_6, all in signoff_top_7, with antenna_strict_2 and kit_lvs_2.
+Each run has a record under its name.
 
 =====================  ========  ===========  ========  ========  =========  ========  ===  ========  ============
 Run                    Level     Stage        WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cells     Area (um2)
@@ -85,4 +92,15 @@ signoff_port_7         sre_port  signed off   +1.144    0.000     +0.055        
 handoff_1              both      views
 density_1              sre_port  density                                               13
 density_2              sre_top   stopped
+top_gatesim7           sre_top   open
+top_lvs5               sre_top   stopped
+signoff_port_8         sre_port  signed off   +1.675    0.000     +0.062               0    25,080    564,264
+routing_6              sre_port  routed       +1.702    0.000     +0.065     8         0    24,899    562,410
+routing_6              sre_top   routed       +0.535    0.000     +0.083     12        0    59,045    1,362,380
+signoff_port_9         sre_port  stopped
+top_groups5            sre_top   open         +0.615    0.000     +0.051                    59,045    1,362,380
+signoff_port_10        sre_port  signed off   +1.687    0.000     +0.071               0    24,899    562,410
+top_groups6            sre_top   open         +0.615    0.000     +0.051                    59,045    1,362,380
+antenna_strict_2       sre_port  antenna                                               0
+kit_lvs_2              sre_port  matched
 =====================  ========  ===========  ========  ========  =========  ========  ===  ========  ============

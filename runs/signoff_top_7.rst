@@ -41,7 +41,13 @@ routing_6 with the final bench:
 Setup +1.687 ns, hold +0.071 ns, 11.68 mW, 24,899 cells. Mutants: 26 of 30 (86.7%, bar 85%) and 18 of 20 in
 control logic (90%, bar 70%). Mutant 32 changes only what ``udp_length_ok`` holds after its load, and the
 verdict reads that register in the cycle after the load (``folded`` follows ``length_checked``), so no test
-can see it. Mutant 99 is new in this draw.
+can see it. Mutant 99 is new in this draw, and no run caught it: with ``active`` left set by a core reset, the
+builder sends its held descriptor again after the reset. The core_reset run now ends with eleven 4-cycle core
+resets, 44 to 74 cycles after the last beat of a leader on port 2, and fails if any record is written after one
+of them (7521a5f). On a copy of the RTL without that reset, the twelve runs passed before this test from zero
+and all-ones starts, and core_reset fails with it from both, with "leader record 0 for stream 8, which opened
+no block". The real RTL passes all twelve from zero, all-ones and random starts. The run grew from 91,784 to
+112,016 core cycles.
 
 The top on routing_6
 --------------------

@@ -116,8 +116,10 @@ between a pair and the top region's rows.
   stands. Mutant 32 changes only the value that `udp_length_ok` holds
   after its load, which the verdict never reads, since it reads that
   register in the cycle after the load. Mutant 99 takes the reset off the
-  descriptor builder's `active` flag; runs/signoff_top_7.rst says what test
-  answers it.
+  descriptor builder's `active` flag. The core_reset run now ends with short
+  core resets that land while a partition sends a leader's descriptor, and
+  fails on a copy of the RTL with that mutant; sign-off's draw on the bench
+  with this test is signoff_port_11.
 - Static IR drop is read with ideal supplies on every TopMetal1 pin. The
   chip's TopMetal2 grid and its feed points are not modelled (Integration
   notes, section Supply).
