@@ -47,7 +47,8 @@ resets, 44 to 74 cycles after the last beat of a leader on port 2, and fails if 
 of them (7521a5f). On a copy of the RTL without that reset, the twelve runs passed before this test from zero
 and all-ones starts, and core_reset fails with it from both, with "leader record 0 for stream 8, which opened
 no block". The real RTL passes all twelve from zero, all-ones and random starts. The run grew from 91,784 to
-112,016 core cycles.
+112,016 core cycles. signoff_port_11 is the partition's whole run with that bench: SIGNOFF PASS with the same
+figures, and mutant 99 caught, so 19 of 20 in control logic (95%).
 
 The top on routing_6
 --------------------
@@ -92,9 +93,24 @@ a reset low at time zero, the four-state gate runs of both netlists left the W c
 resend stream unknown after the reset, because the sequencers now reach a known state only through the drain
 bound.
 
+top_groups7 ran the same checks without ``--record``, after signoff_port_11, on the bench with the test for
+mutant 99:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 658 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PARTIAL sre_top (not signed off): 28 passed; open: gatesim; not applicable: frozen, rebuilt,
+    faults; not run: drc, lvs
+
+Every figure equals top_groups6's, and the record check finds them as runs/signoff.csv holds them. The whole set
+took 11 minutes.
+
 Our own checks on routing_6
 ---------------------------
 
-``make antenna-strict`` (antenna_strict_2): the partition has no marker in 31 rules. ``make kit-lvs-top``
+``make antenna-strict`` (antenna_strict_2): no marker in 31 rules on either level (8.5 minutes for the
+partition, 33 for the top). ``make kit-lvs-top``
 (kit_lvs_2): the partition's netlists match, 57 circuits paired. ``make layout-current`` on signoff_port_10
 and top_groups6: the worst segment is at 18.2% of the technology LEF's limit in both levels, on Metal1.

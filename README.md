@@ -20,9 +20,9 @@ mirrored, under the north corridor.
 after the last layout (runs/repair_1.rst), each with a test that failed on
 the earlier RTL, and both levels were laid out again from synthesis in the
 frozen outline (routing_6). The partition `sre_port` has a SIGNOFF PASS on
-that layout (signoff_port_10). At the top `sre_top`, every check but DRC
-and LVS passes, 27 of them with levels among them, in 12 minutes
-(top_groups6 in runs/signoff_top_7.rst). Two items stand in
+that layout (signoff_port_10 and signoff_port_11). At the top `sre_top`,
+every check but DRC and LVS passes, 28 of them with levels and record among
+them, in 11 minutes (top_groups7 in runs/signoff_top_7.rst). Two items stand in
 `signoff/pending` with reasons that begin with `tool:`. The bench run in
 test mode fails in the command's own gate simulation of both top netlists,
 where a reset mux's output disagrees with its inputs, and passes in the
@@ -109,8 +109,8 @@ between a pair and the top region's rows.
 - One of the top's mutants survives (top_groups6): mutant 100, bit 24 of a
   ring-node counter, which needs 2^24 events. Our own bench
   `make counter-carry` catches it, but sign-off does not run that bench.
-- Four of the partition's 30 mutants survive, and two of its 20 in control
-  logic (86.7% and 90% against bars of 85% and 70%, signoff_port_10).
+- Four of the partition's 30 mutants survive, and one of its 20 in control
+  logic (86.7% and 95% against bars of 85% and 70%, signoff_port_11).
   Mutants 2, 14, 22 and 95 are in the payload buffer's write entries, and
   runs/mutants_1.rst argues that they change nothing where the partition
   stands. Mutant 32 changes only the value that `udp_length_ok` holds
@@ -118,8 +118,8 @@ between a pair and the top region's rows.
   register in the cycle after the load. Mutant 99 takes the reset off the
   descriptor builder's `active` flag. The core_reset run now ends with short
   core resets that land while a partition sends a leader's descriptor, and
-  fails on a copy of the RTL with that mutant; sign-off's draw on the bench
-  with this test is signoff_port_11.
+  fails on a copy of the RTL with that mutant, and sign-off's draw then
+  catches it (signoff_port_11, 19 of 20 in control logic).
 - Static IR drop is read with ideal supplies on every TopMetal1 pin. The
   chip's TopMetal2 grid and its feed points are not modelled (Integration
   notes, section Supply).
@@ -152,8 +152,8 @@ between a pair and the top region's rows.
 | Clock trees | balanced to the partitions' views | `core_clk` at slow: partition registers 1.366 to 1.604 ns; top registers 2.422 to 2.680 ns, partition pins 0.980 to 1.137 ns | `make clock-report` on routing_6 |
 | Line rate | 100% on all four ports | 100.00% | bench `+test=workload`, signoff_port_10 |
 | Read latency | at most 7 cycles | 6 cycles | bench `+test=workload`, signoff_port_10 |
-| Coverage | 90% of lines and branches | partition 97.9% of lines and 96.9% of branches; top 98.7% and 97.6% | signoff_port_10, top_groups6 |
-| Mutants | sign-off's bars | partition 26 of 30 and 18 of 20 in control logic; top 30 of 30 and 19 of 20 | signoff_port_10, top_groups6 |
+| Coverage | 90% of lines and branches | partition 97.9% of lines and 96.9% of branches; top 98.7% and 97.6% | signoff_port_11, top_groups7 |
+| Mutants | sign-off's bars | partition 26 of 30 and 19 of 20 in control logic; top 30 of 30 and 19 of 20 | signoff_port_11, top_groups7 |
 | Utilization | 52% in each partition | 51.41% routed | `make layout-area` on routing_6 |
 | Channels | at most 30 um | 20.16 and 10.08 um | `make layout-area` on routing_6 |
 | Outline | about 4:1 | 3.76:1, frozen at the RTL freeze | routing_6 |
