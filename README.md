@@ -140,6 +140,11 @@ between a pair and the top region's rows.
   partitions grew taller with their cells.
 - The partitions are instantiated as `g_port[k].u_port` rather than
   `u_port0` to `u_port3`.
+- The repair was laid out as a new run, not as an ECO. The timing ECO on a
+  finished layout (`flow/eco.tcl`, `make port-eco` and `make top-eco`)
+  stays in the tree, outside the build and CI; no layout since routing_3
+  needed it, and it last ran there, at commit a1c32dd
+  (runs/routing_3.rst).
 
 ## Targets and results
 
