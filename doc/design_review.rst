@@ -133,7 +133,7 @@ models).
        no verdict: every run of it was stopped in the command's own reading
        of the layout, and it stands in the pending list.
        The kit's LVS runner matches the top with the partition as a black
-       box (kit_lvs_1).
+       box (kit_lvs_1 on routing_5, kit_lvs_2 on routing_6).
    * - R14
      - moderate
      - With unregistered ring pins, each partition meets its 18 ns ring

@@ -106,4 +106,5 @@ antenna_strict_2       sre_top   antenna                                        
 signoff_port_11        sre_port  signed off   +1.687    0.000     +0.071               0    24,899    562,410
 top_groups7            sre_top   open         +0.615    0.000     +0.051                    59,045    1,362,380
 kit_lvs_2              sre_port  matched
+kit_lvs_2              sre_top   matched
 =====================  ========  ===========  ========  ========  =========  ========  ===  ========  ============

@@ -112,5 +112,9 @@ Our own checks on routing_6
 
 ``make antenna-strict`` (antenna_strict_2): no marker in 31 rules on either level (8.5 minutes for the
 partition, 33 for the top). ``make kit-lvs-top``
-(kit_lvs_2): the partition's netlists match, 57 circuits paired. ``make layout-current`` on signoff_port_10
+(kit_lvs_2, 82 minutes): the partition's netlists match, 57 of 57 circuits paired in 723 s at a peak of
+1,945 MB, and the top's match with the partition and the kit SRAMs as black boxes, 59 of 59 circuits paired in
+4,145 s at a peak of 5,971 MB. The script fails when a black box is not among the matched circuits, so the
+partition is in both netlists. The counts differ from kit_lvs_1 (51 and 60) with the cell types that each
+layout uses. ``make layout-current`` on signoff_port_10
 and top_groups6: the worst segment is at 18.2% of the technology LEF's limit in both levels, on Metal1.
