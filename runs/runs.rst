@@ -107,4 +107,5 @@ signoff_port_11        sre_port  signed off   +1.687    0.000     +0.071        
 top_groups7            sre_top   open         +0.615    0.000     +0.051                    59,045    1,362,380
 kit_lvs_2              sre_port  matched
 kit_lvs_2              sre_top   matched
+density_3              sre_port  density                                               13
 =====================  ========  ===========  ========  ========  =========  ========  ===  ========  ============

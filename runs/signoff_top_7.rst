@@ -116,5 +116,9 @@ partition, 33 for the top). ``make kit-lvs-top``
 1,945 MB, and the top's match with the partition and the kit SRAMs as black boxes, 59 of 59 circuits paired in
 4,145 s at a peak of 5,971 MB. The script fails when a black box is not among the matched circuits, so the
 partition is in both netlists. The counts differ from kit_lvs_1 (51 and 60) with the cell types that each
-layout uses. ``make layout-current`` on signoff_port_10
+layout uses.
+
+``make density-port`` (density_3, 4.5 minutes) on routing_6 still fails, as the block carries no fill: Activ
+32.57%, Metal1 25.53%, Metal5 7.24% and TopMetal1 12.20% against minimums of 35, 35, 35 and 25%, and only
+GatPoly (25.36%) above its minimum. ``make layout-current`` on signoff_port_10
 and top_groups6: the worst segment is at 18.2% of the technology LEF's limit in both levels, on Metal1.

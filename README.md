@@ -128,7 +128,7 @@ between a pair and the top region's rows.
   checked at either level. The block carries no fill. The kit's density
   rules find the partition below every minimum but GatPoly (Activ 32.6%
   against 35%, Metal1 25.5% against 35%, `make density-port`, density_1 on
-  routing_5), so the chip's fill must reach inside the block or the block
+  routing_5 and density_3 on routing_6), so the chip's fill must reach inside the block or the block
   must carry its own (Integration notes, section Fill and density). The
   same rules on the top (`make density-top`) were stopped after 3 h 16 min
   in Metal5, at 30 GB, with no figure.
