@@ -40,7 +40,7 @@ first build of the repaired RTL, whose partition had grown by three rows, and wa
 top_groups5 ran on routing_6 before the bench's power-up change, the first stopped and the second with a power
 figure that left out the partitions. signoff_port_10 and 11 are the partition's whole runs on routing_6 before
 and after the bench's test for mutant 99, top_groups6 and 7 the top's checks but DRC and LVS after each, and
-top_drc2 sign-off's DRC of the top on routing_6, all in signoff_top_7, with antenna_strict_2 and kit_lvs_2.
+top_drc2 sign-off's DRC of the top on routing_6, which the kernel ended for lack of memory, all in signoff_top_7, with antenna_strict_2 and kit_lvs_2.
 Each run has a record under its name.
 
 =====================  ========  ===========  ========  ========  =========  ========  ===  ========  ============
@@ -108,4 +108,5 @@ top_groups7            sre_top   open         +0.615    0.000     +0.051        
 kit_lvs_2              sre_port  matched
 kit_lvs_2              sre_top   matched
 density_3              sre_port  density                                               13
+top_drc2               sre_top   stopped
 =====================  ========  ===========  ========  ========  =========  ========  ===  ========  ============

@@ -107,6 +107,21 @@ mutant 99:
 Every figure equals top_groups6's, and the record check finds them as runs/signoff.csv holds them. The whole set
 took 11 minutes.
 
+DRC of the top on routing_6
+---------------------------
+
+``--only drc`` (top_drc2) started beside signoff_port_10 and ran alone after 02:40. It wrote its layout and
+routing folders in its first 32 minutes and nothing more. Its one process held 5 to 15 GB for three hours, then
+rose to 40 GB within the next hour, and the kernel's out-of-memory killer ended it at 48.9 GB after 4 h 4 min,
+before its deck had started (the machine has 47 GB and no swap):
+
+::
+
+    Out of memory: Killed process 30098 (python3) total-vm:58701788kB, anon-rss:48940916kB
+
+On routing_5 the same check passed alone after 4 h 27 min with peaks of 39 to 43 GB (top_drc). There is no
+verdict on routing_6, and the DRC stands in signoff/pending as a ``tool:`` row.
+
 Our own checks on routing_6
 ---------------------------
 

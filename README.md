@@ -22,14 +22,15 @@ the earlier RTL, and both levels were laid out again from synthesis in the
 frozen outline (routing_6). The partition `sre_port` has a SIGNOFF PASS on
 that layout (signoff_port_10 and signoff_port_11). At the top `sre_top`,
 every check but DRC and LVS passes, 28 of them with levels and record among
-them, in 11 minutes (top_groups7 in runs/signoff_top_7.rst). Two items stand in
+them, in 11 minutes (top_groups7 in runs/signoff_top_7.rst). Three items stand in
 `signoff/pending` with reasons that begin with `tool:`. The bench run in
 test mode fails in the command's own gate simulation of both top netlists,
 where a reset mux's output disagrees with its inputs, and passes in the
 simulator on both (`make gate-bench`). The top's LVS has never ended in
 sign-off, and the kit's LVS runner stands in (`make kit-lvs-top`). The
-top's DRC on routing_6 was started in a run of its own (top_drc2); on the
-earlier layout it passed after 4 h 27 min (top_drc). No whole run of the
+top's DRC on routing_6, in a run of its own (top_drc2), was ended by the
+kernel at 48.9 GB after 4 h 4 min, still reading the layout; on the earlier
+layout it passed after 4 h 27 min (top_drc). No whole run of the
 top, which would hold both, has ended within a working session. What is
 open is listed in runs/runs.rst and below.
 
@@ -73,9 +74,12 @@ between a pair and the top region's rows.
   runner matches the partition, and the top with the partition and the kit
   SRAMs as black boxes (runs/kit_lvs_1.rst, and kit_lvs_2 on routing_6 in
   runs/signoff_top_7.rst).
-- The top's DRC by sign-off on routing_6 (top_drc2) was started at the
-  same time as the partition's final run and is recorded in
-  runs/signoff_top_7.rst.
+- The top's DRC by sign-off on routing_6 has no verdict (signoff/pending).
+  Run alone (top_drc2), the command's reading of the layout grew to 48.9 GB
+  and the kernel's out-of-memory killer ended it after 4 h 4 min on this
+  machine of 47 GB, before its deck started. The same check passed on
+  routing_5 (top_drc). The router's own check finds no violation on
+  routing_6 (runs/signoff_top_7.rst).
 - The bench run `test_mode` fails in sign-off's gate simulation of the
   synthesized and routed top at every start state, with no ring response
   once `test_mode` is high, on routing_5 (signoff_top_6, and top_gatesim7
@@ -169,7 +173,7 @@ between a pair and the top region's rows.
 | Static IR drop | 2.0% partition, 1.0% top | partition 0.033%, fed over its TopMetal1 pins; top 0.050% (0.598 mV), fed the same way | signoff_port_10, top_groups6 |
 | Antennas | the kit's limits | no marker in either level's GDS with the kit's antenna deck made stricter where a driver joins a net only on a higher metal | `make antenna-strict` on routing_6 |
 | Current density | the technology LEF's limits | worst 18.2% of the limit in the partition and at the top, both on Metal1 | `make layout-current` on signoff_port_10 and top_groups6 |
-| DRC and LVS | kit decks, no waiver | partition clean with the main and extra rules and LVS clean by sign-off; top DRC clean with the main rules on routing_5 (top_drc), routing_6 in runs/signoff_top_7.rst; top LVS not judged by sign-off, and the kit's LVS runner matches the partition, and the top with the partition as a black box; the kit's density rules fail on the partition, which has no fill | signoff_port_10, top_drc, kit_lvs_1, kit_lvs_2, density_1 |
+| DRC and LVS | kit decks, no waiver | partition clean with the main and extra rules and LVS clean by sign-off; top DRC clean with the main rules on routing_5 (top_drc), no verdict on routing_6 (top_drc2, out of memory); top LVS not judged by sign-off, and the kit's LVS runner matches the partition, and the top with the partition as a black box; the kit's density rules fail on the partition, which has no fill | signoff_port_10, top_drc, kit_lvs_1, kit_lvs_2, density_1 |
 | Cells | about 79,000 placed, 18 SRAMs | 4 x 24,899 + 59,045 = 158,641 placed, 18 SRAMs | `make layout-area` on routing_6 |
 
 The cell count is twice the estimate, mostly from the top's per-stream
