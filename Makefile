@@ -16,7 +16,8 @@ BUILD ?= build
 -include tools/flat_timing.mk
 
 .PHONY: help test elaborate signoff-function lock signoff kit-drc-top test-kit-drc-fails antenna-strict test-antenna-strict-fails \
-	kit-lvs-top test-kit-lvs-fails partition-levels test-partition-levels-fails density-port density-top
+	kit-lvs-top test-kit-lvs-fails partition-levels test-partition-levels-fails density-port density-top \
+	view-corners test-view-corners-fails
 
 test:
 	checks/ci.sh
@@ -130,6 +131,27 @@ test-partition-levels-fails:
 	@for line in "FAIL: verdict PARTIAL" "FAIL: checks not run: drc" "FAIL: rtl/sre_pkg.sv differs" "FAIL: tests/cases/partition_levels/part.gds differs"; do \
 		grep -q "^$$line" $(BUILD)/checks/partition_levels_bad.log || { echo "partition levels: no line '$$line'"; exit 1; }; done
 	@echo "partition levels of a partial run on other files: refused, as it must"
+
+# Each level's three timing views, each written in a session of its own corner, must carry that corner's
+# clock-to-output and clock tree delays: fast < typ < slow on every such arc
+view_corner_check = python3 checks/view_corners.py $(addprefix $(BUILD)/$(1)/views/$(1)_,slow.lib typ.lib fast.lib)
+view-corners: port-views top-views
+	@$(call view_corner_check,sre_port); port=$$?; $(call view_corner_check,sre_top); top=$$?; exit $$((port | top))
+
+# The same script must refuse a fast view that carries the slow corner's clock-to-output on one output
+# and lacks the arc of another
+test-view-corners-fails:
+	@mkdir -p $(BUILD)/checks/view_corners_bad
+	@python3 tests/cases/view_corners/make_views.py $(BUILD)/checks/view_corners_bad
+	@v=$(BUILD)/checks/view_corners_bad; python3 checks/view_corners.py $$v/slow.lib $$v/typ.lib $$v/fast.lib \
+		> $$v/good.log 2>&1 || { echo "view corners: refused good views"; cat $$v/good.log; exit 1; }
+	@v=$(BUILD)/checks/view_corners_bad; if python3 checks/view_corners.py $$v/slow.lib $$v/typ.lib $$v/fast_bad.lib \
+		> $$v/bad.log 2>&1; then echo "view corners: passed a fast view with slow delays"; exit 1; fi
+	@v=$(BUILD)/checks/view_corners_bad; for line in \
+		"FAIL: q from clk (rising_edge #1, cell_rise): at 0.05 ns and 0.005 pF fast 2.0900, typ 1.3585, slow 2.0900, out of order" \
+		"FAIL: ready from clk (rising_edge #1, cell_rise): missing in the fast view"; do \
+		grep -qxF "$$line" $$v/bad.log || { echo "view corners: no line '$$line'"; cat $$v/bad.log; exit 1; }; done
+	@echo "view corners of a fast view with the slow clock-to-output and a missing arc: refused, as it must"
 
 # The kit's density rules on a level's GDS, which carries no fill; fails on every rule that the kit's runner
 # reports as broken: $(call density_check,LEVEL,THREADS)

@@ -40,7 +40,7 @@ step bench_extra make bench-extra
 step ring_stop make ring-stop
 step ring_stop_refusal make test-ring-stop-fails
 step mutant_93_proof make mutant-93-proof
-step check_refusals make test-scan-shift-fails test-xprop-fails test-layout-checks test-clock-report test-kit-drc-fails test-kit-lvs-fails test-partition-levels-fails test-counter-carry-fails test-antenna-strict-fails
+step check_refusals make test-scan-shift-fails test-xprop-fails test-layout-checks test-clock-report test-kit-drc-fails test-kit-lvs-fails test-partition-levels-fails test-counter-carry-fails test-antenna-strict-fails test-view-corners-fails
 
 [ -n "$failed_steps" ] && echo "failed steps:$failed_steps"
 echo "$passed passed, $failed failed"

@@ -36,6 +36,7 @@ step signoff_top signoff run signoff/sre_top.toml --out "$build/signoff/sre_top"
 step scan_shift make BUILD="$build" scan-shift
 step reset_states make BUILD="$build" xprop
 step layout_checks make BUILD="$build" layout-checks
+step view_corners make BUILD="$build" view-corners
 step antenna_strict make BUILD="$build" antenna-strict
 step flat_timing make BUILD="$build" flat-timing
 step counter_carry make BUILD="$build" counter-carry
@@ -53,7 +54,7 @@ step partition_levels make BUILD="$build" partition-levels
 # Each own check refuses its bad input
 step refusals make BUILD="$build" test-floorplan-check test-scan-shift-fails test-xprop-fails test-layout-checks test-flat-timing-corner test-corridor-usage test-clock-report \
   test-kit-drc-fails test-kit-lvs-fails test-partition-levels-fails test-counter-carry-fails test-mutant-93-proof-fails \
-  test-antenna-strict-fails test-gate-bench-fails test-ring-stop-fails
+  test-antenna-strict-fails test-gate-bench-fails test-ring-stop-fails test-view-corners-fails
 
 [ -n "$failed_steps" ] && echo "failed steps:$failed_steps"
 echo "$passed passed, $failed failed"

@@ -195,6 +195,7 @@ counts at each stream count tried and why four streams per port was chosen.
 | `make antenna-strict` | the kit's antenna deck, made stricter for gates that a partition drives, on both levels' GDS |
 | `make gate-bench` | the bench run `test_mode` in the simulator on the top's synthesized and routed netlists, where sign-off's gate simulation fails it |
 | `make density-port` | the kit's density rules on the partition's GDS, which fail while the block has no fill |
+| `make view-corners` | whether each level's slow, typical and fast timing views carry their own corner's clock-to-output and clock tree delays, fast below typical below slow |
 | `make partition-levels` | whether the partition's whole sign-off run passed on the GDS that the top merges and on this RTL |
 | `make layout-checks` | utilization, channels, cell and SRAM counts, current density, the floorplan check of the routed layouts, the corridor's global-route demand and the clock report |
 | `make bench` | the twelve bench runs in Verilator, `make bench-simulator` in the simulator |
