@@ -2,6 +2,6 @@
 interface bench_pins;
   logic core_clk;
   logic ring_clk;
-  logic core_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
   logic test_mode = 1'b0;
 endinterface

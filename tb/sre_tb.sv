@@ -12,14 +12,20 @@ module sre_tb;
   bench_pins pins ();
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic core_rst_n;
+  logic core_rst_n = 1'b1;
   logic ring_rst_n;
 
   assign pins.core_clk = core_clk;
   assign pins.ring_clk = ring_clk;
-  assign core_rst_n = pins.core_rst_n;
-  logic test_mode;
-  assign test_mode = pins.test_mode;
+
+  // The core reset and test mode reach the design through a process that copies each edge of the runs'
+  // pins, not a continuous assignment. With a continuous assignment, Verilator 5.046 folded the top
+  // netlist's test_mode & core_rst_n into a variable that read the interface directly and was computed
+  // only at time zero, so the netlist never saw test_mode rise (Sign-off of the top, run 8). Both pins
+  // start at the values that bench_pins gives them, so no edge falls at time zero.
+  logic test_mode = 1'b0;
+  always @(posedge pins.core_rst_n or negedge pins.core_rst_n) core_rst_n <= pins.core_rst_n;
+  always @(posedge pins.test_mode or negedge pins.test_mode) test_mode <= pins.test_mode;
   logic scan_en = 1'b0;
   logic [79:0] scan_in = 80'h0;
   logic [79:0] scan_out;
