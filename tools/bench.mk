@@ -91,8 +91,8 @@ bench-lint:
 		rtl/sre_pkg.sv tb/sre_frame_pkg.sv tb/sre_model_pkg.sv tb/sre_env_pkg.sv
 
 # Gate-level runs of the top's synthesized and routed netlists in the simulator, four-state from X, with the
-# kit's cell models and the partitions as RTL. They stand in where sign-off's own gate simulation fails
-# (GATE_RUNS, see signoff/pending).
+# kit's cell models and the partitions as RTL, beside sign-off's own gate simulation, which is two-state
+# (GATE_RUNS).
 GATE_RUNS ?= test_mode
 GATE_BUILD ?= $(BUILD)/gate_bench
 gate_cell_models := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
