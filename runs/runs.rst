@@ -41,6 +41,10 @@ top_groups5 ran on routing_6 before the bench's power-up change, the first stopp
 figure that left out the partitions. signoff_port_10 and 11 are the partition's whole runs on routing_6 before
 and after the bench's test for mutant 99, top_groups6 and 7 the top's checks but DRC and LVS after each, and
 top_drc2 sign-off's DRC of the top on routing_6, which the kernel ended for lack of memory, all in signoff_top_7, with antenna_strict_2 and kit_lvs_2.
+In signoff_top_8, view_corners_1 holds both levels' timing views of routing_6 to their corners, gatesim_dfg_1
+rebuilds sign-off's gate simulation of the test_mode run with Verilator options changed one at a time, and
+gatesim_pins is sign-off's gate simulation after the bench change that it led to; signoff_port_12 and
+top_groups8 are the partition's whole run and the top's checks but DRC and LVS on that bench.
 Each run has a record under its name.
 
 =====================  ========  ===========  ========  ========  =========  ========  ===  ========  ============
@@ -109,4 +113,9 @@ kit_lvs_2              sre_port  matched
 kit_lvs_2              sre_top   matched
 density_3              sre_port  density                                               13
 top_drc2               sre_top   stopped
+view_corners_1         both      views
+gatesim_dfg_1          sre_top   diagnosis
+gatesim_pins           sre_top   passed
+signoff_port_12        sre_port  signed off   +1.687    0.000     +0.071               0    24,899    562,410
+top_groups8            sre_top   passed       +0.615    0.000     +0.051                    59,045    1,362,380
 =====================  ========  ===========  ========  ========  =========  ========  ===  ========  ============

@@ -20,13 +20,11 @@ mirrored, under the north corridor.
 after the last layout (runs/repair_1.rst), each with a test that failed on
 the earlier RTL, and both levels were laid out again from synthesis in the
 frozen outline (routing_6). The partition `sre_port` has a SIGNOFF PASS on
-that layout (signoff_port_10 and signoff_port_11). At the top `sre_top`,
-every check but DRC and LVS passes, 28 of them with levels and record among
-them, in 11 minutes (top_groups7 in runs/signoff_top_7.rst). Three items stand in
-`signoff/pending` with reasons that begin with `tool:`. The bench run in
-test mode fails in the command's own gate simulation of both top netlists,
-where a reset mux's output disagrees with its inputs, and passes in the
-simulator on both (`make gate-bench`). The top's LVS has never ended in
+that layout (signoff_port_10 and 11, and signoff_port_12 on the final
+bench). At the top `sre_top`, every check but DRC and LVS passes, 29 of
+them with the gate simulation, levels and record among them, with nothing
+open (top_groups8 in runs/signoff_top_8.rst). Two items stand in
+`signoff/pending` with reasons that begin with `tool:`. The top's LVS has never ended in
 sign-off, and the kit's LVS runner stands in (`make kit-lvs-top`). The
 top's DRC on routing_6, in a run of its own (top_drc2), was ended by the
 kernel at 48.9 GB after 4 h 4 min, still reading the layout; on the earlier
@@ -80,16 +78,6 @@ between a pair and the top region's rows.
   machine of 47 GB, before its deck started. The same check passed on
   routing_5 (top_drc). The router's own check finds no violation on
   routing_6 (runs/signoff_top_7.rst).
-- The bench run `test_mode` fails in sign-off's gate simulation of the
-  synthesized and routed top at every start state, with no ring response
-  once `test_mode` is high, on routing_5 (signoff_top_6, and top_gatesim7
-  with version 1.6d) and on routing_6 (top_groups6). The run enters test
-  mode once in mid-run and once with both resets low, as a chip test does.
-  In a rebuilt copy of that simulation on routing_5, with a display added,
-  the output of the ring node's reset mux falls to 0 and stays there while
-  its three inputs read 1. The simulator runs both netlists with the kit's
-  cell models, four-state from X, and the run passes on each
-  (`make gate-bench`).
 - At power-up the top's AXI4 and resend sequencers start in an unknown
   state and are reset by their drain bound, because both resets low
   together can no longer reset them without cutting a burst. The power-up
@@ -161,8 +149,8 @@ between a pair and the top region's rows.
 | Clock trees | balanced to the partitions' views | `core_clk` at slow: partition registers 1.366 to 1.604 ns; top registers 2.422 to 2.680 ns, partition pins 0.980 to 1.137 ns | `make clock-report` on routing_6 |
 | Line rate | 100% on all four ports | 100.00% | bench `+test=workload`, signoff_port_10 |
 | Read latency | at most 7 cycles | 6 cycles | bench `+test=workload`, signoff_port_10 |
-| Coverage | 90% of lines and branches | partition 97.9% of lines and 96.9% of branches; top 98.7% and 97.6% | signoff_port_11, top_groups7 |
-| Mutants | sign-off's bars | partition 26 of 30 and 19 of 20 in control logic; top 30 of 30 and 19 of 20 | signoff_port_11, top_groups7 |
+| Coverage | 90% of lines and branches | partition 97.9% of lines and 96.9% of branches; top 98.7% and 97.6% | signoff_port_11 and 12, top_groups7 and 8 |
+| Mutants | sign-off's bars | partition 26 of 30 and 19 of 20 in control logic; top 30 of 30 and 19 of 20 | signoff_port_11 and 12, top_groups7 and 8 |
 | Utilization | 52% in each partition | 51.41% routed | `make layout-area` on routing_6 |
 | Channels | at most 30 um | 20.16 and 10.08 um | `make layout-area` on routing_6 |
 | Outline | about 4:1 | 3.76:1, frozen at the RTL freeze | routing_6 |
@@ -193,7 +181,7 @@ counts at each stream count tried and why four streams per port was chosen.
 | `make kit-drc-top` | the kit's own DRC runner on the top's GDS, main rules, with the kit SRAMs' own markers set apart |
 | `make kit-lvs-top` | the kit's own LVS runner on the partition, then on the top with the partition as a black box, standing in for sign-off's LVS there |
 | `make antenna-strict` | the kit's antenna deck, made stricter for gates that a partition drives, on both levels' GDS |
-| `make gate-bench` | the bench run `test_mode` in the simulator on the top's synthesized and routed netlists, where sign-off's gate simulation fails it |
+| `make gate-bench` | the bench run `test_mode` in the simulator on the top's synthesized and routed netlists, four-state from X with the kit's cell models |
 | `make density-port` | the kit's density rules on the partition's GDS, which fail while the block has no fill |
 | `make view-corners` | whether each level's slow, typical and fast timing views carry their own corner's clock-to-output and clock tree delays, fast below typical below slow |
 | `make partition-levels` | whether the partition's whole sign-off run passed on the GDS that the top merges and on this RTL |
