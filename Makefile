@@ -60,7 +60,7 @@ test-kit-drc-fails:
 	@echo "kit DRC of a GDS with Metal1 faults and a Metal5 fault inside a kit SRAM: refused, as it must"
 
 # The kit's own LVS runner on the partition's GDS, then on the top's with the partition as a black box,
-# each against a netlist written from its DEF; it stands in while sign-off's LVS has no verdict there
+# each against a netlist written from its DEF; a second opinion beside sign-off's LVS
 kit-lvs-top:
 	@checks/kit_lvs.sh $(BUILD)/sre_port/final/sre_port.gds sre_port $(BUILD)/sre_port/final/sre_port.def \
 		$(BUILD)/checks/kit_lvs_top/sre_port; port=$$?; \

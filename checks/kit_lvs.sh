@@ -1,5 +1,5 @@
 #!/bin/bash
-# Stand-in for the top's LVS while the sign-off command cannot judge it (see signoff/pending): the
+# A second opinion beside sign-off's LVS of the top, which for a long time gave no verdict: the
 # kit's own KLayout LVS runner (libs.tech/klayout/tech/lvs/run_lvs.py) on a level's GDS against a
 # schematic that OpenROAD writes from the level's DEF.
 #

@@ -45,8 +45,7 @@ step ring_stop make BUILD="$build" ring-stop
 step mutant_93_proof make BUILD="$build" mutant-93-proof
 step gate_bench make BUILD="$build" gate-bench
 
-# The kit's DRC runner on the top, the kit's LVS runner in place of sign-off's LVS there, which has not
-# ended, and whether the partition's whole run passed on the GDS that the top merges
+# The kit's DRC runner on the top, the kit's LVS runner beside sign-off's LVS there, and whether the partition's whole run passed on the GDS that the top merges
 step kit_drc_top make BUILD="$build" kit-drc-top
 step kit_lvs_top make BUILD="$build" kit-lvs-top
 step partition_levels make BUILD="$build" partition-levels

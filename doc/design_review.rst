@@ -129,9 +129,8 @@ models).
      - The top's grid and LVS in sign-off, ``make floorplan-check``. On
        routing_6 the floorplan check finds 679 TopMetal1 straps on the
        67.2 um pitch with VSS at half a pitch and the MY copies on the
-       pitch, and sign-off's grid check passes (top_groups6). Sign-off's LVS of the top has
-       no verdict: every run of it was stopped in the command's own reading
-       of the layout, and it stands in the pending list.
+       pitch, and sign-off's grid check passes (top_groups6). Sign-off's LVS
+       of the top passes on routing_6 with no open or short (top_lvs6).
        The kit's LVS runner matches the top with the partition as a black
        box (kit_lvs_1 on routing_5, kit_lvs_2 on routing_6).
    * - R14

@@ -98,3 +98,26 @@ Every check but DRC and LVS, without ``--record``:
 Setup +0.615 ns, hold +0.051 ns, 70.70 mW, lines 98.7%, branches 97.6%, mutants 30 of 30 and 19 of 20 in
 control logic (survivor 100, bit 24 of a ring node counter). Nothing is open among these 29 checks. The
 levels check read the partition's run folder of signoff_port_11, on the same GDS and RTL.
+
+LVS of the top (top_lvs6)
+-------------------------
+
+``--only lvs`` on routing_6, started at the session's start beside the DRC run top_drc3, on a machine to which a
+48 GB swap file had been added for the DRC run (no swap was used by the time LVS ended). Its own process held one
+core, at up to 14.3 GB in five-minute samples, falling back to about 4 GB several times while it read the layout; Magic's extraction
+began after 2 h 45 min and the run ended after 2 h 50 min (10,212 s):
+
+::
+
+    PASS  lvs          12 of 12 items passed, 10212 s
+            note: black boxes, not checked inside: sre_port (passed in .../signoff/signoff_port_12/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_1024x32_c2_bm_bist,
+            RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: nothing fails under the pending row sre_top:lvs in signoff 1.6d: remove the row if its fault
+            is mended
+
+The top compared 244,674 instances, 72,272 nets and 533 ports, with no open, short, port or device fault and
+no fault at the edge of the partition or of either kit SRAM. The partition counts as a black box through its
+whole run signoff_port_12 on the same GDS. The pending row for the top's LVS was removed. Earlier runs of this
+check on routing_5 were stopped after 2 h 33 min to 6 h 17 min with no verdict (top_lvs to top_lvs5); why
+this run ended sooner was not found, and is not claimed.

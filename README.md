@@ -21,16 +21,15 @@ after the last layout (runs/repair_1.rst), each with a test that failed on
 the earlier RTL, and both levels were laid out again from synthesis in the
 frozen outline (routing_6). The partition `sre_port` has a SIGNOFF PASS on
 that layout (signoff_port_10 and 11, and signoff_port_12 on the final
-bench). At the top `sre_top`, every check but DRC and LVS passes, 29 of
-them with the gate simulation, levels and record among them, with nothing
-open (top_groups8 in runs/signoff_top_8.rst). Two items stand in
-`signoff/pending` with reasons that begin with `tool:`. The top's LVS has never ended in
-sign-off, and the kit's LVS runner stands in (`make kit-lvs-top`). The
-top's DRC on routing_6, in a run of its own (top_drc2), was ended by the
-kernel at 48.9 GB after 4 h 4 min, still reading the layout; on the earlier
-layout it passed after 4 h 27 min (top_drc). No whole run of the
-top, which would hold both, has ended within a working session. What is
-open is listed in runs/runs.rst and below.
+bench). At the top `sre_top`, every check but DRC passes: 29 of them with
+the gate simulation, levels and record among them, with nothing open
+(top_groups8), and LVS in a run of its own (top_lvs6), both in
+runs/signoff_top_8.rst. One item stands in `signoff/pending` with a reason
+that begins with `tool:`: the top's DRC on routing_6, in a run of its own
+(top_drc2), was ended by the kernel at 48.9 GB after 4 h 4 min, still
+reading the layout; on the earlier layout it passed after 4 h 27 min
+(top_drc). No whole run of the top has ended within a working session.
+What is open is listed in runs/runs.rst and below.
 
 ## RTL freeze
 
@@ -60,18 +59,6 @@ between a pair and the top region's rows.
 
 ## Open
 
-- The top's LVS has no verdict from the sign-off command
-  (signoff/pending). The command spends hours reading the top's layout in
-  its own process: DRC alone read it for 4 h 20 min before its deck ran
-  (top_drc, PASS, on routing_5), and runs of LVS alone were stopped after
-  2 h 33 min (top_lvs), 4 h 53 min (top_lvs2), 5 h 28 min (top_lvs3) and
-  6 h 17 min (top_lvs4), each still in that reading (runs/signoff_top_4.rst
-  to runs/signoff_top_6.rst). A sixth run with the command's version 1.6d
-  was stopped after 1 h 25 min to free its 14 GB for the DRC of routing_6
-  (top_lvs5). Sign-off's LVS has not been run on routing_6. The kit's LVS
-  runner matches the partition, and the top with the partition and the kit
-  SRAMs as black boxes (runs/kit_lvs_1.rst, and kit_lvs_2 on routing_6 in
-  runs/signoff_top_7.rst).
 - The top's DRC by sign-off on routing_6 has no verdict (signoff/pending).
   Run alone (top_drc2), the command's reading of the layout grew to 48.9 GB
   and the kernel's out-of-memory killer ended it after 4 h 4 min on this
@@ -161,7 +148,7 @@ between a pair and the top region's rows.
 | Static IR drop | 2.0% partition, 1.0% top | partition 0.033%, fed over its TopMetal1 pins; top 0.050% (0.598 mV), fed the same way | signoff_port_10, top_groups6 |
 | Antennas | the kit's limits | no marker in either level's GDS with the kit's antenna deck made stricter where a driver joins a net only on a higher metal | `make antenna-strict` on routing_6 |
 | Current density | the technology LEF's limits | worst 18.2% of the limit in the partition and at the top, both on Metal1 | `make layout-current` on signoff_port_10 and top_groups6 |
-| DRC and LVS | kit decks, no waiver | partition clean with the main and extra rules and LVS clean by sign-off; top DRC clean with the main rules on routing_5 (top_drc), no verdict on routing_6 (top_drc2, out of memory); top LVS not judged by sign-off, and the kit's LVS runner matches the partition, and the top with the partition as a black box; the kit's density rules fail on the partition, which has no fill | signoff_port_10, top_drc, kit_lvs_1, kit_lvs_2, density_1 |
+| DRC and LVS | kit decks, no waiver | partition clean with the main and extra rules and LVS clean by sign-off; top DRC clean with the main rules on routing_5 (top_drc), no verdict on routing_6 (top_drc2, out of memory); top LVS clean by sign-off on routing_6 with the partition and the kit SRAMs as black boxes (top_lvs6), and the kit's LVS runner matches the partition, and the top with the partition as a black box; the kit's density rules fail on the partition, which has no fill | signoff_port_10, top_drc, top_lvs6, kit_lvs_1, kit_lvs_2, density_1 |
 | Cells | about 79,000 placed, 18 SRAMs | 4 x 24,899 + 59,045 = 158,641 placed, 18 SRAMs | `make layout-area` on routing_6 |
 
 The cell count is twice the estimate, mostly from the top's per-stream
@@ -179,7 +166,7 @@ counts at each stream count tried and why four streams per port was chosen.
 | `make scan-shift xprop` | scan shift through every chain, and the four-state reset simulation, on the routed netlists of both levels |
 | `make flat-timing` | the top timed flat with the partition's netlist and parasitics in each copy, in both modes at slow and fast |
 | `make kit-drc-top` | the kit's own DRC runner on the top's GDS, main rules, with the kit SRAMs' own markers set apart |
-| `make kit-lvs-top` | the kit's own LVS runner on the partition, then on the top with the partition as a black box, standing in for sign-off's LVS there |
+| `make kit-lvs-top` | the kit's own LVS runner on the partition, then on the top with the partition as a black box, beside sign-off's LVS |
 | `make antenna-strict` | the kit's antenna deck, made stricter for gates that a partition drives, on both levels' GDS |
 | `make gate-bench` | the bench run `test_mode` in the simulator on the top's synthesized and routed netlists, four-state from X with the kit's cell models |
 | `make density-port` | the kit's density rules on the partition's GDS, which fail while the block has no fill |
