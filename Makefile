@@ -43,7 +43,7 @@ signoff-function:
 	signoff run signoff/sre_port.toml --only lock,design,bench --out $(BUILD)/signoff/function_port
 
 # The kit's own DRC runner on the top's GDS, main rules without the extra ones and density, as
-# sign-off's DRC of the top is configured; it stands in while sign-off's DRC has no verdict there
+# sign-off's DRC of the top is configured; a second opinion beside sign-off's DRC
 kit-drc-top:
 	checks/kit_drc.sh $(BUILD)/sre_top/final/sre_top.gds sre_top $(BUILD)/checks/kit_drc_top 7 4
 
@@ -119,7 +119,7 @@ test-antenna-strict-fails:
 	@echo "strict antenna check of a long Metal2 wire whose driver joins on Metal3: refused, as it must"
 
 # The partition's whole sign-off run must have passed on the GDS that the top merges and on this
-# RTL; it stands in while sign-off's levels check has no verdict at the top
+# RTL; a second opinion beside sign-off's levels check at the top
 partition-levels:
 	python3 checks/partition_levels.py $(BUILD)/signoff/sre_port/report.json $(BUILD)/sre_port/final/sre_port.gds
 

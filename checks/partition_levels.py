@@ -1,8 +1,7 @@
 #!/usr/bin/env python3
-"""Stand-in for the top's levels check while the sign-off command cannot judge it (see
-signoff/pending): the hardened partition must have a whole sign-off run with the verdict
-SIGNOFF PASS, not a partial one, on the very GDS that the top merges and on the RTL of this
-checkout.
+"""A second opinion beside sign-off's levels check of the top: the hardened partition must have a
+whole sign-off run with the verdict SIGNOFF PASS, not a partial one, on the very GDS that the top
+merges and on the RTL of this checkout.
 
 It reads the partition's report.json, and compares the SHA-256 of the GDS and of each file that the
 report lists under build/ or rtl/ with the file as it is now. Files of the bench and the configuration that

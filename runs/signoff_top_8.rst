@@ -121,3 +121,32 @@ no fault at the edge of the partition or of either kit SRAM. The partition count
 whole run signoff_port_12 on the same GDS. The pending row for the top's LVS was removed. Earlier runs of this
 check on routing_5 were stopped after 2 h 33 min to 6 h 17 min with no verdict (top_lvs to top_lvs5); why
 this run ended sooner was not found, and is not claimed.
+
+DRC of the top (top_drc3)
+-------------------------
+
+``--only drc`` on routing_6 again, from the session's start, beside top_lvs6 until that ended. top_drc2 had been
+ended by the kernel's out-of-memory killer at 48.9 GB on this machine of 47 GB with no swap, so a swap file of
+48 GB was added to the machine (outside the repository) before this run; the command and its configuration are
+unchanged. Its own process stayed between 2 and 15 GB for three hours, rose from 15 GB to 47.5 GB between
+3 h 10 min and 4 h 0 min, with up to 10 GB of the machine in swap (five-minute samples), then fell as the deck
+began. It ended after 4 h 20 min (15,580 s):
+
+::
+
+    PASS  drc          3 of 3 items passed, 15580 s
+            note: black boxes, not checked inside: sre_port (passed in .../signoff/signoff_port_12/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_1024x32_c2_bm_bist,
+            RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+            note: density was not checked
+            note: nothing fails under the pending row sre_top:drc in signoff 1.6d: remove the row if its fault
+            is mended
+
+No shape of the database is missing from the GDS, no cell differs, and the deck ran 590 rules with no marker.
+As on routing_5 (top_drc), the kit's extra rules and density were not run at the top. The pending row was
+removed, and the pending list is now empty.
+
+Every check of the top's configuration has now passed on routing_6, in top_groups8, top_lvs6 and top_drc3.
+No whole run holds them all, so the top has no SIGNOFF PASS: such a run needs the DRC's and LVS's hours
+together with the rest, and has not been started within a working session.

@@ -21,15 +21,15 @@ after the last layout (runs/repair_1.rst), each with a test that failed on
 the earlier RTL, and both levels were laid out again from synthesis in the
 frozen outline (routing_6). The partition `sre_port` has a SIGNOFF PASS on
 that layout (signoff_port_10 and 11, and signoff_port_12 on the final
-bench). At the top `sre_top`, every check but DRC passes: 29 of them with
-the gate simulation, levels and record among them, with nothing open
-(top_groups8), and LVS in a run of its own (top_lvs6), both in
-runs/signoff_top_8.rst. One item stands in `signoff/pending` with a reason
-that begins with `tool:`: the top's DRC on routing_6, in a run of its own
-(top_drc2), was ended by the kernel at 48.9 GB after 4 h 4 min, still
-reading the layout; on the earlier layout it passed after 4 h 27 min
-(top_drc). No whole run of the top has ended within a working session.
-What is open is listed in runs/runs.rst and below.
+bench). At the top `sre_top`, every check of sign-off passes on that
+layout, in three runs: 29 checks with the gate simulation, levels and
+record among them, with nothing open (top_groups8), LVS alone (top_lvs6)
+and DRC alone (top_drc3), all in runs/signoff_top_8.rst. The pending list
+is empty. The top is not signed off because no whole run of it has ended:
+its DRC and LVS each take three to four and a half hours in the command's
+own reading of the layout, and DRC needed more than the machine's 47 GB
+of memory (a swap file was added for top_drc3). What is open is listed in
+runs/runs.rst and below.
 
 ## RTL freeze
 
@@ -59,12 +59,11 @@ between a pair and the top region's rows.
 
 ## Open
 
-- The top's DRC by sign-off on routing_6 has no verdict (signoff/pending).
-  Run alone (top_drc2), the command's reading of the layout grew to 48.9 GB
-  and the kernel's out-of-memory killer ended it after 4 h 4 min on this
-  machine of 47 GB, before its deck started. The same check passed on
-  routing_5 (top_drc). The router's own check finds no violation on
-  routing_6 (runs/signoff_top_7.rst).
+- No whole sign-off run of the top has ended, so the top has no SIGNOFF
+  PASS: its checks passed in three runs on routing_6 (top_groups8,
+  top_lvs6, top_drc3). DRC alone took 4 h 20 min, its own process reaching
+  47.5 GB with 10 GB more in a swap file added for that run; without swap
+  the kernel ended it at 48.9 GB (top_drc2). LVS alone took 2 h 50 min.
 - At power-up the top's AXI4 and resend sequencers start in an unknown
   state and are reset by their drain bound, because both resets low
   together can no longer reset them without cutting a burst. The power-up
@@ -82,8 +81,8 @@ between a pair and the top region's rows.
   markers are Metal1 pin off-grid markers inside the kit's SRAMs, which the
   kit's SRAM layouts give alone too. Its three filler tables have not ended
   on the top, so it fails (signoff_top_3 to signoff_top_5, on routing_5).
-- Because of that, `make signoff` from a clean checkout has not been run
-  end to end in one sitting. Its steps were run one by one on the same
+- Because of these run times, `make signoff` from a clean checkout has not
+  been run end to end in one sitting. Its steps were run one by one on the same
   layout.
 - One of the top's mutants survives (top_groups6): mutant 100, bit 24 of a
   ring-node counter, which needs 2^24 events. Our own bench
@@ -148,7 +147,7 @@ between a pair and the top region's rows.
 | Static IR drop | 2.0% partition, 1.0% top | partition 0.033%, fed over its TopMetal1 pins; top 0.050% (0.598 mV), fed the same way | signoff_port_10, top_groups6 |
 | Antennas | the kit's limits | no marker in either level's GDS with the kit's antenna deck made stricter where a driver joins a net only on a higher metal | `make antenna-strict` on routing_6 |
 | Current density | the technology LEF's limits | worst 18.2% of the limit in the partition and at the top, both on Metal1 | `make layout-current` on signoff_port_10 and top_groups6 |
-| DRC and LVS | kit decks, no waiver | partition clean with the main and extra rules and LVS clean by sign-off; top DRC clean with the main rules on routing_5 (top_drc), no verdict on routing_6 (top_drc2, out of memory); top LVS clean by sign-off on routing_6 with the partition and the kit SRAMs as black boxes (top_lvs6), and the kit's LVS runner matches the partition, and the top with the partition as a black box; the kit's density rules fail on the partition, which has no fill | signoff_port_10, top_drc, top_lvs6, kit_lvs_1, kit_lvs_2, density_1 |
+| DRC and LVS | kit decks, no waiver | partition clean with the main and extra rules and LVS clean by sign-off; top DRC clean with the main rules on routing_5 (top_drc) and on routing_6 (top_drc3); top LVS clean by sign-off on routing_6 with the partition and the kit SRAMs as black boxes (top_lvs6), and the kit's LVS runner matches the partition, and the top with the partition as a black box; the kit's density rules fail on the partition, which has no fill | signoff_port_10, top_drc, top_drc3, top_lvs6, kit_lvs_1, kit_lvs_2, density_1 |
 | Cells | about 79,000 placed, 18 SRAMs | 4 x 24,899 + 59,045 = 158,641 placed, 18 SRAMs | `make layout-area` on routing_6 |
 
 The cell count is twice the estimate, mostly from the top's per-stream
