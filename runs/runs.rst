@@ -45,7 +45,7 @@ In signoff_top_8, view_corners_1 holds both levels' timing views of routing_6 to
 rebuilds sign-off's gate simulation of the test_mode run with Verilator options changed one at a time, and
 gatesim_pins is sign-off's gate simulation after the bench change that it led to; signoff_port_12 and
 top_groups8 are the partition's whole run and the top's checks but DRC and LVS on that bench; top_lvs6 and
-top_drc3               sre_top   DRC clean                                             0
+top_drc3 are sign-off's LVS and DRC of the top alone, which passed, the DRC with a swap file added.
 Each run has a record under its name.
 
 =====================  ========  ===========  ========  ========  =========  ========  ===  ========  ============
@@ -120,5 +120,5 @@ gatesim_pins           sre_top   passed
 signoff_port_12        sre_port  signed off   +1.687    0.000     +0.071               0    24,899    562,410
 top_groups8            sre_top   passed       +0.615    0.000     +0.051                    59,045    1,362,380
 top_lvs6               sre_top   LVS clean
-top_drc3               sre_top   DRC clean                                                0
+top_drc3               sre_top   DRC clean                                             0
 =====================  ========  ===========  ========  ========  =========  ========  ===  ========  ============
